@@ -311,7 +311,7 @@ self-synchronizing: it predicts each bit of the stream from the 15 bits before i
 
 At the end of training the failed-wire flags are stored in ``FAILED`` and the map is chosen:
 
-- no failed wire: no remap (map 31);
+- no failed wire among 0 to 17: no remap (map 31), and a failed spare shows only in ``FAILED``;
 - exactly one failed wire among 0 to 17 and a good spare: that wire is replaced by the spare;
 - anything else: no remap, and ``STATUS.training_failed`` is set.
 
@@ -334,8 +334,9 @@ bits, counted from the oldest bit of the window. An offset of 0 gives the byte t
 
 - Hunting: the aligner looks for the marker pattern at offsets 8 to 15 of the window. The first offset at which
   it matches becomes the candidate.
-- At the candidate offset, skip words are recognized and left out of the count. The wire locks after three
-  markers at the same offset with 63 non-skip words between each pair.
+- At the candidate offset, a skip word is recognized only where a marker is due, that is between frames, and
+  is left out of the count. Elsewhere the skip pattern is payload. The wire locks after three markers at the same
+  offset with 63 non-skip words between each pair.
 - A locked wire that does not see the marker in the 64th non-skip word after the last one loses lock and
   hunts again.
 
@@ -353,8 +354,8 @@ Deskew
 ~~~~~~
 
 The top aligns the four slices on their markers into one 512-bit word: bits ``128s+127:128s`` come from slice
-``s``. After a core reset, a realignment or a deskew error, each slice's first forwarded marker is written at
-address 0 of its deskew buffer, and the top forwards aligned words from the first address 0 that every slice has
+``s``. After a core reset, a realignment or a deskew error, the top waits until all four partitions report frame
+lock, then writes each slice's next forwarded marker at address 0 of its deskew buffer, and the top forwards aligned words from the first address 0 that every slice has
 written. Slices may be skewed by up to 24 words against each other.
 
 A deskew error is counted in ``DESKEW_ERRORS`` and starts a realignment when a slice leads another by more than
@@ -522,8 +523,9 @@ Top registers (block 0)
      - 0
      - counter of packets with a good CRC and a nonzero address
 
-Partition registers (block 1 + s, address ``0x1s0`` .. ``0x1s9`` for partition s; the partition's own address
-is bits 3:0, on ``cfg_addr`` and ``cfg_rsel``)
+Partition registers (block 1 + s, so address ``0x100`` + ``0x100`` x s + register, ``0x100`` .. ``0x109`` for
+partition 0 and ``0x400`` .. ``0x409`` for partition 3; the partition's own address is bits 3:0, on ``cfg_addr``
+and ``cfg_rsel``)
 
 .. list-table::
    :header-rows: 1
