@@ -338,14 +338,19 @@ bits, counted from the oldest bit of the window. An offset of 0 gives the byte t
   is left out of the count. Elsewhere the skip pattern is payload. The wire locks after three markers at the same
   offset with 63 non-skip words between each pair.
 - A locked wire that does not see the marker in the 64th non-skip word after the last one loses lock and
-  hunts again.
+  hunts again. The marker pattern elsewhere in a frame is payload.
+- A word is a marker or a skip word when every mapped wire shows the pattern where a marker is due. In frame
+  lock, mapped wires that disagree there drop the lock.
 
 The slice is in frame lock when the 18 mapped wires are locked and present their markers in the same word. When
 they are locked but present them in two consecutive words, the wires of the earlier word move from offset o to
 o - 8, which delays them by one word, so that all present the marker in the later word. When they span more than two words, every wire hunts
 again. Every loss of frame lock increments ``LOCK_LOSSES``.
 
-The partition writes words into its elastic buffer from the first marker after frame lock until the lock is lost.
+The partition writes words into its elastic buffer from the marker word that completes frame lock until the
+lock is lost. An elastic-buffer overflow is counted in ``OVERFLOWS`` and in ``LOCK_LOSSES``, and every wire hunts
+again. A change of the map in use keeps the lock. The header that follows it is not checked, so no frame that
+mixes two maps is judged.
 
 Forwarding at the top
 ---------------------
@@ -593,9 +598,11 @@ Resets
 ------
 
 Each reset must be held low for at least 10 ns with every clock running, so that its synchronizer, its own
-pipelines and the flush synchronizers of its peers all see it. The peer side of every crossing sees a reset
-through a synchronized flush request, drops and counts what is in flight, and accepts nothing until both sides
-are out of reset.
+pipelines and the flush synchronizers of its peers all see it. A reset ends for its domain on the third rising
+edge of the domain's clock after the reset port rises, when the synchronized reset is released, and the domain
+takes a transfer from the next edge on. The peer side of every crossing sees a reset through a synchronized
+flush request, drops what is in flight, counts the event (as the table below says), and accepts nothing until
+both sides are out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +618,9 @@ are out of reset.
    * - ``rst_slcN_n``
      - partition N's ``clk_slc`` side: aligners, lock, checkers, the elastic buffer's write side
      - the map and failed flags stay in ``clk_core`` and are reloaded into ``clk_slc`` before the aligners start,
-       with no training; the elastic buffer's read side drops what it holds; the top realigns, dropping what
-       the deskew buffer holds
+       with no training; the elastic buffer's read side drops what it holds, and a slice reset in frame lock
+       counts once in ``LOCK_LOSSES``; the top realigns, dropping what the deskew buffer holds and counting
+       nothing
    * - ``rst_ser_n``
      - the FIFOs' read side and the lane slot counters
      - the FIFOs' write side reports room and drops each forwarded word, counting it in ``LANE_DROPPED``, so
