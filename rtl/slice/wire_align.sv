@@ -1,0 +1,122 @@
+// Bit aligner of one physical wire with marker hunt and wire lock.
+module wire_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,       // slice side has taken its configuration
+  input  logic        hunt,         // every wire hunts again
+  input  logic        slip,         // move from offset o to o - 8
+  input  logic [7:0]  wire_byte,    // this wire's byte in the input register
+  output logic [22:0] stream,       // last 23 bits of the wire, earliest bit highest
+  output logic [7:0]  aligned,
+  output logic        marker,       // marker at the expected word of the frame
+  output logic        skip,         // skip word where a marker may stand
+  output logic        locked,
+  output logic        offset_high   // offset is 8 or more, so a slip is possible
+);
+
+  localparam logic [7:0] MARKER = 8'hE4;
+  localparam logic [7:0] SKIP = 8'h1B;
+
+  logic [7:0]  previous;   // b[n-1]
+  logic [7:0]  oldest;     // b[n-2]
+  logic [23:0] window;
+  logic [23:0] shifted;
+  logic [7:0]  candidate;
+  logic        marker_here;
+  logic        skip_here;
+  logic [7:0]  hunt_match;
+  logic [2:0]  hunt_offset;
+  logic [3:0]  offset;
+  logic [5:0]  count;      // non-skip words since the last marker
+  logic        frame_end;
+  logic        hunting;
+  logic        confirmed;  // two markers seen at the candidate offset
+  logic        slip_hold;
+
+  // WINDOW
+  always_ff @(posedge clk) begin
+    oldest <= previous;
+    previous <= wire_byte;
+  end
+
+  assign window = {oldest, previous, wire_byte};
+  assign stream = window[22:0];
+
+  assign shifted = window << offset;
+  assign candidate = shifted[23:16];
+  assign marker_here = candidate == MARKER;
+  assign skip_here = candidate == SKIP;
+
+  // HUNT AT OFFSETS 8 TO 15
+  for (genvar k = 0; k < 8; k++) begin : g_hunt
+    assign hunt_match[k] = window[15-k -: 8] == MARKER;
+  end
+
+  always_comb begin
+    hunt_offset = 3'd0;
+    for (int k = 7; k >= 0; k--) begin
+      if (hunt_match[k]) begin
+        hunt_offset = 3'(k);
+      end
+    end
+  end
+
+  // OFFSET
+  always_ff @(posedge clk) begin
+    if (hunting && |hunt_match) begin
+      offset <= {1'b1, hunt_offset};
+    end else if (slip) begin
+      offset[3] <= 1'b0;
+    end
+  end
+
+  assign offset_high = offset[3];
+
+  // LOCK STATE
+  assign frame_end = &count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable || hunt) begin
+      hunting <= 1'b1;
+      confirmed <= 1'b0;
+      locked <= 1'b0;
+      count <= 6'd0;
+      slip_hold <= 1'b0;
+      marker <= 1'b0;
+      skip <= 1'b0;
+    end else begin
+      slip_hold <= slip;
+      marker <= !hunting && !slip_hold && frame_end && marker_here;
+      skip <= !hunting && !slip_hold && frame_end && skip_here;
+
+      // A slip shows the last word again for one cycle, so that word is not counted.
+      if (!slip_hold) begin
+        if (hunting) begin
+          if (|hunt_match) begin
+            hunting <= 1'b0;
+            count <= 6'd0;
+          end
+        end else if (!frame_end) begin
+          count <= count + 6'd1;
+        end else if (marker_here) begin
+          count <= 6'd0;
+          confirmed <= !confirmed && !locked;
+          locked <= locked || confirmed;
+        end else if (!skip_here) begin
+          hunting <= 1'b1;
+          confirmed <= 1'b0;
+          locked <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ALIGNED BYTE
+  always_ff @(posedge clk) begin
+    aligned <= candidate;
+  end
+
+  // ASSERTIONS
+  slip_needs_high_offset : assert property (@(posedge clk) disable iff (!rst_n) !slip || (offset[3] && locked));
+
+endmodule
