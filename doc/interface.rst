@@ -364,7 +364,9 @@ lock, then writes each slice's next forwarded marker at address 0 of its deskew 
 written. Slices may be skewed by up to 24 words against each other.
 
 A deskew error is counted in ``DESKEW_ERRORS`` and starts a realignment when a slice leads another by more than
-24 words or holds more than 48 unread words. A realignment clears the deskew buffer, waits for the next marker on
+24 words or holds more than 48 unread words. A slice that is 24 words past its marker while another slice has
+not started restarts the alignment without a count the first time, so that bring-up in skew never counts an
+error, and a second such restart in a row counts a deskew error. A realignment clears the deskew buffer, waits for the next marker on
 all four slices and starts again. A slice that loses frame lock or is reset starts the same realignment. Words in
 the buffer at a realignment are dropped.
 
@@ -436,7 +438,7 @@ wires 0 to 7).
 
 A packet whose CRC fails is dropped and counted in ``CONFIG_CRC_ERRORS``. A packet to address 0 is a no-operation
 and is not counted. A packet whose address bits 15:12 are not 0, or whose block (address bits 11:8) is above 4, or
-whose register has no entry below, is dropped without a count.
+whose register has no entry below, is dropped without an error count (``CONFIG_WRITES`` still counts it).
 
 Address bits 11:8 select the block: 0 is the top, 1 to 4 are partitions 0 to 3. Bits 7:4 must be 0 for a
 partition. Bits 3:0 select the register.
@@ -459,7 +461,8 @@ Registers
 ---------
 
 Counters are 16 bits, saturate at ``16'hFFFF`` and are cleared by their block's ``CONTROL.clear_counters`` and by
-the core reset. A register read shows the value after every write and count of the cycle before.
+the core reset. ``st_data`` follows a change of a top register within 3 ``clk_core`` cycles and of a partition
+register within 4, and a bench samples it no earlier than 8 cycles after the event that it checks.
 
 Top registers (block 0)
 
@@ -623,8 +626,11 @@ both sides are out of reset.
        nothing
    * - ``rst_ser_n``
      - the FIFOs' read side and the lane slot counters
-     - the FIFOs' write side reports room and drops each forwarded word, counting it in ``LANE_DROPPED``, so
-       the deskew read is never held; after the reset each lane starts with a lane marker block in slot 0
+     - the FIFOs' write side reports room and drops each forwarded word, so the deskew read is never held;
+       ``LANE_DROPPED`` counts every word that the reset loses, those already in the FIFOs included; the lanes
+       show idle blocks during the reset and start with a lane marker block in slot 0 after it; the first data
+       block after the reset can differ from the far end's descrambled word in its first 58 bits, because the
+       scrambler moved over the lost words
 
 No port accepts a transfer while the logic behind it is in reset: the elastic buffer writes nothing while either
 of its sides is in reset, the top writes nothing into a slice's deskew buffer while that partition's core side
