@@ -27,6 +27,9 @@ module config_decode (
 
   logic [63:0] packet;
   logic        packet_valid;
+  logic [63:0] partial;
+  logic        partial_valid;
+  logic [15:0] partial_crc;          // CRC over address and the upper data byte
   logic        checked_valid;
   logic        checked_good;
   logic [15:0] checked_address;
@@ -57,11 +60,11 @@ module config_decode (
   logic        dropped_event;
   logic        written_event;
 
-  function automatic logic [15:0] crc16(input logic [47:0] data);
+  function automatic logic [15:0] crc_update(input logic [15:0] crc_in, input logic [23:0] data);
     logic [15:0] crc;
     logic        feedback;
-    crc = 16'hFFFF;
-    for (int i = 47; i >= 0; i--) begin
+    crc = crc_in;
+    for (int i = 23; i >= 0; i--) begin
       feedback = crc[15] ^ data[i];
       crc = {crc[14:0], 1'b0};
       if (feedback) begin
@@ -87,18 +90,26 @@ module config_decode (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
+      partial_valid <= 1'b0;
       checked_valid <= 1'b0;
     end else begin
       packet_valid <= packet_load;
-      checked_valid <= packet_valid;
+      partial_valid <= packet_valid;
+      checked_valid <= partial_valid;
     end
   end
 
   // CRC CHECK
+  // The 48-bit CRC is split over two cycles, because in one it is eleven XOR levels deep.
   always_ff @(posedge clk) begin
-    checked_good <= crc16(packet[63:16]) == packet[15:0];
-    checked_address <= packet[63:48];
-    checked_data <= packet[47:16];
+    partial_crc <= crc_update(16'hFFFF, packet[63:40]);
+    partial <= packet;
+  end
+
+  always_ff @(posedge clk) begin
+    checked_good <= crc_update(partial_crc, partial[39:16]) == partial[15:0];
+    checked_address <= partial[63:48];
+    checked_data <= partial[47:16];
   end
 
   // ADDRESS DECODE
