@@ -13,3 +13,53 @@ sdc = ["constraints/bow_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bow_slice.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and its placed paths to and from the partition (constraints/bow_slice.func.sdc).
+[[timing.port]]
+name = "sl_data*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "eb_*"
+output_ns = [-0.045, 0.12]
+load_ff = 10
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.75]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.75]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the functional ones after synthesis and the chains are stitched after placement"

@@ -21,3 +21,56 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "bow_slice"
+lef = "build/bow_slice/views/bow_slice.lef"
+lib = { slow = "build/bow_slice/views/bow_slice_SS.lib", typical = "build/bow_slice/views/bow_slice_TT.lib", fast = "build/bow_slice/views/bow_slice_FF.lib" }
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.5]
+
+# In shift mode the functional ports keep their functional budgets against clk_test.
+[[timing.port]]
+name = "slc*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ln*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the functional ones after synthesis and the chains are stitched after placement"

@@ -61,6 +61,10 @@ module bow_slice #(
   logic         training;
   logic         prbs_restart;
   logic         map_change;
+  logic         cfg_valid_port;
+  logic [3:0]   cfg_addr_port;
+  logic [31:0]  cfg_wdata_port;
+  logic [3:0]   cfg_rsel_port;
 
   // RESETS
   reset_sync u_slc_reset (
@@ -196,6 +200,23 @@ module bow_slice #(
     .scan_en      (scan_en)
   );
 
+  // CONFIGURATION PORT REGISTERS
+  // The configuration inputs are registered at the east pins, so the top's wire to each band is not in
+  // the same cycle as the register decode.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      cfg_valid_port <= 1'b0;
+    end else begin
+      cfg_valid_port <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    cfg_addr_port <= cfg_addr;
+    cfg_wdata_port <= cfg_wdata;
+    cfg_rsel_port <= cfg_rsel;
+  end
+
   // CONFIGURATION AND STATUS
   slice_config u_config (
     .clk_core        (clk_core),
@@ -203,10 +224,10 @@ module bow_slice #(
     .core_stop       (core_stop),
     .core_flush      (core_flush),
     .core_peer_ok    (core_peer_ok),
-    .cfg_valid       (cfg_valid),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rsel        (cfg_rsel),
+    .cfg_valid       (cfg_valid_port),
+    .cfg_addr        (cfg_addr_port),
+    .cfg_wdata       (cfg_wdata_port),
+    .cfg_rsel        (cfg_rsel_port),
     .sts_rdata       (sts_rdata),
     .sts_lock        (sts_lock),
     .sts_busy        (sts_busy),

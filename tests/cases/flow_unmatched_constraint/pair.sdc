@@ -1,4 +1,3 @@
-# The data input is named din here, which the netlist does not have.
 create_clock -name clk -period 888 [get_ports clk]
 set_input_delay -clock clk 100 [get_ports din]
 set_output_delay -clock clk 100 [get_ports q]

@@ -1,0 +1,219 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.EXPORT_ALL_VARIABLES:
+
+LEVEL ?= bow_slice
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+FLOW_THREADS ?= 6
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+ifeq ($(wildcard flow/$(LEVEL).mk),)
+$(error flow/$(LEVEL).mk is missing: LEVEL names a design with its own settings)
+endif
+include flow/platform.mk
+include flow/$(LEVEL).mk
+
+# DESIGN
+DESIGN_JSON := designs/$(LEVEL).json
+DESIGN_TOP := $(shell $(PYTHON) flow/py/design_json.py top $(DESIGN_JSON))
+RTL_FILES := $(shell $(PYTHON) flow/py/design_json.py files $(DESIGN_JSON))
+ifeq ($(DESIGN_TOP),)
+$(error $(DESIGN_JSON) gives no top module)
+endif
+
+# Until the level's committed functional SDC exists, a hand-kept one under build/ stands in.
+FLOW_SDC ?= $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(BUILD)/fallback.sdc)
+
+# TOOLS
+RUN := flow/scripts/run_step.sh
+OR_TCL = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OR_PY = $(OPENROAD) -python -no_splash -threads $(FLOW_THREADS) -exit
+STAMP := flow/scripts/stamp.sh
+
+# Values of every variable with one of the given prefixes, one a line, for a stage's stamp.
+define newline
+
+
+endef
+stage_settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)=$($(v))$(newline))
+tool_versions := $(shell $(OPENROAD) -version 2>/dev/null; $(YOSYS) -V 2>/dev/null)
+
+# A stage's stamp holds the hash of its input files and settings, and is rewritten only when that
+# hash changes, so that a fresh checkout with new file dates redoes nothing.
+$(shell mkdir -p $(BUILD) $(LOGS) $(REPORTS))
+define stamp_rule
+$(BUILD)/$(1).stamp: FORCE | $(2)
+	$$(file >$$@.settings,$$(call stage_settings,$(3))tools=$(tool_versions))
+	@$(STAMP) $$@ $$@.settings $(4)
+endef
+
+.PHONY: help synth floorplan pdn global place views image flow all ci-flow test-flow-checks clean-level FORCE
+FORCE:
+
+help:
+	@echo "make synth|floorplan|pdn|global|place|views|image LEVEL=$(LEVEL)"
+	@echo "make flow LEVEL=...      every stage of the level from committed files"
+	@echo "make ci-flow             bow_slice through global placement, with the flow checks"
+	@echo "make test-flow-checks    each flow check on its bad input under tests/cases"
+
+# KIT COPIES
+$(KIT_LIB_COPY)/%.lib:
+	@mkdir -p $(@D)
+	@if [[ -f $(KIT_LIB_SOURCE)/$*.lib.gz ]]; then gzip -dc $(KIT_LIB_SOURCE)/$*.lib.gz > $@.tmp; \
+	else cp $(KIT_LIB_SOURCE)/$*.lib $@.tmp; fi
+	@mv $@.tmp $@
+
+kit-libs: $(KIT_LIBS_SS) $(KIT_LIBS_TT) $(KIT_LIBS_FF)
+.PHONY: kit-libs
+
+# SYNTHESIS
+# The design JSON counts through the top and RTL list that it gives, so bench edits redo nothing.
+SYNTH_FILES = flow/scripts/synth.tcl flow/scripts/synth_report.tcl $(RTL_FILES) $(SYNTH_EXTRA_FILES)
+$(eval $(call stamp_rule,1_synth,$(KIT_LIBS_SS),SYNTH_ KIT_ DESIGN_ RTL_,$(SYNTH_FILES)))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL file that exists"; exit 1; }
+	TMPDIR=/tmp TERM=xterm $(RUN) $(LOGS)/1_synth.log $(YOSYS) -c flow/scripts/synth.tcl
+	mv $(BUILD)/1_synth.tmp.v $@
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN
+# Link, scan replacement, outline with rows and taps, then pins.
+FLOORPLAN_FILES = $(BUILD)/1_synth.v flow/scripts/load.tcl flow/scripts/link.tcl flow/py/scan_replace.py \
+  flow/py/flowdb.py flow/scripts/floorplan.tcl flow/scripts/floorplan_$(LEVEL).tcl flow/py/pins.py flow/py/pins_$(LEVEL).py \
+  $(FLOORPLAN_EXTRA_FILES)
+$(eval $(call stamp_rule,2_floorplan,$(BUILD)/1_synth.v,FLOORPLAN_ SCAN_ KIT_ DESIGN_ FLOW_THREADS,$(FLOORPLAN_FILES)))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(RUN) $(LOGS)/2_1_link.log $(OR_TCL) flow/scripts/link.tcl
+	$(RUN) $(LOGS)/2_2_scan_replace.log $(OR_PY) flow/py/scan_replace.py $(BUILD)/2_1_link.odb $(BUILD)/2_2_scan.odb
+	$(RUN) $(LOGS)/2_3_floorplan.log $(OR_TCL) flow/scripts/floorplan.tcl
+	$(RUN) $(LOGS)/2_4_pins.log $(OR_PY) flow/py/pins_$(LEVEL).py $(BUILD)/2_3_floorplan.odb $(BUILD)/2_4_pins.odb
+	mv $(BUILD)/2_4_pins.odb $@
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# POWER GRID
+PDN_FILES = $(BUILD)/2_floorplan.odb flow/scripts/load.tcl flow/scripts/pdn.tcl flow/scripts/supply_connect.tcl \
+  flow/scripts/pdn_$(LEVEL).tcl
+$(eval $(call stamp_rule,3_pdn,$(BUILD)/2_floorplan.odb,PDN_ KIT_ FLOW_THREADS,$(PDN_FILES)))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
+	$(RUN) $(LOGS)/3_pdn.log $(OR_TCL) flow/scripts/pdn.tcl
+	mv $(BUILD)/3_pdn.tmp.odb $@
+
+pdn: $(BUILD)/3_pdn.odb
+
+# PLACEMENT
+# Global placement, then scan chains by location, then repair and legal placement.
+GLOBAL_FILES = $(BUILD)/3_pdn.odb $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/global_place.tcl \
+  flow/py/scan_stitch.py flow/py/flowdb.py
+$(eval $(call stamp_rule,4_global,$(BUILD)/3_pdn.odb,PLACE_ ROUTE_ SCAN_ KIT_ FLOW_SDC FLOW_THREADS,$(GLOBAL_FILES)))
+
+$(BUILD)/4_2_scan.odb: $(BUILD)/4_global.stamp
+	$(RUN) $(LOGS)/4_1_global.log $(OR_TCL) flow/scripts/global_place.tcl
+	$(RUN) $(LOGS)/4_2_scan_stitch.log $(OR_PY) flow/py/scan_stitch.py $(BUILD)/4_1_global.odb $(BUILD)/4_2_scan.tmp.odb
+	mv $(BUILD)/4_2_scan.tmp.odb $@
+
+global: $(BUILD)/4_2_scan.odb
+
+PLACE_FILES = $(BUILD)/4_2_scan.odb $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/timing_report.tcl
+$(eval $(call stamp_rule,4_place,$(BUILD)/4_2_scan.odb,PLACE_ ROUTE_ KIT_ FLOW_SDC FLOW_THREADS,$(PLACE_FILES)))
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
+	$(RUN) $(LOGS)/4_3_place.log $(OR_TCL) flow/scripts/place.tcl
+	mv $(BUILD)/4_place.tmp.odb $@
+
+place: $(BUILD)/4_place.odb
+
+# VIEWS FOR THE LEVEL ABOVE
+# One session a corner, because a session with several corners gives every view the slow clock-to-output.
+VIEWS := $(BUILD)/views
+VIEWS_FILES = $(BUILD)/4_place.odb $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/views.tcl
+$(eval $(call stamp_rule,5_views,$(BUILD)/4_place.odb $(KIT_LIBS_TT) $(KIT_LIBS_FF),VIEWS_ KIT_ FLOW_SDC,$(VIEWS_FILES)))
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/5_views.stamp
+	@mkdir -p $(VIEWS)
+	for corner in $(KIT_CORNERS); do \
+	  FLOW_CORNER=$$corner $(RUN) $(LOGS)/5_views_$$corner.log $(OR_TCL) flow/scripts/views.tcl; \
+	done
+	mv $(VIEWS)/$(DESIGN_TOP).tmp.lef $@
+
+views: $(VIEWS)/$(DESIGN_TOP).lef
+
+# LAYOUT PICTURE
+IMAGE_FILES = $(BUILD)/4_place.odb flow/scripts/write_def.tcl flow/py/layout_image.py
+$(eval $(call stamp_rule,6_image,$(BUILD)/4_place.odb,KIT_ FLOW_EXTRA_LEFS,$(IMAGE_FILES)))
+
+$(BUILD)/$(DESIGN_TOP)_place.png: $(BUILD)/6_image.stamp
+	$(RUN) $(LOGS)/6_image_def.log $(OR_TCL) flow/scripts/write_def.tcl
+	$(RUN) $(LOGS)/6_image.log $(KLAYOUT) -zz -r flow/py/layout_image.py \
+	  -rd def_file=$(BUILD)/4_place.def -rd png=$@.tmp.png -rd tech_lef=$(KIT_TECH_LEF) \
+	  -rd cell_lefs="$(KIT_CELL_LEFS) $(FLOW_EXTRA_LEFS)" -rd width=900 -rd height=1800
+	mv $@.tmp.png $@
+
+image: $(BUILD)/$(DESIGN_TOP)_place.png
+
+# WHOLE LEVEL
+flow all: place views image
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement with the committed SDC, then the flow checks.
+ci-flow:
+	@test -f constraints/bow_slice.func.sdc || { echo "ci-flow: constraints/bow_slice.func.sdc is missing"; exit 1; }
+	$(MAKE) global LEVEL=bow_slice FLOW_SDC=constraints/bow_slice.func.sdc
+	$(MAKE) flow-checks LEVEL=bow_slice FLOW_SDC=constraints/bow_slice.func.sdc
+
+flow-checks:
+	CHECK_DB=$(BUILD)/4_2_scan.odb CHECK_SDC=$(FLOW_SDC) \
+	  $(RUN) $(LOGS)/ci_checks.log $(OR_TCL) flow/scripts/check_flow.tcl
+.PHONY: flow-checks
+
+# Every flow check must fail on its bad input.
+FLOW_CASES := $(sort $(wildcard tests/cases/flow_*))
+test-flow-checks: $(KIT_LIBS_SS)
+	@mkdir -p build/flow_cases
+	for case in $(FLOW_CASES); do flow/scripts/run_flow_case.sh $$case build/flow_cases; done
+	@echo "$(words $(FLOW_CASES)) passed, 0 failed"
+
+# The project's own floorplan and scan check, with the flow's settings of the level.
+FLOORPLAN_CHECK_DB ?= $(BUILD)/4_2_scan.odb
+floorplan-check:
+	$(RUN) $(LOGS)/floorplan_check.log $(OR_PY) scripts/check_floorplan.py $(FLOORPLAN_CHECK_DB)
+.PHONY: floorplan-check
+
+# Every floorplan check must fail on its bad input, with the settings of the case's level.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
+test-floorplan-checks:
+	for case in $(FLOORPLAN_CASES); do \
+	  level=$$(sed -n 's/^LEVEL=//p' $$case/case.env); \
+	  $(MAKE) -s floorplan-case LEVEL=$$level FLOORPLAN_CASE=$$case; \
+	done
+	@echo "$(words $(FLOORPLAN_CASES)) passed, 0 failed"
+
+floorplan-case:
+	flow/scripts/run_floorplan_case.sh $(FLOORPLAN_CASE) build/floorplan_cases
+.PHONY: test-floorplan-checks floorplan-case
+
+# REFERENCE MODEL AND PROTOCOL MODELS
+vectors:
+	$(PYTHON) model/gen_vectors.py
+.PHONY: vectors
+
+-include model/murphi/model.mk
+
+# LANDING CHECKS
+ci:
+	bash scripts/ci.sh
+.PHONY: ci
+
+clean-level:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.stamp $(BUILD)/*.settings $(BUILD)/logs $(BUILD)/reports $(VIEWS)

@@ -1,0 +1,73 @@
+# PARTITION AND MACRO VIEWS
+# The partition's abstract and timing views come from its own run. Until its abstract exists, an outline of
+# the plan's estimate (52 x 104 um, pins on the sides that the plan gives) stands in.
+PARTITION_VIEWS := build/bow_slice/views
+PARTITION_ESTIMATE := $(BUILD)/bow_slice_estimate.lef
+PARTITION_LEF := $(firstword $(wildcard $(PARTITION_VIEWS)/bow_slice.lef) $(PARTITION_ESTIMATE))
+MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS := $(KIT_LIB_SOURCE)/fakeregfile_64x64.lib $(KIT_LIB_SOURCE)/fakeregfile_128x64.lib
+FLOW_EXTRA_LEFS := $(MACRO_LEFS) $(PARTITION_LEF)
+FLOW_EXTRA_LIBS_SS := $(MACRO_LIBS) $(wildcard $(PARTITION_VIEWS)/bow_slice_SS.lib)
+FLOW_EXTRA_LIBS_TT := $(MACRO_LIBS) $(wildcard $(PARTITION_VIEWS)/bow_slice_TT.lib)
+FLOW_EXTRA_LIBS_FF := $(MACRO_LIBS) $(wildcard $(PARTITION_VIEWS)/bow_slice_FF.lib)
+
+ifeq ($(PARTITION_LEF),$(PARTITION_ESTIMATE))
+$(shell mkdir -p $(BUILD) && $(PYTHON) flow/py/estimate_lef_pisgah_bow.py $(PARTITION_ESTIMATE))
+endif
+
+# SYNTHESIS
+# The partition is hardened on its own, so the top keeps it as a black box.
+SYNTH_CLOCK_PERIOD_PS := 833
+SYNTH_ABC_DRIVER = BUFx2_ASAP7_75t_$(KIT_VT_TAG)
+SYNTH_ABC_LOAD_FF := 3.9
+SYNTH_BLACKBOXES := bow_slice
+SYNTH_KEEP_UNITS := 1
+SYNTH_PARAMETERS :=
+SYNTH_EXTRA_LIBS := $(MACRO_LIBS)
+SYNTH_EXTRA_FILES :=
+
+# FLOORPLAN
+# The die is derived from the partition outline and the bands east of it in floorplan_pisgah_bow.tcl.
+# West strip: rows for the port buffers and slice clock muxes, wide enough for the stock tap insertion.
+# Halo: a keep-out around every partition and macro, no narrower than the tap insertion's own row cut (2 um).
+# Channel: between stacked partitions, their two halos. Nothing of the top's crosses a band at its west end.
+# Encoder segment: rows between the deskew and FIFO macro columns of each band.
+# South strip: rows for the configuration decode and status under slice 0.
+FLOORPLAN_CORE_MARGIN := 1.08
+FLOORPLAN_HALO := 2.16
+FLOORPLAN_WEST_STRIP := 14.04
+FLOORPLAN_CHANNEL := 4.32
+FLOORPLAN_ENCODER_SEGMENT := 14.04
+FLOORPLAN_SOUTH_STRIP := 12.96
+FLOORPLAN_NORTH_STRIP := 2.16
+FLOORPLAN_PIN_LAYER := M4
+FLOORPLAN_SOUTH_PIN_LAYER := M5
+FLOORPLAN_EXTRA_FILES := flow/py/pins.py $(PARTITION_LEF)
+
+# SCAN
+# Four chains of the top's own on scan_in[19:16] and scan_out[19:16]. The partitions' chains pass through.
+SCAN_IN := scan_in
+SCAN_OUT := scan_out
+SCAN_ENABLE := scan_en
+SCAN_BITS := 16 17 18 19
+SCAN_SYNC_FIRST := *.meta*
+SCAN_CLOCK_PINS := CLK A A1
+
+# POWER GRID
+# Straps on M5 and M6 over the top's rows, M7 straps over everything, joined to the partitions' M6 pins.
+PDN_PIN_LAYER := M7
+PDN_STRAP_PITCH := 5.4
+PDN_TOP_WIDTH := 0.544
+PDN_TOP_PITCH := 10.8
+PDN_TOP_OFFSET := 2.7
+PDN_FEED_PITCH := 21.6
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+PLACE_TIMING_DRIVEN := 1
+PLACE_ROUTABILITY_DRIVEN := 1
+PLACE_OCV_DERATE := 0.05
+PLACE_TIE_SEPARATION := 0
+
+# ROUTING
+ROUTE_TOP_LAYER := M7

@@ -1,0 +1,229 @@
+import collections
+import math
+import sys
+
+import odb
+
+import flowdb
+
+
+def clock_source(iterm, trace_pins):
+    """Input port that a clock pin traces back to, through clock gates, buffers and muxes."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return flowdb.plain_name(ports[0])
+        output = flowdb.driver(net)
+        if output is None:
+            return None
+        inst = output.getInst()
+        for pin in trace_pins:
+            source = inst.findITerm(pin)
+            if source is not None and source.isInputSignal():
+                net = source.getNet()
+                break
+        else:
+            return None
+    return None
+
+
+def successor(flop, out_pin, data_pin):
+    """The flop whose data input the given flop drives, through at most three buffers or inverters."""
+    found = set()
+    nets = [flop.findITerm(out_pin).getNet()]
+    for _ in range(4):
+        following = []
+        for net in nets:
+            if net is None:
+                continue
+            for sink in flowdb.sinks(net):
+                inst = sink.getInst()
+                master = inst.getMaster()
+                if sink.getMTerm().getName() == data_pin and inst.findITerm(out_pin) is not None:
+                    found.add(inst.getName())
+                elif flowdb.is_repeater(master):
+                    following.append(inst.getFirstOutput().getNet())
+        nets = following
+    return found
+
+
+def is_tie_or_buffer(inst):
+    master = inst.getMaster()
+    return flowdb.is_tie(master) or flowdb.is_repeater(master)
+
+
+def prune(net):
+    """Remove ties and buffers left driving nothing once a port has been taken off their net."""
+    while net is not None and not net.getBTerms() and not flowdb.sinks(net):
+        output = flowdb.driver(net)
+        if output is None or not is_tie_or_buffer(output.getInst()):
+            break
+        inst = output.getInst()
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        print(f"removed {inst.getMaster().getName()} {inst.getName()}, left without a load")
+        odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+        net = inputs[0] if inputs else None
+
+
+def snake(items, location, width, height):
+    """Boustrophedon order over horizontal strips, south to north."""
+    strips = max(1, round(math.sqrt(len(items) / 2.0 * height / max(width, 1))))
+    strip_height = height / strips
+    ordered = []
+    for index in range(strips):
+        strip = [item for item in items if min(int(location[item][1] / strip_height), strips - 1) == index]
+        strip.sort(key=lambda item: location[item][0], reverse=bool(index % 2))
+        ordered.extend(strip)
+    return ordered
+
+
+def share(counts, chains):
+    """Chains for each domain in proportion to its flops, at least one each (largest remainder)."""
+    total = sum(counts.values())
+    exact = {domain: chains * count / total for domain, count in counts.items()}
+    given = {domain: max(1, int(value)) for domain, value in exact.items()}
+    while sum(given.values()) < chains:
+        domain = max(exact, key=lambda name: exact[name] - given[name])
+        given[domain] += 1
+    while sum(given.values()) > chains:
+        domain = max((name for name in given if given[name] > 1), key=lambda name: given[name] - exact[name])
+        given[domain] -= 1
+    return given
+
+
+def main():
+    design, block = flowdb.open_block(sys.argv[1])
+    dbu = block.getDbUnitsPerMicron()
+    scan_prefix = flowdb.settings("KIT_SCAN_REPLACE").split(":")[1]
+    in_pin = flowdb.settings("KIT_SCAN_IN_PIN")
+    out_pin = flowdb.settings("KIT_SCAN_OUT_PIN")
+    enable_pin = flowdb.settings("KIT_SCAN_ENABLE_PIN")
+    clock_pin = flowdb.settings("KIT_CLOCK_PIN")
+    trace_pins = flowdb.settings("SCAN_CLOCK_PINS").split()
+    sync_first = flowdb.settings("SCAN_SYNC_FIRST").split()
+    bits = [int(bit) for bit in flowdb.settings("SCAN_BITS").split()]
+    scan_in = flowdb.settings("SCAN_IN")
+    scan_out = flowdb.settings("SCAN_OUT")
+    enable_net = block.findNet(flowdb.settings("SCAN_ENABLE"))
+    if enable_net is None:
+        flowdb.fail("the scan enable port has no net")
+
+    # FLOPS AND THEIR DOMAINS
+    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith(scan_prefix)}
+    if not flops:
+        flowdb.fail("no scan flops")
+    domain = {}
+    for name, inst in flops.items():
+        source = clock_source(inst.findITerm(clock_pin), trace_pins)
+        if source is None:
+            flowdb.fail(f"the clock of {flowdb.plain_name(inst)} traces to no input port")
+        domain[name] = source
+        if inst.getPlacementStatus() not in ("PLACED", "FIXED", "LOCKED", "FIRM"):
+            flowdb.fail(f"{flowdb.plain_name(inst)} is not placed")
+
+    # SYNCHRONIZER PAIRS
+    # A first stage is followed in its chain by its own second stage, so that it feeds nothing else
+    # and never ends a chain.
+    follower = {}
+    for name, inst in flops.items():
+        if flowdb.matches(name, sync_first):
+            found = successor(inst, out_pin, "D")
+            if len(found) != 1 or next(iter(found)) not in flops:
+                flowdb.fail(f"synchronizer first stage {flowdb.plain_name(inst)} has no single second stage")
+            follower[name] = next(iter(found))
+    followers = set(follower.values())
+    if set(follower) & followers:
+        flowdb.fail("a synchronizer second stage is also matched as a first stage")
+
+    # CHAINS BY DOMAIN AND LOCATION
+    die = block.getDieArea()
+    location = {}
+    for name, inst in flops.items():
+        box = inst.getBBox()
+        location[name] = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+    items_by_domain = collections.defaultdict(list)
+    for name in flops:
+        if name not in followers:
+            items_by_domain[domain[name]].append(name)
+    counts = collections.Counter(domain.values())
+    if len(counts) > len(bits):
+        flowdb.fail(f"{len(counts)} clock domains for {len(bits)} chains")
+    given = share(counts, len(bits))
+
+    chains = []
+    for source in sorted(counts):
+        ordered = snake(items_by_domain[source], location, die.dx() / dbu, die.dy() / dbu)
+        expanded = []
+        for item in ordered:
+            expanded.append([item] + ([follower[item]] if item in follower else []))
+        size = counts[source] / given[source]
+        domain_chains = [[]]
+        for group in expanded:
+            if len(domain_chains[-1]) >= size and len(domain_chains) < given[source]:
+                domain_chains.append([])
+            domain_chains[-1].extend(group)
+        chains.extend((source, chain) for chain in domain_chains)
+
+    # STITCHING
+    rows = []
+    for bit, (source, chain) in zip(bits, chains):
+        head = block.findBTerm(f"{scan_in}[{bit}]")
+        tail = block.findBTerm(f"{scan_out}[{bit}]")
+        if head is None or tail is None:
+            flowdb.fail(f"no port {scan_in}[{bit}] or {scan_out}[{bit}]")
+        net = head.getNet()
+        if net is None:
+            net = flowdb.new_net(block, f"{scan_in}[{bit}]")
+            head.connect(net)
+        wire = 0.0
+        for index, name in enumerate(chain):
+            inst = flops[name]
+            inst.findITerm(in_pin).connect(net)
+            if inst.findITerm(enable_pin).getNet() is None:
+                inst.findITerm(enable_pin).connect(enable_net)
+            out = inst.findITerm(out_pin)
+            net = out.getNet()
+            if net is None:
+                net = flowdb.new_net(block, f"scan_{bit}_{index}")
+                out.connect(net)
+            if index:
+                previous = location[chain[index - 1]]
+                wire += abs(location[name][0] - previous[0]) + abs(location[name][1] - previous[1])
+        if flowdb.matches(chain[-1], sync_first):
+            flowdb.fail(f"chain {bit} ends on a synchronizer first stage")
+        tie_net = tail.getNet()
+        tail.disconnect()
+        tail.connect(net)
+        prune(tie_net)
+        rows.append((bit, source, chain, wire))
+
+    # CHECKS
+    for name, inst in flops.items():
+        if inst.findITerm(in_pin).getNet() is None or inst.findITerm(enable_pin).getNet() != enable_net:
+            flowdb.fail(f"{flowdb.plain_name(inst)} is left out of the chains")
+    if sum(len(chain) for _, _, chain, _ in rows) != len(flops):
+        flowdb.fail("a flop sits in two chains")
+
+    # REPORT
+    lines = [f"chains {len(rows)}, scan flops {len(flops)}, synchronizer pairs kept together {len(follower)}", ""]
+    lines.append(f"{'bit':>3} {'domain':<12} {'flops':>6} {'wire_um':>9}  first -> last")
+    for bit, source, chain, wire in rows:
+        lines.append(f"{bit:>3} {source:<12} {len(chain):>6} {wire:>9.0f}  "
+                     f"{flowdb.plain_name(flops[chain[0]])} -> {flowdb.plain_name(flops[chain[-1]])}")
+    summary = "\n".join(lines)
+    print(summary)
+    with open(f"{flowdb.settings('REPORTS')}/scan_chains.txt", "w") as handle:
+        handle.write(summary + "\n\n")
+        for bit, source, chain, _ in rows:
+            handle.write(f"chain {bit} {source} {scan_in}[{bit}] -> {scan_out}[{bit}]\n")
+            handle.writelines(f"  {flowdb.plain_name(flops[name])}\n" for name in chain)
+
+    flowdb.write_block(design, sys.argv[2])
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,28 @@
+set db $::env(BUILD)/4_place.odb
+source flow/scripts/load.tcl
+set views $::env(BUILD)/views
+set top $::env(DESIGN_TOP)
+
+# SDC WITHOUT DRIVING CELLS
+# write_timing_model would count the clock port's driving cell into every arc, so the views are
+# written from a copy of the SDC without set_driving_cell.
+set source [open $::env(FLOW_SDC) r]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+set copy [open $views/$top.views.sdc w]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $copy $line
+  }
+}
+close $copy
+read_sdc $views/$top.views.sdc
+estimate_parasitics -placement
+
+# TIMING MODEL OF THIS CORNER
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+
+# ABSTRACT
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.tmp.lef
+}

@@ -1,0 +1,2 @@
+read_db $::env(BUILD)/4_place.odb
+write_def $::env(BUILD)/4_place.def

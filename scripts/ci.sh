@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Runs the landing checks, several side by side, and prints one line per check and a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+declare -A started
+names=()
+
+run_step() {
+  local name=$1
+  shift
+  names+=("$name")
+  ( "$@" >"$LOGS/$name.log" 2>&1; echo $? >"$LOGS/$name.rc" ) &
+  started[$name]=$!
+}
+
+wait_step() {
+  wait "${started[$1]}" 2>/dev/null || true
+}
+
+# FUNCTION AND LOCK
+run_step lock signoff lock
+run_step model python3 -m pytest -q model
+run_step eb_depths bash tests/eb_depths/run.sh
+run_step bench_bow_slice signoff run signoff/bow_slice.toml -j 2 --only lock,design,bench \
+  --out build/ci/signoff_bow_slice
+run_step bench_pisgah_bow signoff run signoff/pisgah_bow.toml -j 2 --only lock,design,bench \
+  --out build/ci/signoff_pisgah_bow
+
+# FLOW THROUGH GLOBAL PLACEMENT
+run_step flow_checks_bad_inputs make test-flow-checks
+run_step floorplan_checks_bad_inputs make test-floorplan-checks
+run_step flow_bow_slice make ci-flow
+wait_step flow_bow_slice
+if [ "$(cat "$LOGS/flow_bow_slice.rc")" = 0 ]; then
+  run_step floorplan_bow_slice make floorplan-check LEVEL=bow_slice
+  run_step early_bow_slice signoff run signoff/bow_slice.toml -j 2 --early build/bow_slice/4_2_scan.odb \
+    --out build/ci/early_bow_slice
+fi
+# The top's early run judges the paths into the partitions on the placed partition's views.
+run_step synth_pisgah_bow bash -c "make synth LEVEL=pisgah_bow && make views LEVEL=bow_slice"
+wait_step synth_pisgah_bow
+if [ "$(cat "$LOGS/synth_pisgah_bow.rc")" = 0 ]; then
+  run_step early_pisgah_bow signoff run signoff/pisgah_bow.toml -j 2 --early build/pisgah_bow/1_synth.v \
+    --out build/ci/early_pisgah_bow
+fi
+
+wait
+
+# SUMMARY
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  rc=$(cat "$LOGS/$name.rc" 2>/dev/null || echo missing)
+  if [ "$rc" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (exit $rc), last lines of $LOGS/$name.log:"
+    tail -n 30 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+done
+for check in flow_bow_slice synth_pisgah_bow; do
+  if [ "$(cat "$LOGS/$check.rc" 2>/dev/null)" != 0 ]; then
+    echo "FAIL the checks that need $check did not run"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
