@@ -363,9 +363,10 @@ The top aligns the four slices on their markers into one 512-bit word: bits ``12
 lock, then writes each slice's next forwarded marker at address 0 of its deskew buffer, and the top forwards aligned words from the first address 0 that every slice has
 written. Slices may be skewed by up to 24 words against each other.
 
-A deskew error is counted in ``DESKEW_ERRORS`` and starts a realignment when a slice leads another by more than
-24 words or holds more than 48 unread words. A slice that is 24 words past its marker while another slice has
-not started restarts the alignment without a count the first time, so that bring-up in skew never counts an
+A deskew error is counted in ``DESKEW_ERRORS`` and starts a realignment when a slice's deskew write count leads
+another's by more than 28 words or a slice holds more than 48 unread words. The 28 words are the 24 words of
+skew allowed at the pins and 4 words by which the elastic buffers' fill and their skip deletion can move the
+write counts apart. A slice that is 28 words past its marker while another slice has not started restarts the alignment without a count the first time, so that bring-up in skew never counts an
 error, and a second such restart in a row counts a deskew error. A realignment clears the deskew buffer, waits for the next marker on
 all four slices and starts again. A slice that loses frame lock or is reset starts the same realignment. Words in
 the buffer at a realignment are dropped.
@@ -652,7 +653,7 @@ Where requests meet
    * - packet for a partition whose slice side is in reset
      - dropped and counted, because ``sts_busy`` is high until the reload ends
    * - packet writes a counter's ``clear_counters`` in the cycle that the counter counts
-     - the clear wins, and the count is lost
+     - the clear wins, and the count is lost; the clearing packet itself is not counted in ``CONFIG_WRITES``
    * - write 1 to an ``ERROR_FLAGS`` bit in the cycle that the same error occurs
      - the flag stays set
    * - write and read of one deskew entry

@@ -193,7 +193,7 @@ module config_decode (
     end else begin
       crc_event <= bad_crc;
       dropped_event <= write_dropped;
-      written_event <= good && checked_address != 16'h0000;
+      written_event <= good && checked_address != 16'h0000 && !clear_counters;
     end
   end
 

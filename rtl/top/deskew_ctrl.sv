@@ -1,7 +1,7 @@
 // Deskew read control with a read pointer per band, the occupancy and lead checks and realignment.
 module deskew_ctrl #(
   parameter int MAX_OCCUPANCY = 48,
-  parameter int MAX_LEAD = 24
+  parameter int MAX_LEAD = 28             // 24 words of skew at the pins, 4 of elastic-buffer fill and skip timing
 ) (
   input  logic            clk,
   input  logic            rst_n,
