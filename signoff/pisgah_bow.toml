@@ -74,3 +74,56 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the functional ones after synthesis and the chains are stitched after placement"
+
+# MUTANTS
+# The partition is a hardened block with its own bench, and its modules are mutated in its own sign-off
+# run (signoff/bow_slice.toml). Here they are simulated as written, so that the top's draw falls on the
+# top's own logic.
+[[mutants.keep]]
+module = "bow_slice"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "wire_align"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "wire_remap"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "dbi_restore"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "frame_sync"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "frame_crc"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "prbs_check"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "elastic_buffer"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "slice_config"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "config_receive"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "event_crossing"
+reason = "partition module, mutated in the partition's own sign-off run"
+
+[[mutants.keep]]
+module = "crossing_flush"
+reason = "partition module, mutated in the partition's own sign-off run"
+

@@ -1,0 +1,325 @@
+Pisgah-BoW specification
+========================
+
+Pisgah-BoW is the chiplet-to-serial half of one link of the extender. It takes four Bunch of Wires slices from the
+compute chiplet's PHYs, aligns, checks and deskews them, and sends the traffic as eight scrambled 64b/66b-style
+lanes to the serial transmitters on the east edge. It is built in ASAP7 as four copies of one hardened slice
+partition, ``bow_slice``, under a top level, ``pisgah_bow``, that holds the deskew buffer, the lane encoders, the
+rate-match FIFOs, the PCS transmit logic and the configuration and status logic.
+
+The behaviour at the ports, the word and frame formats and the registers are defined in the interface note
+(Pisgah-BoW interface). This document is the plan: the pipeline, the memories, the clocks, the floorplan and the
+sizes and margins that follow from them.
+
+Normal operation
+----------------
+
+After the resets the far end sends PRBS-15 on every wire, and each partition checks every wire and chooses a
+map that moves at most one failed wire onto the spare. The far end then sends 64-word frames. Each partition
+aligns every wire to the word boundary, remaps, undoes DBI, finds the frame marker, checks the frame CRC and
+sequence, and crosses into ``clk_core`` through its elastic buffer, which drops the skip words. The top writes
+each slice's words into its deskew buffer so that every marker lands at address 0, and reads all four slices at
+one shared address as one 512-bit word per ``clk_core`` cycle. Configuration frames are consumed there and their
+packets written into the registers. Every other word is split into eight 64-bit blocks, scrambled, and queued in
+the eight rate-match FIFOs, which the PCS transmit units drain at ``clk_ser``, adding a lane marker in every 32nd
+slot and idles where a FIFO is empty.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - slice partition
+     - ``bow_slice``
+     - ``u_slice0`` .. ``u_slice3``
+     - 20,000 each
+   * - top
+     - ``pisgah_bow``
+     -
+     - 15,000 of its own, 16 macros
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - SDC period
+     - used by
+   * - ``clk_core``
+     - chip PLL
+     - 1.125 GHz
+     - 888 ps
+     - top, partition read side
+   * - ``clk_slc0`` .. ``clk_slc3``
+     - each slice's forwarded clock after the PHY's 8:1 deserializer
+     - 1.125 GHz ±300 ppm
+     - 888 ps
+     - partition write side (``clk_slc``)
+   * - ``clk_ser``
+     - serial transmit PLL
+     - 1.2 GHz
+     - 833 ps
+     - PCS transmit, FIFO read side
+   * - ``clk_test``
+     - tester
+     - 200 MHz
+     - 5,000 ps
+     - scan shift
+
+The functional clocks are asynchronous to each other. The modes are ``func`` and ``shift``. At the top each
+functional clock passes a clock mux that selects ``clk_test`` when ``test_mode`` is 1, so in ``shift`` every
+register is on ``clk_test``. The partition has no muxes, and its ``shift`` constraints put ``clk_test`` on both of
+its clock ports.
+
+Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer. The
+kit's scan flip-flops have no asynchronous reset, so functional registers use the synchronized reset
+synchronously and only the reset synchronizers are asynchronous cells, outside the scan chains. In ``test_mode``
+the synchronizers pass the reset ports through.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - unit
+     - work
+   * - 1
+     - slc
+     - ``bow_slice`` input register
+     - capture ``sl_data`` at the west edge
+   * - 2
+     - slc
+     - ``wire_align`` x19
+     - select the aligned byte from the 24-bit window
+   * - 3
+     - slc
+     - ``wire_remap``, ``dbi_restore``
+     - select 18 logical wires from 19, recognize marker and skip, undo DBI
+   * - 4
+     - slc
+     - ``frame_sync``, ``elastic_buffer`` write
+     - classify the word and write the entry
+   * -
+     - slc
+     - ``frame_crc``, ``prbs_check`` x19
+     - beside the data path, not in the latency
+   * - 5, 6
+     - core
+     - ``elastic_buffer``
+     - write position synchronizer
+   * - 7
+     - core
+     - ``elastic_buffer`` read
+     - entry to the ``eb_`` port registers
+   * - 8
+     - core
+     - ``deskew_buffer``
+     - macro write
+   * - 9
+     - core
+     - ``deskew_ctrl``
+     - read address to all eight deskew macros
+   * - 10
+     - core
+     - ``lane_scrambler`` x8
+     - register the read data, scramble
+   * - 11
+     - core
+     - ``rate_fifo`` x8
+     - FIFO macro write
+   * - ser
+     - ser
+     - ``pcs_tx`` x8
+     - FIFO read, block selection, output register
+
+The latency from the slice pins to the deskew write is at most 11 ``clk_core`` cycles at minimum elastic-buffer
+fill. With every wire at a lag of 0 each aligner locks at offset 8, which takes the byte one word back, so the
+partition spends five ``clk_slc`` edges from the pins to the entry write (input register, window, aligned byte,
+remap and DBI, entry). Two synchronizer edges and the read into the ``eb_`` registers follow in ``clk_core``, and
+the top writes the macro on the next edge. The partition bench measures 8 cycles, and 9 when the write position
+resolves a cycle late in the synchronizer or when the wires straddle a byte boundary and move 8 bits older.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - clocks
+     - placement
+   * - deskew buffer
+     - ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 8
+     - ``clk_core`` on both ports
+     - column east of each partition, pins facing east
+   * - rate-match FIFO
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 8
+     - write ``clk_core``, read ``clk_ser``
+     - column near the east edge, pins facing the encoders
+
+Every macro sits behind a wrapper (``regfile_64x64``, ``regfile_128x64``) with a simulation model of our own,
+because the kit's model has other ports than its LEF and Liberty. The macros' Liberty is typical-only (218 ps
+clock to data, 50 ps setup and hold), so they carry a 10% derate, and every figure that rests on them is marked
+as an estimate. Power counts 2 mW for each 64x64 macro and 3 mW for each 128x64 macro.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+The top forwards one 512-bit word per ``clk_core`` cycle, 512 x 1.125 GHz = 576 Gb/s. A slice delivers a word
+per ``clk_slc`` cycle less its skip words, at most 1.125 GHz x (1 + 300 ppm) x 1,023/1,024 = 1.12424 G words/s,
+which the core reads at 1.125 G words/s, so the block carries every non-skip word, 575.6 Gb/s. The lanes carry up
+to 1.2 GHz x 64 x 31/32 x 8 = 595.2 Gb/s, so the rate-match FIFOs drain faster than they fill and stay near
+empty. The goal holds the measured figure at or above 575.4 Gb/s, which is 576 Gb/s less the one word in 1,024
+that the link spends on skips.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The elastic buffer holds ``EB_DEPTH`` entries of 128 data bits and a marker flag. Its read side is faster than
+its write side at every allowed clock offset (1.12424 against 1.125 G words/s), so it never fills in operation.
+Its depth covers the round trip of the two position synchronizers (two cycles each way, plus one of phase, plus
+the read register), about seven entries, with margin for the burst after a skip-free run. We plan 12, and 8 to
+14 are accepted after trial synthesis. The depth is the partition's sizing parameter, and throughput does not
+depend on it.
+
+The write and read positions run over the middle 2 x ``EB_DEPTH`` values of the 5-bit reflected Gray code,
+from 16 - ``EB_DEPTH`` to 15 + ``EB_DEPTH``. The two end codes of that range differ only in the top bit, so
+every step, the wrap included, changes one bit at every depth from 8 to 14. Each entry has its own clock gate,
+so only the written entry's 129 flip-flops are clocked.
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Each slice has 64 entries, one frame. A slice may lead another by up to 24 words. The read pointer waits for the
+latest slice, so the leading slice holds at most 24 words plus the read pipeline when all are running, and 48
+unread words is twice that. An occupancy above 48 or a lead above 24 is reported as a deskew error and starts a
+realignment, which leaves 16 entries between the write position and the oldest unread entry, so an entry is never
+overwritten unread.
+
+Rate-match FIFO
+~~~~~~~~~~~~~~~
+
+Each lane's FIFO holds 128 blocks. In operation it holds a few blocks, because the lane drains 1.1625 G blocks/s
+against at most 1.12424 G blocks/s written. The deskew read is held only when some FIFO lacks room, which needs
+``clk_ser`` below its specified rate. Room is reported with margin for every word already between the read
+decision and the FIFO write.
+
+Floorplan
+---------
+
+Data flows west to east in four horizontal bands, one per slice. Only the deskew read control, the configuration
+path and the status cross between bands.
+
+Partition
+~~~~~~~~~
+
+The outline is 1:2 with the long edges west and east, the standard cells fill 62% of the core, and routing uses
+M1 to M6. The first estimate is about 52 x 104 um. The outline is recomputed from the first synthesis and enters
+the limits as a goal on ``die_area_um2`` at RTL freeze. The slice pins are spread along the west edge in wire
+order, and the ``eb_`` pins along the east edge in bit order, facing the deskew macros.
+
+Top
+~~~
+
+The four partitions are stacked on the west edge with at most 10 um between them, slice 0 at the south, behind a
+west strip for the port buffers and the slice clock muxes. East of each partition sit its two deskew macros, then
+a row segment for its two lane encoders, then its two rate-match FIFO macros, with the ``pcs_tx`` units and lane
+output registers in the rows above and below each FIFO pair. Lanes 2s and 2s+1 are pinned at their band's height.
+``deskew_ctrl`` sits at the band boundary between slices 1 and 2, beside the ``clk_core`` pin, so the farthest
+deskew macro is about 230 um from it. Configuration decode and status collection are in the south of the east
+strip. Routing uses M1 to M7.
+
+The die is about 110 x 460 um. Four partitions of 104 um and three channels give 432 to 446 um of height, and the
+west strip (14 um), a partition (52 um), a deskew column with halos (12 um), the encoder segment (14 um) and a FIFO
+column with halos (12 um) give about 104 um of width before the edge margins.
+
+Every row segment that holds cells carries taps within 30 um. The stock tap insertion skips rows under about 14 um
+beside a macro, so the west strip and the encoder segment are at least 14 um wide, or get taps placed by script.
+Macro halos are keep-outs. The macro pins are all on one edge (M4), so each macro faces the logic on its critical
+path.
+
+Clocks and skew schedule
+------------------------
+
+Insertion delay is at most 350 ps per domain, and 600 ps for ``clk_core`` at partition registers. Skew is at
+most 80 ps per domain and 100 ps for ``clk_core`` through the hierarchy, beyond the scheduled offsets. The top's
+``clk_core`` tree reaches each partition's ``clk_core`` pin earlier by the partition's own insertion. Skews at the
+two levels add, so ``clk_core`` is held to 40 ps inside each partition and 60 ps at the top, and the flat figure
+is measured across the hierarchy.
+
+``clk_core`` enters at mid-height on the east edge, so its longest top wire is about 230 um. Each scheduled offset
+is capped at 350 ps less the placed base insertion of its group.
+
+The skew schedule is useful skew on two named groups: the deskew macros' ``rclk`` against the deskew control and
+pointer registers (the read-pointer loop and the ``raddr_in`` setup), and the deskew read data into the encoder
+registers. Offsets are chosen from placed slack, built after the tree by buffers on the leaf nets, and each is
+held within 15 ps of its target. Scheduled skew spends hold margin at the fast corner, so it is kept to the groups
+that need it.
+
+Hold buffers stay under 8% of standard-cell area in a partition and 10% at the top. SLVT stays at most 32% of
+cells, so synthesis and placement use RVT and LVT and allow SLVT only in repair.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, because the drops
+of the two levels add. The partition grid runs to M6 with its supply pins on M6. The top grid adds M7 straps over
+the partitions and is fed at points that stand for the chip grid's vias above.
+
+Test
+----
+
+Scan replaces every functional flip-flop. A chain stays in one clock domain, so shift has no path between trees
+and needs no lockup latch. Clock gates take ``scan_en`` on their test enable. Each partition has four chains and
+the top four of its own, with the partitions' chains brought to the top's ``scan_in`` and ``scan_out`` bits 0 to
+15. Chains are stitched by location after placement by the project's own OpenDB script.
+
+Decisions beyond the plan
+-------------------------
+
+These were settled while the model, the RTL and the benches were written, and the interface note states each
+one where it can be seen at the ports.
+
+- A skip word is recognized only where a marker is due. Random payload holds the skip or marker pattern on
+  some wire about once in 256 words, so recognizing them anywhere would break the lock.
+- A word is a marker or a skip when every mapped wire shows the pattern. In frame lock, mapped wires that
+  disagree there drop the lock.
+- Frame lock is decided on locked wires only, in the word in which the last wire presents its marker. Markers
+  spread over more than two words, or an early wire already below offset 8, is a failed alignment, counted in
+  ``LOCK_LOSSES``.
+- An elastic-buffer overflow counts in ``OVERFLOWS`` and ``LOCK_LOSSES`` and restarts the hunt, so the top
+  realigns.
+- Every crossing freezes the peer first: each side stops sampling as soon as it sees the other side's reset,
+  and the registers that the peer samples are cleared four cycles later, so a Gray position never jumps while
+  it is being read.
+- A map change keeps frame lock, and the next header is not checked, so no frame that mixes two maps is judged.
+- A failed spare alone does not fail training, because no mapped wire is lost.
+- The partition registers its configuration inputs at its pins, so the top's wire to the farthest band has a
+  cycle of its own.
+- The top starts alignment only when all four partitions report frame lock. A slice that runs 28 words past
+  its marker while another slice has not started restarts alignment silently once, so bring-up in skew never
+  counts an error.
+- The deskew lead check allows 28 words of write-count lead: the 24 words of skew allowed at the pins and 4 by
+  which the elastic buffers' fill and their skip deletion move the write counts apart. With 24 it reported
+  false deskew errors at 24 words of skew.
+- The eight FIFOs share one write and one read position and one crossing, so that a ``clk_ser`` reset loses the
+  same words on every lane and the lanes never drift apart.
+- A configuration frame's marker waits in the lane's hold register until its header is read, then is written
+  or dropped with the frame, with no lasting delay.
+- The packet CRC is checked over two cycles, because in one it is eleven XOR levels deep.
