@@ -22,6 +22,14 @@ wait_step() {
   wait "${started[$1]}" 2>/dev/null || true
 }
 
+# The kit's Liberty copies are shared by every flow step, so they are made once before the steps start.
+if ! make kit-libs >"$LOGS/kit_libs.log" 2>&1; then
+  echo "FAIL kit_libs, last lines of $LOGS/kit_libs.log:"
+  tail -n 30 "$LOGS/kit_libs.log" | sed 's/^/    /'
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 # FUNCTION AND LOCK
 run_step lock signoff lock
 run_step model python3 -m pytest -q model
