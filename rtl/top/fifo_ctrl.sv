@@ -128,9 +128,11 @@ module fifo_ctrl #(
   end
 
   // ROOM
-  always_comb begin
+  // The synchronized sent position is converted to binary in a cycle of its own, which keeps the Gray decode
+  // out of the subtraction. The room limit allows for the extra cycle.
+  always_ff @(posedge core_clock) begin
     for (int i = 0; i < 8; i++) begin
-      sent_count_sync[i] = ^(sent_gray_sync >> i);
+      sent_count_sync[i] <= ^(sent_gray_sync >> i);
     end
   end
 
