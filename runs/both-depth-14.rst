@@ -51,3 +51,17 @@ south pins adds the rest. Either the chain end moves next to the partition's eas
 register stage on the scan outputs of the northern bands; both are for the next pass. The next worst top path,
 the count of words lost at a ``clk_ser`` reset in ``u_fifo_ctrl``, passes. No clock tree, routing or hold
 repair was run.
+
+Follow-up: FIFO sent position
+-----------------------------
+
+After the deskew and configuration fixes of the top bench, the top placed at -26.2 ps (TNS -56.3 ps, four
+endpoints), all on the count of words lost at a ``clk_ser`` reset::
+
+    Startpoint: u_fifo_ctrl.u_sent_sync.q[7]$_DFF_P_
+    Endpoint: u_fifo_ctrl.dropped[7]$_SDFF_PN0_
+
+The synchronized sent position went through its Gray-to-binary decode and the 8-bit subtraction in one cycle.
+The decode now has a register of its own, and the room limit of 120 still leaves two entries of margin for the
+extra cycle. At commit 0908670 the top places at -1.2 ps, again only on ``scan_out[12]``, with 58.7 ps of hold
+slack (ideal clocks). The top bench passes all nine runs on this RTL.

@@ -7,3 +7,4 @@ bow_slice-first-placement,938bb0b,bow_slice,place,-0.0237,-0.5712,0.0203,0.099,,
 pisgah_bow-first-floorplan,9a94923+,pisgah_bow,place,-0.0981,-0.1040,0.0566,0.098,,1924.8,partition views 47.088x94.176; die 104.868x414.990; netlist parameters stripped by hand
 bow_slice-depth-14,7ec7913,bow_slice,place,0.0202,0.0,0.0203,0.099,,2637.1,EB_DEPTH 14 and registered cfg_ inputs: 16651 cells; die 47.952x95.904
 pisgah_bow-depth-14,7ec7913,pisgah_bow,place,-0.0048,-0.0048,0.0582,0.099,,1914.6,packet CRC over two cycles; worst scan_out[12] from partition 3 in func mode; die 105.732x423.360
+pisgah_bow-sent-binary,0908670,pisgah_bow,place,-0.0012,-0.0012,0.0587,0.099,,1914.6,sent position decoded a cycle early; worst scan_out[12] from partition 3 in func mode (-26.2 ps before on u_fifo_ctrl.dropped)

@@ -21,7 +21,7 @@ estimate. The run names refer to `runs/runs.csv` and the records beside it.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS, partition | 0.888 ns, slack >= 0 | +20.2 ps after placement | bow_slice-depth-14, 7ec7913 |
-| core clock, setup at SS, top | 0.888 ns, slack >= 0 | -4.8 ps after placement (one scan output in functional mode) | pisgah_bow-depth-14, 7ec7913 |
+| core clock, setup at SS, top | 0.888 ns, slack >= 0 | -1.2 ps after placement (one scan output in functional mode) | pisgah_bow-sent-binary, 0908670 |
 | hold at SS and FF | slack >= 0 with 8 ps uncertainty | not measured: no clock tree yet | |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload`, 19432f6 |
 | latency, slice pins to deskew write | <= 11 core cycles | 8 (9 at worst phase) | `bow_slice_tb +test=basic`, see below |
