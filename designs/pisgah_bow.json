@@ -90,7 +90,8 @@
       "+test=slice_reset +offset=0 +seed=2",
       "+test=core_reset +offset=-1 +seed=3 +verilator+rand+reset+2",
       "+test=core_reset +offset=5 +seed=5 +verilator+rand+reset+2",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

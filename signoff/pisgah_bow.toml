@@ -81,49 +81,4 @@ reason = "scan flip-flops replace the functional ones after synthesis and the ch
 # top's own logic.
 [[mutants.keep]]
 module = "bow_slice"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "wire_align"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "wire_remap"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "dbi_restore"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "frame_sync"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "frame_crc"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "prbs_check"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "elastic_buffer"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "slice_config"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "config_receive"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "event_crossing"
-reason = "partition module, mutated in the partition's own sign-off run"
-
-[[mutants.keep]]
-module = "crossing_flush"
-reason = "partition module, mutated in the partition's own sign-off run"
-
+reason = "hardened partition with its own bench, mutated in its own sign-off run"

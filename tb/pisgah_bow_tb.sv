@@ -11,6 +11,8 @@ module pisgah_bow_tb;
   localparam int TRAIN_WORDS = 4352;
   localparam int HUNT_SPAN = 8192;
   localparam int PENDING = 16;
+  localparam int RESET_BLOCKS = 12;        // data blocks in flight at a core reset
+  localparam int TEST_MARKER_CYCLES = 3;   // six with the serial reset synchronizer
   localparam int MAX_PRINTED = 40;
 
   // FORMATS
@@ -58,6 +60,8 @@ module pisgah_bow_tb;
   // DUT
   logic clk_core = 1'b0;
   logic clk_ser = 1'b0;
+  logic clk_test = 1'b0;
+  logic test_mode = 1'b0;                  // static, set before the clocks start
   logic clk_slc [4] = '{default: 1'b0};
   logic rst_core_n = 1'b1;
   logic rst_ser_n = 1'b1;
@@ -108,8 +112,8 @@ module pisgah_bow_tb;
     .st_lock    (st_lock),
     .st_aligned (st_aligned),
     .st_error   (st_error),
-    .clk_test   (1'b0),
-    .test_mode  (1'b0),
+    .clk_test   (clk_test),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (20'h0),
     .scan_out   (scan_out)
@@ -168,6 +172,8 @@ module pisgah_bow_tb;
   real slice_phase [4];
   real core_phase = 0.1;
   real ser_phase = 0.3;
+  real test_period = 5.0;                  // 200 MHz
+  real test_phase = 0.45;
 
   function automatic void set_slice_clock(int s, real ppm, real phase);
     slice_period[s] = 1.0 / 1.125 / (1.0 + ppm * 1.0e-6);
@@ -196,6 +202,28 @@ module pisgah_bow_tb;
     end
   end
 
+  // In test mode every register runs on clk_test while the functional clocks keep running, so that a test mux
+  // that passes or mixes in its functional clock shows on the lanes.
+  initial begin : test_clock
+    real edge_at;
+    wait (clocks_on && test_mode);
+    edge_at = $realtime + test_phase;
+    forever begin
+      #(edge_at - $realtime);
+      clk_test = ~clk_test;
+      edge_at = edge_at + test_period / 2.0;
+    end
+  end
+
+  // one cycle of the clock that the core domain runs on
+  task automatic core_tick();
+    if (test_mode) begin
+      @(posedge clk_test);
+    end else begin
+      @(posedge clk_core);
+    end
+  endtask
+
   // STIMULUS STORE
   logic [151:0] stream [4][MAX_WORDS];
   int stream_length [4];
@@ -203,6 +231,7 @@ module pisgah_bow_tb;
   int expected_length = 0;
   int lag_words [4] = '{default: 0};
   int wire_lag [4][19];
+  int gap_skips = 0;                       // skip words in every gap between frames
   int stuck_wire [4] = '{default: -1};
   int spare_copy [4] = '{default: -1};
 
@@ -246,7 +275,15 @@ module pisgah_bow_tb;
     end
 
     always @(negedge clk_slc[s]) begin
-      drive_slice(s);
+      if (!test_mode) begin
+        drive_slice(s);
+      end
+    end
+
+    always @(negedge clk_test) begin
+      if (test_mode) begin
+        drive_slice(s);
+      end
     end
   end
 
@@ -665,7 +702,7 @@ module pisgah_bow_tb;
 
         // slice words with skips ahead of the frame
         for (int s = 0; s < slice_count; s++) begin
-          for (int i = 0; i < ((k % 15 == 0) ? 1 : 0) + extra_skips[f][s]; i++) begin
+          for (int i = 0; i < ((k % 15 == 0) ? 1 : 0) + extra_skips[f][s] + gap_skips; i++) begin
             put_word(s, SKIP_WORD);
           end
           frame_position[f][s] = stream_length[s];
@@ -986,7 +1023,15 @@ module pisgah_bow_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    status_cycle();
+    if (!test_mode) begin
+      status_cycle();
+    end
+  end
+
+  always @(posedge clk_test) begin
+    if (test_mode) begin
+      status_cycle();
+    end
   end
 
   // LANE MONITOR
@@ -994,6 +1039,9 @@ module pisgah_bow_tb;
   bit ser_reset_seen = 1'b0;
   bit ser_wait_marker = 1'b1;
   int ser_after_reset = 0;
+  int ser_reset_edges = 0;
+  bit core_reset_watch = 1'b0;
+  int core_reset_blocks = 0;
   int slot = 0;
   longint data_blocks = 0;
 
@@ -1155,8 +1203,21 @@ module pisgah_bow_tb;
       ser_reset_seen = 1'b1;
       ser_wait_marker = 1'b1;
       ser_after_reset = 0;
+
+      // the lane registers take the idle block on the first edge of the reset, and a reset that falls on an edge
+      // may be seen one edge late
+      ser_reset_edges++;
+      if (ser_reset_edges >= 3) begin
+        for (int k = 0; k < lane_count; k++) begin
+          if (block_kind(k) != IDLE) begin
+            fail($sformatf("lane %0d: hdr %b data %016x during the serial reset, not the idle block", k, ln_hdr[k],
+                           ln_data[k]));
+          end
+        end
+      end
       return;
     end
+    ser_reset_edges = 0;
     if (!ser_reset_seen) begin
       return;
     end
@@ -1168,11 +1229,25 @@ module pisgah_bow_tb;
       markers += (kind[k] == LANE_MARKER) ? 1 : 0;
       datas += (kind[k] == DATA) ? 1 : 0;
     end
+    if (core_reset_watch && kind[0] == DATA) begin
+      core_reset_blocks++;
+    end
     if (ser_wait_marker) begin
       if (datas != 0) begin
         fail("data block on a lane before its first lane marker after the serial reset");
       end
+      for (int k = 0; k < lane_count; k++) begin
+        if (markers == 0 && kind[k] != IDLE) begin
+          fail($sformatf("lane %0d: hdr %b data %016x ahead of the first lane marker, not the idle block", k,
+                         ln_hdr[k], ln_data[k]));
+        end
+      end
       if (markers == 8) begin
+        note($sformatf("lane markers start %0d serial cycles after the serial reset", ser_after_reset));
+        if (test_mode && ser_after_reset > TEST_MARKER_CYCLES) begin
+          fail($sformatf("lane markers start %0d cycles after the serial reset in test mode, which bypasses the reset synchronizer",
+                         ser_after_reset));
+        end
         ser_wait_marker = 1'b0;
         slot = 0;
       end else if (markers != 0) begin
@@ -1200,7 +1275,15 @@ module pisgah_bow_tb;
   endfunction
 
   always @(posedge clk_ser) begin
-    lane_cycle();
+    if (!test_mode) begin
+      lane_cycle();
+    end
+  end
+
+  always @(posedge clk_test) begin
+    if (test_mode) begin
+      lane_cycle();
+    end
   end
 
   // LANE EXPECTATIONS
@@ -1274,7 +1357,7 @@ module pisgah_bow_tb;
     int waited;
     waited = 0;
     while (!lanes_resumed() && waited < limit) begin
-      @(posedge clk_core);
+      core_tick();
       waited++;
     end
     if (!lanes_resumed()) begin
@@ -1283,7 +1366,7 @@ module pisgah_bow_tb;
       note($sformatf("lanes resume at word %0d, %0d words missing, %0d core cycles after %s", resume_start[0],
                      resume_gap[0], waited, what));
     end
-    repeat (16) @(posedge clk_core);
+    repeat (16) core_tick();
     lanes_settle(what, 1'b1);
   endtask
 
@@ -1334,6 +1417,7 @@ module pisgah_bow_tb;
   localparam int A_WATCH_STATUS = 23;
   localparam int A_NOTE = 24;
   localparam int A_ALIGNED_FALLS = 25;
+  localparam int A_SER_PERIOD = 26;
 
   localparam int LINE = -2;                // action_word is a line of slice 0's vector file
 
@@ -1376,7 +1460,7 @@ module pisgah_bow_tb;
 
   // WAITS
   task automatic wait_core(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) core_tick();
   endtask
 
   function automatic bit passed(int f, int w);
@@ -1392,7 +1476,7 @@ module pisgah_bow_tb;
   task automatic wait_sent(int f, int w);
     for (int s = 0; s < slice_count; s++) begin
       while (!far_on[s] || sent[s] <= frame_position[f][s] + w) begin
-        @(posedge clk_core);
+        core_tick();
       end
     end
   endtask
@@ -1415,7 +1499,7 @@ module pisgah_bow_tb;
     for (int s = 0; s < slice_count; s++) begin
       rst_slc_n[s] = 1'b0;
     end
-    #(10.0);
+    #(test_mode ? 16.0 * test_period : 10.0);
     rst_core_n = 1'b1;
     rst_ser_n = 1'b1;
     for (int s = 0; s < slice_count; s++) begin
@@ -1428,7 +1512,7 @@ module pisgah_bow_tb;
   task automatic wait_lines(int line);
     for (int s = 0; s < slice_count; s++) begin
       while (sent[s] <= line + lag_words[s]) begin
-        @(posedge clk_core);
+        core_tick();
       end
     end
   endtask
@@ -1439,7 +1523,7 @@ module pisgah_bow_tb;
     waited = 0;
     done = 1'b0;
     while (!done && waited < limit) begin
-      @(posedge clk_core);
+      core_tick();
       waited++;
       done = 1'b1;
       for (int k = 0; k < lane_count; k++) begin
@@ -1536,6 +1620,8 @@ module pisgah_bow_tb;
       A_CORE_RESET: begin
         // the far ends are reset with the core and send segment a from its release
         rst_core_n = 1'b0;
+        core_reset_blocks = 0;
+        core_reset_watch = 1'b1;
         for (int s = 0; s < slice_count; s++) begin
           far_on[s] = 1'b0;
         end
@@ -1544,12 +1630,20 @@ module pisgah_bow_tb;
         far_ends_start(a);
         watch_status_mask = 32'hFFFF_FC00;
         watch_status_value = 32'h0;
-        @(posedge clk_core);
+        core_tick();
         if (st_aligned !== 1'b0 || st_lock !== 4'h0 || st_error !== 1'b0) begin
           fail($sformatf("first cycle after the core reset: st_aligned %b, st_lock %b, st_error %b", st_aligned,
                          st_lock, st_error));
         end
         #(200.0);
+
+        // the serial side drops what the FIFOs hold once it sees the flush, so only words in flight still leave
+        core_reset_watch = 1'b0;
+        note($sformatf("%0d data blocks on lane 0 after the core reset", core_reset_blocks));
+        if (core_reset_blocks > RESET_BLOCKS) begin
+          fail($sformatf("%0d data blocks on lane 0 after the core reset, more than the %0d in flight", core_reset_blocks,
+                         RESET_BLOCKS));
+        end
         lanes_restart(segment_forwarded[a]);
       end
       A_STATUS: begin
@@ -1589,7 +1683,7 @@ module pisgah_bow_tb;
       A_CALIBRATE_BUSY: begin
         mark_cycle = core_cycles;
         while (st_data[6 + a] !== 1'b1 && core_cycles - mark_cycle < 200) begin
-          @(posedge clk_core);
+          core_tick();
         end
         busy_latency = int'(core_cycles - mark_cycle);
         if (busy_latency >= 200) begin
@@ -1603,7 +1697,7 @@ module pisgah_bow_tb;
         watch_index = frame_forwarded[action_frame[i]] + action_word[i];
         watch_time = 0.0;
         for (int n = 0; n < 300 && watch_time == 0.0; n++) begin
-          @(posedge clk_core);
+          core_tick();
         end
         if (watch_time == 0.0) begin
           fail("the calibration word never left on lane 0");
@@ -1615,7 +1709,7 @@ module pisgah_bow_tb;
       end
       A_WAIT_BUSY: begin
         while (core_cycles < mark_cycle + busy_latency + a) begin
-          @(posedge clk_core);
+          core_tick();
         end
         #(0.2);
       end
@@ -1626,7 +1720,7 @@ module pisgah_bow_tb;
         end
       end
       A_THROUGHPUT: begin
-        @(posedge clk_core);
+        core_tick();
         start_time = $realtime;
         start_blocks = data_blocks;
         wait_core(a);
@@ -1651,9 +1745,10 @@ module pisgah_bow_tb;
         watch_status_value = 32'(b);
       end
       A_NOTE: note(action_text[i]);
+      A_SER_PERIOD: ser_period = x;
       A_ALIGNED_FALLS: begin
         for (int n = 0; n < a && st_aligned === 1'b1; n++) begin
-          @(posedge clk_core);
+          core_tick();
         end
         if (st_aligned === 1'b1) begin
           fail($sformatf("st_aligned did not fall within %0d core cycles of %s", a, action_text[i]));
@@ -1774,7 +1869,7 @@ module pisgah_bow_tb;
   function automatic void plan_writes();
     int f;
     int r;
-    int f_burst, f_clear, f_crc, f_end;
+    int f_burst, f_clear, f_crc, f_end, f_busy;
 
     set_lags(5, 0, 9, 2);
     set_slice_clock(0, 120.0, 0.17);
@@ -1909,7 +2004,33 @@ module pisgah_bow_tb;
     cfg_reads_done(f_end);
     act_after_frame(f_end, A_CLEAN, 1);
     void'(add_data(2));
-    act_after_frame(f_end + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
+
+    // a second write to a partition two to four packets after the first finds it busy
+    f_busy = add_config();
+    cfg_pad(f_busy, 4);
+    cfg_write(f_busy, partition_address(0, CONTROL), 32'h4);
+    cfg_write(f_busy, partition_address(1, CONTROL), 32'h4);
+    cfg_write(f_busy, partition_address(0, CONTROL), 32'h0);
+    cfg_write(f_busy, partition_address(1, CONTROL), 32'h0);
+    cfg_write(f_busy, partition_address(2, CONTROL), 32'h4);
+    cfg_write(f_busy, partition_address(3, CONTROL), 32'h4);
+    cfg_nop(f_busy, 1);
+    cfg_write(f_busy, partition_address(2, CONTROL), 32'h0);
+    cfg_write(f_busy, partition_address(3, CONTROL), 32'h0);
+    cfg_pad(f_busy, 30);
+    void'(cfg_read(f_busy, CONFIG_DROPPED, 32'd4));
+    cfg_reads_done(f_busy);
+    act_at(f_busy, 1, 0, A_CLEAN, 0);
+    void'(add_data(1));
+    f = add_config();
+    for (int s = 0; s < slice_count; s++) begin
+      void'(cfg_read(f, partition_address(s, CONTROL), 32'h4));
+    end
+    void'(cfg_read(f, ERROR_FLAGS, 32'h04));
+    void'(cfg_check(f, CONFIG_WRITES, R_WRITES, 32'h0));
+    cfg_reads_done(f);
+    void'(add_data(2));
+    act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
   // row 6 of the review for the serial side, and serial resets swept over a FIFO crossing
@@ -2170,6 +2291,10 @@ module pisgah_bow_tb;
     void'(add_data(2));
 
     act_at(f_set, 2 + 30 - 20, 0, A_CALIBRATE_BUSY, 0);
+
+    // clk_ser at 500 MHz for the two data frames ahead of the write, so that the FIFOs still hold some 30 words at
+    // the core reset
+    act_at(f_set, 63, 0, A_SER_PERIOD, 0, 0, 2.0);
     act_after_frame(f_set, A_STATUS, 32'hFFFF_FFFF, 32'h5A5A_1234, 0.0, "st_data showing SCRATCH");
 
     // 10 ns core reset at the chosen cycle of the write into partition 1, the far ends reset with it
@@ -2180,6 +2305,7 @@ module pisgah_bow_tb;
     act(0, A_CLEAN, 0);
     act(0, A_HUNT, 0, 0);
     act(0, A_CORE_RESET, 1, 0, 10.0);
+    act(0, A_SER_PERIOD, 0, 0, 0.8333333);
     act(0, A_LINK_UP, 9000);
     act_at(f_first, 0, 0, A_WATCH_STATUS, 0, 0);
     act_after_frame(f_second + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
@@ -2189,7 +2315,7 @@ module pisgah_bow_tb;
   function automatic void plan_deskew();
     int f;
     int r;
-    int f_equal, f_slow, f_lag, f_fix, f_realign;
+    int f_equal, f_slow, f_lag, f_fix, f_realign, f_check;
     int skew;
 
     skew = 24;
@@ -2225,23 +2351,19 @@ module pisgah_bow_tb;
     act_at(f, 63, 30, A_CLEAN, 1);
     act(0, A_RUNNING, 1);
     void'(add_data(2));
-    f_slow = add_data(20);
-    f = add_config();
-    void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
-    void'(cfg_read(f, LANE_DROPPED, 32'h0));
-    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
-    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
-    cfg_reads_done(f);
-    void'(add_data(1));
-    f_lag = add_data(2);
-    extra_skips[f_lag][2] = 32;
+
+    // For three frames slice 1 falls 32 words behind slice 2, with slices 0 and 3 halfway between, so only one pair
+    // of slices is more than 28 words apart. The FIFOs are near empty, so the lead is the first limit crossed. The
+    // realignments that follow time out twice in a row, and the second timeout counts.
+    f_lag = add_data(3);
     f_fix = add_data(1);
     for (int s = 0; s < slice_count; s++) begin
-      extra_skips[f_fix][s] = (s == 2) ? 0 : 32;
+      extra_skips[f_lag][s] = (s == 1) ? 32 : (s == 2) ? 0 : 16;
+      extra_skips[f_fix][s] = 32 - extra_skips[f_lag][s];
     end
     void'(add_data(5));
     f = add_config();
-    r = cfg_check(f, DESKEW_ERRORS, R_AT_LEAST, 32'h1);
+    r = cfg_check(f, DESKEW_ERRORS, R_AT_LEAST, 32'h2);
     void'(cfg_read(f, ERROR_FLAGS, 32'h1));
     read_mask[read_count - 1] = 32'h1;
     cfg_reads_done(f);
@@ -2250,16 +2372,23 @@ module pisgah_bow_tb;
     f_realign = add_config();
     cfg_write(f_realign, TOP_CONTROL, 32'h1);
     void'(add_data(6));
+    f_check = add_config();
+    void'(cfg_read(f_check, ERROR_FLAGS, 32'h0));
+    read_reference[cfg_check(f_check, DESKEW_ERRORS, R_SAME, 32'h0)] = r;
+    cfg_reads_done(f_check);
+    void'(add_data(1));
+
+    // clk_ser at 1 GHz for 950 ns, so that more words wait than the 128-word FIFOs hold
+    f_slow = add_data(20);
     f = add_config();
-    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
     read_reference[cfg_check(f, DESKEW_ERRORS, R_SAME, 32'h0)] = r;
+    void'(cfg_read(f, LANE_DROPPED, 32'h0));
+    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
+    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
     cfg_reads_done(f);
     void'(add_data(2));
 
-    // clk_ser at 1 GHz for 950 ns, so that more words wait than the 128-word FIFOs hold
-    act_at(f_slow, 0, 0, A_SLOW_SER, 136, 950, 1.0);
-
-    // slice 2 falls 32 words behind for two frames
+    // one pair of slices 32 words apart
     act_at(f_lag, 0, 0, A_RUNNING, 0);
     act(0, A_CLEAN, 0);
     act(0, A_HUNT, 1, 0);
@@ -2272,6 +2401,53 @@ module pisgah_bow_tb;
     act(0, A_ALIGNED_FALLS, 200, 0, 0.0, "CONTROL.realign");
     act(200, A_SETTLE, 0, 0, 0.0, "CONTROL.realign");
     act(0, A_RUNNING, 1);
+    act_at(f_check, 63, 30, A_CLEAN, 1);
+
+    // slow serial clock
+    act_at(f_slow, 0, 0, A_SLOW_SER, 136, 950, 1.0);
+    act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
+  endfunction
+
+  // Test mode with scan_en low, every register on clk_test and the reset ports passing straight to the logic.
+  // The lanes carry 31 blocks in 32 slots of the same clock as the slices, so every gap between frames holds four
+  // skip words to keep the FIFOs near empty.
+  function automatic void plan_test_mode();
+    int f;
+    int r;
+    int f_reset;
+
+    test_mode = 1'b1;
+    gap_skips = 4;
+    set_lags(1, 6, 0, 3);
+    for (int s = 0; s < slice_count; s++) begin
+      set_slice_clock(s, 100.0 * (s - 1), 0.2 + 0.15 * s);
+    end
+    random_wire_lags();
+    void'(plan_bring_up());
+
+    f = add_config();
+    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+    for (int s = 0; s < slice_count; s++) begin
+      void'(cfg_read(f, partition_address(s, STATUS), SLICE_RUNNING));
+    end
+    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
+    cfg_reads_done(f);
+    f_reset = add_data(2);
+    f = add_config();
+    r = cfg_check(f, LANE_DROPPED, R_GAP, 32'h0);
+    read_a[r] = 1;
+    read_b[r] = 4;
+    void'(cfg_read(f, ERROR_FLAGS, 32'h08));
+    void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
+    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+    cfg_reads_done(f);
+    void'(add_data(2));
+
+    // serial reset of four clk_test cycles in mid-traffic
+    act_at(f_reset, 20, 0, A_CLEAN, 0);
+    act(0, A_HUNT, 0, 1);
+    act(0, A_PULSE_SER, 0, 0, 4.0 * test_period);
+    act(0, A_RESUMED, 400, 0, 0.0, "the serial reset in test mode");
     act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
@@ -2328,6 +2504,7 @@ module pisgah_bow_tb;
       "slice_reset": plan_slice_reset();
       "core_reset": plan_core_reset();
       "deskew": plan_deskew();
+      "test_mode": plan_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (segment_count > 0 && frame_count > 0) begin
@@ -2337,8 +2514,8 @@ module pisgah_bow_tb;
     // the stimulus runs out a little after the last check, and a stalled run ends well before 40 s
     watchdog_ns = 3000.0;
     for (int s = 0; s < slice_count; s++) begin
-      if (2000.0 + real'(stream_length[s]) * slice_period[s] > watchdog_ns) begin
-        watchdog_ns = 2000.0 + real'(stream_length[s]) * slice_period[s];
+      if (2000.0 + real'(stream_length[s]) * (test_mode ? test_period : slice_period[s]) > watchdog_ns) begin
+        watchdog_ns = 2000.0 + real'(stream_length[s]) * (test_mode ? test_period : slice_period[s]);
       end
     end
     planned = 1'b1;
