@@ -62,6 +62,6 @@ comes from the OpenROAD flow scripts' platform folder, and nothing of it is copi
     make ci
 
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, `signoff run --only
-lock,design,bench` on both levels, the partition's flow through global placement with the flow's own checks, the
+lock,design,bench,mutants` on both levels, the partition's flow through global placement with the flow's own checks, the
 floorplan and scan check, and `signoff run --early` on both levels. `make model` runs the Murphi models (outside
 CI).
