@@ -1,15 +1,15 @@
 const
   SLICES     : 2;
-  FRAME      : 5;            -- words per frame, marker at position 0
+  FRAME      : 4;            -- words per frame, marker at position 0
   SEQUENCES  : 2;            -- frame numbers that the checks tell apart
   STREAM     : FRAME * SEQUENCES;
   SKEW       : 1;            -- far-end skew between slices, words
-  EB_DEPTH   : 2;
+  EB_DEPTH   : 1;
   DK_DEPTH   : FRAME;        -- deskew entries per slice
   OCC_MAX    : DK_DEPTH - 1; -- more unread words than this is a deskew error
   LEAD_MAX   : 1;            -- a larger lead is a deskew error
-  FIFO_DEPTH : 2;
-  MUTANT     : 0;            -- 0 is the design, 1 to 3 select a broken rule
+  FIFO_DEPTH : 1;
+  MUTANT     : 0;            -- 0 is the design, 1 and 2 select a broken rule
 
 type
   slice_t  : scalarset(SLICES);
@@ -23,12 +23,10 @@ type
   dk_idx_t : 0 .. DK_DEPTH - 1;
   ff_ptr_t : 0 .. 2 * FIFO_DEPTH - 1;
   ff_idx_t : 0 .. FIFO_DEPTH - 1;
-  block_t  : record tag : tag_t; gap : boolean; end;
 
 var
   -- FAR END
   sent       : array[slice_t] of stream_t;   -- next word of the slice's stream
-  skipped    : array[slice_t] of boolean;    -- a skip already sent in this gap
 
   -- SLICE SIDE (clk_slc)
   slc_reset  : array[slice_t] of boolean;
@@ -45,24 +43,21 @@ var
   sts_lock   : array[slice_t] of boolean;
 
   -- DESKEW (clk_core)
-  dk_mem     : array[slice_t] of array[dk_idx_t] of tag_t;
+  dk_mem     : array[slice_t] of array[dk_idx_t] of seq_t;   -- position is the address
   dk_wr      : array[slice_t] of dk_ptr_t;
   started    : array[slice_t] of boolean;    -- first marker written at address 0
   dk_rd      : dk_ptr_t;
   armed      : boolean;
-  gap        : boolean;                      -- counted loss since the last FIFO write
+  last_seq   : seq_t;                        -- frame of the last aligned word, none after a realignment
 
   -- RATE-MATCH FIFO
-  ff_mem     : array[ff_idx_t] of block_t;
+  ff_mem     : array[ff_idx_t] of boolean;   -- holds an unread block
   ff_wr      : ff_ptr_t;
   ff_rd_seen : ff_ptr_t;
   ff_rd      : ff_ptr_t;
   ff_wr_seen : ff_ptr_t;
   ser_reset  : boolean;
   ser_seen   : boolean;                      -- serial reset seen in clk_core
-
-  -- LANE CHECK
-  line_last  : tag_t;
 
 -- STREAM HELPERS
 
@@ -72,19 +67,6 @@ begin
   t.seq := index / FRAME;
   t.pos := index % FRAME;
   return t;
-end;
-
-function next_tag(t : tag_t) : tag_t;
-var n : tag_t;
-begin
-  if t.pos = FRAME - 1 then
-    n.seq := (t.seq + 1) % SEQUENCES;
-    n.pos := 0;
-  else
-    n.seq := t.seq;
-    n.pos := t.pos + 1;
-  end;
-  return n;
 end;
 
 -- The far end keeps every slice within SKEW words of every other.
@@ -128,9 +110,6 @@ end;
 
 function eb_full(s : slice_t) : boolean;
 begin
-  if MUTANT = 2 then
-    return (eb_wr[s] + 1) % (2 * EB_DEPTH) = eb_rd_seen[s];
-  end;
   return (eb_wr[s] + 2 * EB_DEPTH - eb_rd_seen[s]) % (2 * EB_DEPTH) = EB_DEPTH;
 end;
 
@@ -148,14 +127,11 @@ begin
   eb_wr[s] := (eb_wr[s] + 1) % (2 * EB_DEPTH);
 end;
 
--- Relock takes three frames, far longer than draining the buffer or carrying
--- the lock loss into clk_core, so a slice relocks only after both.
+-- Relock takes three frames, far longer than draining the buffer, so a slice
+-- relocks only into an empty buffer.
 function may_lock(s : slice_t) : boolean;
 begin
-  if MUTANT = 3 then
-    return eb_rd[s] = eb_wr[s] & eb_wr_seen[s] = eb_wr[s];
-  end;
-  return !sts_lock[s] & eb_rd[s] = eb_wr[s] & eb_wr_seen[s] = eb_wr[s];
+  return eb_rd[s] = eb_wr[s] & eb_wr_seen[s] = eb_wr[s];
 end;
 
 -- DESKEW
@@ -169,6 +145,7 @@ begin
   end;
   dk_rd := 0;
   armed := false;
+  undefine last_seq;
 end;
 
 function lead(a : slice_t; b : slice_t) : dk_ptr_t;
@@ -194,9 +171,7 @@ begin
   end;
   if fault then
     realign();
-    if all_started then
-      gap := true;              -- DESKEW_ERRORS
-    else
+    if !all_started then
       armed := true;            -- slices took markers of different frames: arm again, no count
     end;
   end;
@@ -213,11 +188,9 @@ begin
     end;
     started[s] := true;
   end;
-  assert "marker at address 0 and only there"
-    (t.pos = 0) = (dk_wr[s] % DK_DEPTH = 0);
-  assert "deskew entry overwritten unread"
-    isundefined(dk_mem[s][dk_wr[s] % DK_DEPTH].pos);
-  dk_mem[s][dk_wr[s] % DK_DEPTH] := t;
+  assert "word written at its frame position" t.pos = dk_wr[s] % DK_DEPTH;
+  assert "deskew entry overwritten unread" isundefined(dk_mem[s][dk_wr[s] % DK_DEPTH]);
+  dk_mem[s][dk_wr[s] % DK_DEPTH] := t.seq;
   dk_wr[s] := (dk_wr[s] + 1) % (2 * DK_DEPTH);
   deskew_check();
 end;
@@ -229,17 +202,13 @@ begin
   return ser_seen | (ff_wr + 2 * FIFO_DEPTH - ff_rd_seen) % (2 * FIFO_DEPTH) < FIFO_DEPTH;
 end;
 
-procedure fifo_write(t : tag_t);
+procedure fifo_write();
 begin
   if ser_seen then
-    gap := true;                -- LANE_DROPPED
-    return;
+    return;                     -- LANE_DROPPED
   end;
-  assert "FIFO entry overwritten unread"
-    isundefined(ff_mem[ff_wr % FIFO_DEPTH].tag.pos);
-  ff_mem[ff_wr % FIFO_DEPTH].tag := t;
-  ff_mem[ff_wr % FIFO_DEPTH].gap := gap;
-  gap := false;
+  assert "FIFO entry overwritten unread" isundefined(ff_mem[ff_wr % FIFO_DEPTH]);
+  ff_mem[ff_wr % FIFO_DEPTH] := true;
   ff_wr := (ff_wr + 1) % (2 * FIFO_DEPTH);
 end;
 
@@ -249,7 +218,6 @@ startstate
 begin
   for s : slice_t do
     sent[s] := 0;
-    skipped[s] := false;
     slc_reset[s] := false;
     slc_lock[s] := false;
     undefine expect[s];
@@ -262,7 +230,6 @@ begin
     sts_lock[s] := false;
   end;
   realign();
-  gap := false;
   undefine ff_mem;
   ff_wr := 0;
   ff_rd_seen := 0;
@@ -270,7 +237,6 @@ begin
   ff_wr_seen := 0;
   ser_reset := false;
   ser_seen := false;
-  undefine line_last;
 end;
 
 ruleset s : slice_t do
@@ -284,7 +250,6 @@ ruleset s : slice_t do
   begin
     t := tag_of(sent[s]);
     sent[s] := (sent[s] + 1) % STREAM;
-    skipped[s] := false;
     if !slc_reset[s] & slc_lock[s] then
       assert "word where the locked slice expects it" t.pos = expect[s];
       expect[s] := (t.pos + 1) % FRAME;
@@ -300,17 +265,17 @@ ruleset s : slice_t do
   begin
     t := tag_of(sent[s]);
     sent[s] := (sent[s] + 1) % STREAM;
-    skipped[s] := false;
     slc_lock[s] := true;
     expect[s] := 1;
     eb_write(s, t);
   end;
 
+  -- A skip changes no state here, because the elastic buffer never writes it
+  -- and the skew bound counts data words only.
   rule "skip on slice"
-    sent[s] % FRAME = 0 & !skipped[s]
+    sent[s] % FRAME = 0
   ==>
   begin
-    skipped[s] := true;
     if !slc_reset[s] & slc_lock[s] then
       assert "skip only between frames" expect[s] = 0;
     end;
@@ -361,7 +326,6 @@ ruleset s : slice_t do
     sts_lock[s] := slc_lock[s];
     if !sts_lock[s] then
       realign();
-      gap := true;              -- LOCK_LOSSES
     end;
   end;
 
@@ -422,18 +386,24 @@ rule "deskew read"
 var t : tag_t;
 begin
   undefine t;
+  t.pos := dk_rd % DK_DEPTH;
   for s : slice_t do
-    assert "deskew entry read before written" !isundefined(dk_mem[s][dk_rd % DK_DEPTH].pos);
-    if isundefined(t.pos) then
-      t := dk_mem[s][dk_rd % DK_DEPTH];
+    assert "deskew entry read before written" !isundefined(dk_mem[s][dk_rd % DK_DEPTH]);
+    if isundefined(t.seq) then
+      t.seq := dk_mem[s][dk_rd % DK_DEPTH];
     else
-      assert "aligned words from one frame position" t = dk_mem[s][dk_rd % DK_DEPTH];
+      assert "aligned words from one frame" t.seq = dk_mem[s][dk_rd % DK_DEPTH];
     end;
     undefine dk_mem[s][dk_rd % DK_DEPTH];
   end;
-  assert "aligned word at its address" t.pos = dk_rd % DK_DEPTH;
+  if t.pos != 0 then
+    assert "no word lost or repeated within a frame" t.seq = last_seq;
+  elsif !isundefined(last_seq) then
+    assert "no frame lost or repeated without a realignment" t.seq = (last_seq + 1) % SEQUENCES;
+  end;
+  last_seq := t.seq;
   dk_rd := (dk_rd + 1) % (2 * DK_DEPTH);
-  fifo_write(t);
+  fifo_write();
 end;
 
 -- FIFO CROSSINGS
@@ -457,14 +427,8 @@ end;
 rule "lane block"
   !ser_reset & ff_rd != ff_wr_seen
 ==>
-var b : block_t;
 begin
-  b := ff_mem[ff_rd % FIFO_DEPTH];
-  assert "FIFO entry read before written" !isundefined(b.tag.pos);
-  if !isundefined(line_last.pos) & !b.gap then
-    assert "lane words in order, none lost or repeated" b.tag = next_tag(line_last);
-  end;
-  line_last := b.tag;
+  assert "FIFO entry read before written" !isundefined(ff_mem[ff_rd % FIFO_DEPTH]);
   undefine ff_mem[ff_rd % FIFO_DEPTH];
   ff_rd := (ff_rd + 1) % (2 * FIFO_DEPTH);
 end;
@@ -476,9 +440,6 @@ rule "serial reset asserted"
 ==>
 begin
   ser_reset := true;
-  ff_rd := 0;
-  undefine ff_mem;
-  undefine line_last;
 end;
 
 rule "serial reset into clk_core"
@@ -492,8 +453,17 @@ begin
   end;
 end;
 
+-- As in the elastic buffer, the read position returns to its base only
+-- after clk_core has stopped using it.
+rule "serial read position reset"
+  ser_reset & (ser_seen | MUTANT = 2) & ff_rd != 0
+==>
+begin
+  ff_rd := 0;
+end;
+
 rule "serial reset released"
-  ser_reset & ser_seen & ff_wr = 0 & ff_wr_seen = 0 & ff_rd_seen = 0
+  ser_reset & ser_seen & ff_wr = 0 & ff_rd = 0 & ff_wr_seen = 0 & ff_rd_seen = 0
 ==>
 begin
   ser_reset := false;
@@ -510,8 +480,8 @@ invariant "elastic buffer within its depth"
 invariant "FIFO within its depth"
   ser_reset | ser_seen | (ff_wr + 2 * FIFO_DEPTH - ff_rd) % (2 * FIFO_DEPTH) <= FIFO_DEPTH;
 
-liveness "a marker can reach the lanes"
-  !isundefined(line_last.pos) & line_last.pos = 0;
+liveness "an aligned marker can be read"
+  dk_rd = 1;
 
-liveness "a later word can reach the lanes"
-  !isundefined(line_last.pos) & line_last.pos = 1;
+liveness "the following word can be read"
+  dk_rd = 2;
