@@ -42,7 +42,7 @@ def write_info(path, title, fields):
     return write_file(path, title, [f"{value:08x}  // {name}" for name, value in fields])
 
 
-# STREAM HELPERS
+# STREAM FUNCTIONS
 def expected_words(far):
     words = []
     for record in far.frames:

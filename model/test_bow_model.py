@@ -47,7 +47,7 @@ def check_config_consumed(aligned_frames, data_frames):
     assert registers.read(model.CONFIG_WRITES) == 1
 
 
-# HELPERS
+# SHARED FIXTURES
 def sent_frame(policy, seed=7):
     far = model.FarEnd(seed)
     far.send_training(4)

@@ -75,7 +75,7 @@ var
   arming     : 0 .. ALIGN_WORDS;             -- words of slice 0 since the realignment
   stall      : 0 .. STALL_MAX;               -- edges with a drained FIFO and no read
 
--- HELPERS
+-- FUNCTIONS
 
 function lead(a : slice_t; b : slice_t) : dk_ptr_t;
 begin

@@ -59,7 +59,7 @@ var
   ser_reset  : boolean;
   ser_seen   : boolean;                      -- serial reset seen in clk_core
 
--- STREAM HELPERS
+-- STREAM FUNCTIONS
 
 function tag_of(index : stream_t) : tag_t;
 var t : tag_t;
