@@ -10,12 +10,25 @@
   "more_resets": [{"port": "rst_slc_n", "active": "low", "sync": false}],
   "bench": {
     "top": "bow_slice_tb",
-    "files": ["tb/bow_slice_tb.sv"],
+    "files": ["tb/slice_far_end.sv", "tb/bow_slice_tb.sv"],
     "inc": [],
     "data": ["tests/cases/slice"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic +seed=1 +ppm=300",
+      "+test=lags +seed=2 +ppm=-300",
+      "+test=faults_early +seed=3 +ppm=120",
+      "+test=faults_late +seed=4 +ppm=-250",
+      "+test=faults_mixed +seed=5 +ppm=60 +phase_ps=400",
+      "+test=errors +set=errors +seed=6 +ppm=300",
+      "+test=remap +set=remap_dbi +then_set=remap_data +seed=7 +ppm=-120",
+      "+test=sweeps +seed=8 +ppm=200 +phase_ps=5",
+      "+test=config +seed=9 +ppm=-60",
+      "+test=overflow +seed=10 +ppm=0",
+      "+test=resets +seed=11 +ppm=280 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=core_sweep +seed=12 +ppm=-280 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bow_model.py",

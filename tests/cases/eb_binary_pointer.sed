@@ -1,0 +1,1 @@
+s/return position \^ (position >> 1);/return position;/
