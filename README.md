@@ -24,7 +24,7 @@ estimate. The run names refer to `runs/runs.csv` and the records beside it.
 | core clock, setup at SS, top | 0.888 ns, slack >= 0 | -1.2 ps after placement (one scan output in functional mode) | pisgah_bow-sent-binary, 0908670 |
 | hold at SS and FF | slack >= 0 with 8 ps uncertainty | not measured: no clock tree yet | |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload`, 19432f6 |
-| latency, slice pins to deskew write | <= 11 core cycles | 8 (9 at worst phase) | `bow_slice_tb +test=basic`, see below |
+| latency, slice pins to deskew write | <= 11 core cycles | 8 (9 at worst phase) | `bow_slice_tb +test=basic`, f4b7b94 |
 | partition outline | 1:2, 62% utilization | 47.952 x 95.904 um, 62.2% | bow_slice-depth-14, 7ec7913 |
 | partition cells | about 20,000 | 16,651 at EB_DEPTH 14 (the largest accepted depth) | bow_slice-depth-14, 7ec7913 |
 | top's own cells | about 15,000 | 12,031 | pisgah_bow-depth-14, 7ec7913 |
