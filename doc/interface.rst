@@ -197,7 +197,7 @@ connects ``slcN_data`` to ``sl_data``, ``clk_slcN`` and ``rst_slcN_n`` (each thr
      - out
      - 32
      - ``clk_core``
-     - value of the register at ``cfg_rsel``, two cycles after ``cfg_rsel``
+     - value of the register at ``cfg_rsel``, two cycles after ``cfg_rsel``; a write shows from the third cycle
    * - ``sts_lock``
      - out
      - 1
@@ -448,7 +448,8 @@ Writes into a partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Partition registers are written in ``clk_core`` through the partition's ``cfg_`` port and taken into ``clk_slc``
-by a request and acknowledge transfer, which takes 6 to 8 core cycles. ``sts_busy`` rises in the second cycle after
+by a request and acknowledge transfer, which takes 6 to 8 core cycles from the write's arrival at the
+partition's port register. ``sts_busy`` rises in the second cycle after
 the write and falls when the transfer has ended. The top keeps a busy flag for each partition, set by its own write
 and by ``sts_busy``, and drops a write that arrives for a busy partition and counts it in ``CONFIG_DROPPED``. The
 sender must space writes to one partition at least 16 payload words apart.

@@ -34,8 +34,10 @@ module bow_slice_tb;
   localparam int TrainingCycles = 4096;
   localparam int MaxLatency = 40;          // core cycles from pins to eb_ port at any fill
   localparam int SliceFlushEdges = 6;      // read side sees a slice reset through a flush synchronizer
-  localparam int BusyMinEdges = 7;         // edges from the write's edge to the first with sts_busy low
-  localparam int BusyMaxEdges = 10;
+  // A transfer takes 6 to 8 core cycles, counted from the edge that samples the write or from the rise of
+  // sts_busy, so the first edge that sees sts_busy low is the 7th to the 10th after the write's edge.
+  localparam int BusyMinEdges = 7;
+  localparam int BusyMaxEdges = 9;         // the last edge after the write that may still see sts_busy high
   localparam int ReloadMaxEdges = 40;      // slice reset release to the end of the reload
 
   localparam int FaultNone = 0;
