@@ -54,7 +54,7 @@ $(BUILD)/$(1).stamp: FORCE | $(2)
 	@$(STAMP) $$@ $$@.settings $(4)
 endef
 
-.PHONY: help synth floorplan pdn global place views image flow all ci-flow test-flow-checks clean-level FORCE
+.PHONY: help synth floorplan pdn global place cts groute route fill eco final views image flow all ci-flow test-flow-checks clean-level FORCE
 FORCE:
 
 help:
@@ -114,7 +114,7 @@ pdn: $(BUILD)/3_pdn.odb
 
 # PLACEMENT
 # Global placement, then scan chains by location, then repair and legal placement.
-GLOBAL_FILES = $(BUILD)/3_pdn.odb $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/global_place.tcl \
+GLOBAL_FILES = $(BUILD)/3_pdn.odb $(FLOW_SDC) $(SCAN_PARTITION_REPORT) flow/scripts/load.tcl flow/scripts/global_place.tcl \
   flow/py/scan_stitch.py flow/py/flowdb.py
 $(eval $(call stamp_rule,4_global,$(BUILD)/3_pdn.odb,PLACE_ ROUTE_ SCAN_ KIT_ FLOW_SDC FLOW_THREADS,$(GLOBAL_FILES)))
 
@@ -134,13 +134,95 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 
 place: $(BUILD)/4_place.odb
 
+# CLOCK TREE
+# The tree and its repair at SS and FF in the functional SDC, then the chains' hold in the shift SDC.
+FLOW_SHIFT_SDC ?= constraints/$(LEVEL).shift.sdc
+REPAIR_CORNERS := SS FF
+CTS_FILES = $(BUILD)/4_place.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/cts.tcl \
+  flow/scripts/shift_hold.tcl flow/scripts/timing_report.tcl flow/scripts/skew_schedule.tcl \
+  $(wildcard flow/scripts/cts_$(LEVEL).tcl) $(CTS_SKEW_SCHEDULE)
+$(eval $(call stamp_rule,5_cts,$(BUILD)/4_place.odb $(KIT_LIBS_FF),CTS_ PLACE_ ROUTE_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(CTS_FILES)))
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/5_1_cts.log $(OR_TCL) flow/scripts/cts.tcl
+	mv $(BUILD)/5_1_cts.tmp.odb $(BUILD)/5_1_cts.odb
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/5_2_shift_hold.log $(OR_TCL) flow/scripts/shift_hold.tcl
+	mv $(BUILD)/5_2_shift.tmp.odb $@
+
+cts: $(BUILD)/5_cts.odb
+
+# ROUTING
+GROUTE_FILES = $(BUILD)/5_cts.odb $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/global_route.tcl flow/scripts/timing_report.tcl
+$(eval $(call stamp_rule,6_1_groute,$(BUILD)/5_cts.odb,ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_THREADS,$(GROUTE_FILES)))
+
+$(BUILD)/6_1_groute.odb: $(BUILD)/6_1_groute.stamp
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_1_groute.log $(OR_TCL) flow/scripts/global_route.tcl
+	mv $(BUILD)/6_1_groute.tmp.odb $@
+
+groute: $(BUILD)/6_1_groute.odb
+
+DROUTE_FILES = $(BUILD)/6_1_groute.odb flow/scripts/load.tcl flow/scripts/detail_route.tcl
+$(eval $(call stamp_rule,6_2_route,$(BUILD)/6_1_groute.odb,ROUTE_ KIT_ FLOW_THREADS,$(DROUTE_FILES)))
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
+	$(RUN) $(LOGS)/6_2_route.log $(OR_TCL) flow/scripts/detail_route.tcl
+	mv $(BUILD)/6_2_route.tmp.odb $@
+
+route: $(BUILD)/6_2_route.odb
+
+FILL_FILES = $(BUILD)/6_2_route.odb flow/scripts/load.tcl flow/scripts/fill.tcl
+$(eval $(call stamp_rule,6_3_fill,$(BUILD)/6_2_route.odb,KIT_,$(FILL_FILES)))
+
+$(BUILD)/6_3_fill.odb: $(BUILD)/6_3_fill.stamp
+	$(RUN) $(LOGS)/6_3_fill.log $(OR_TCL) flow/scripts/fill.tcl
+	mv $(BUILD)/6_3_fill.tmp.odb $@
+
+fill: $(BUILD)/6_3_fill.odb
+
+# ECO ON THE ROUTED DATABASE
+ECO_FILES = $(BUILD)/6_3_fill.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
+  flow/scripts/timing_report.tcl
+$(eval $(call stamp_rule,6_4_eco,$(BUILD)/6_3_fill.odb $(KIT_LIBS_FF),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
+
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_4_eco.stamp
+	ECO_MODE=func ECO_INPUT=$(BUILD)/6_3_fill.odb ECO_OUTPUT=$(BUILD)/6_4_eco_func.odb \
+	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_4_eco_func.log $(OR_TCL) flow/scripts/eco.tcl
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_4_eco_func.odb ECO_OUTPUT=$(BUILD)/6_4_eco.tmp.odb \
+	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_4_eco_shift.log $(OR_TCL) flow/scripts/eco.tcl
+	mv $(BUILD)/6_4_eco.tmp.odb $@
+
+eco: $(BUILD)/6_4_eco.odb
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# The GDS merge is the platform's own script, and the fake register files have no layout.
+FINAL_FILES = $(BUILD)/6_4_eco.odb flow/scripts/load.tcl flow/scripts/final.tcl $(FLOW_EXTRA_GDS)
+$(eval $(call stamp_rule,6_final,$(BUILD)/6_4_eco.odb,KIT_ FLOW_EXTRA_GDS FINAL_,$(FINAL_FILES)))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(RUN) $(LOGS)/6_5_final.log $(OR_TCL) flow/scripts/final.tcl
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LAYOUT_TECH) \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(FLOW_EXTRA_LEFS)
+	GDS_ALLOW_EMPTY='$(FINAL_GDS_ALLOW_EMPTY)' $(RUN) $(LOGS)/6_6_gds.log $(KLAYOUT) -zz \
+	  -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(FLOW_EXTRA_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	mv $(BUILD)/6_final.tmp.odb $@
+
+$(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+final: $(BUILD)/6_final.odb
+
 # VIEWS FOR THE LEVEL ABOVE
 # One session a corner, because a session with several corners gives every view the slow clock-to-output.
 VIEWS := $(BUILD)/views
-VIEWS_FILES = $(BUILD)/4_place.odb $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/views.tcl
-$(eval $(call stamp_rule,5_views,$(BUILD)/4_place.odb $(KIT_LIBS_TT) $(KIT_LIBS_FF),VIEWS_ KIT_ FLOW_SDC,$(VIEWS_FILES)))
+VIEWS_STAGE ?= 6_final
+VIEWS_SPEF = $(if $(filter 6_final,$(VIEWS_STAGE)),$(BUILD)/6_final.spef)
+VIEWS_FILES = $(BUILD)/$(VIEWS_STAGE).odb $(VIEWS_SPEF) $(FLOW_SDC) flow/scripts/load.tcl flow/scripts/views.tcl
+$(eval $(call stamp_rule,7_views,$(BUILD)/$(VIEWS_STAGE).odb $(KIT_LIBS_TT) $(KIT_LIBS_FF),VIEWS_ KIT_ FLOW_SDC,$(VIEWS_FILES)))
 
-$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/5_views.stamp
+$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/7_views.stamp
 	@mkdir -p $(VIEWS)
 	for corner in $(KIT_CORNERS); do \
 	  FLOW_CORNER=$$corner $(RUN) $(LOGS)/5_views_$$corner.log $(OR_TCL) flow/scripts/views.tcl; \
@@ -150,20 +232,36 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/5_views.stamp
 views: $(VIEWS)/$(DESIGN_TOP).lef
 
 # LAYOUT PICTURE
-IMAGE_FILES = $(BUILD)/4_place.odb flow/scripts/write_def.tcl flow/py/layout_image.py
-$(eval $(call stamp_rule,6_image,$(BUILD)/4_place.odb,KIT_ FLOW_EXTRA_LEFS,$(IMAGE_FILES)))
+IMAGE_STAGE ?= 6_final
+IMAGE_FILES = $(BUILD)/$(IMAGE_STAGE).odb flow/scripts/write_def.tcl flow/py/layout_image.py
+$(eval $(call stamp_rule,8_image,$(BUILD)/$(IMAGE_STAGE).odb,KIT_ FLOW_EXTRA_LEFS IMAGE_,$(IMAGE_FILES)))
 
-$(BUILD)/$(DESIGN_TOP)_place.png: $(BUILD)/6_image.stamp
-	$(RUN) $(LOGS)/6_image_def.log $(OR_TCL) flow/scripts/write_def.tcl
-	$(RUN) $(LOGS)/6_image.log $(KLAYOUT) -zz -r flow/py/layout_image.py \
-	  -rd def_file=$(BUILD)/4_place.def -rd png=$@.tmp.png -rd tech_lef=$(KIT_TECH_LEF) \
+$(BUILD)/$(DESIGN_TOP)_$(IMAGE_STAGE).png: $(BUILD)/8_image.stamp
+	IMAGE_DB=$(BUILD)/$(IMAGE_STAGE).odb IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).image.def \
+	  $(RUN) $(LOGS)/8_image_def.log $(OR_TCL) flow/scripts/write_def.tcl
+	$(RUN) $(LOGS)/8_image.log $(KLAYOUT) -zz -r flow/py/layout_image.py \
+	  -rd def_file=$(BUILD)/$(IMAGE_STAGE).image.def -rd png=$@.tmp.png -rd tech_lef=$(KIT_TECH_LEF) \
 	  -rd cell_lefs="$(KIT_CELL_LEFS) $(FLOW_EXTRA_LEFS)" -rd width=900 -rd height=1800
 	mv $@.tmp.png $@
 
-image: $(BUILD)/$(DESIGN_TOP)_place.png
+image: $(BUILD)/$(DESIGN_TOP)_$(IMAGE_STAGE).png
 
 # WHOLE LEVEL
-flow all: place views image
+flow all: final views image
+
+# SIGN-OFF
+# Every level from committed files to GDS, the partition first, then the sign-off command and the
+# project's own scripts at both levels.
+SIGNOFF_OUT := build/signoff
+signoff:
+	$(MAKE) flow LEVEL=bow_slice
+	$(MAKE) flow LEVEL=pisgah_bow
+	status=0; \
+	signoff run signoff/bow_slice.toml -j 4 --out $(SIGNOFF_OUT)/bow_slice || status=1; \
+	signoff run signoff/pisgah_bow.toml -j 4 --out $(SIGNOFF_OUT)/pisgah_bow || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+.PHONY: signoff
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement with the committed SDC, then the flow checks.
@@ -209,6 +307,24 @@ vectors:
 .PHONY: vectors
 
 -include model/murphi/model.mk
+
+# OWN LAYOUT MEASUREMENTS AND SIMULATIONS
+include scripts/measure.mk scripts/sims.mk
+
+# The project's own checks on the final databases of both levels, the partition first.
+own-checks:
+	status=0; \
+	$(MAKE) measure LEVEL=bow_slice || status=1; \
+	$(MAKE) measure LEVEL=pisgah_bow || status=1; \
+	$(MAKE) sims || status=1; \
+	exit $$status
+.PHONY: own-checks
+
+# A Tcl script of one's own in the level's settings, for looking into a stage's database.
+run-script:
+	@test -n "$(SCRIPT)" || { echo "run-script: give SCRIPT=file.tcl"; exit 1; }
+	$(OR_TCL) $(SCRIPT)
+.PHONY: run-script
 
 # LANDING CHECKS
 ci:

@@ -25,6 +25,8 @@ SCAN_IN := scan_in
 SCAN_OUT := scan_out
 SCAN_ENABLE := scan_en
 SCAN_BITS := 0 1 2 3
+# The clock of each chain, as the SDC times its scan ports.
+SCAN_BIT_DOMAINS := 0=clk_core 1=clk_slc 2=clk_slc 3=clk_slc
 SCAN_SYNC_FIRST := *.meta*
 SCAN_CLOCK_PINS := CLK A A1
 
@@ -42,3 +44,11 @@ PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY_DRIVEN := 1
 PLACE_OCV_DERATE := 0.05
 PLACE_TIE_SEPARATION := 0
+
+# GDS
+FLOW_EXTRA_GDS :=
+FINAL_GDS_ALLOW_EMPTY :=
+
+# CLOCK TREE
+# The partition has no scheduled offsets.
+CTS_SKEW_SCHEDULE :=

@@ -50,8 +50,16 @@ SCAN_IN := scan_in
 SCAN_OUT := scan_out
 SCAN_ENABLE := scan_en
 SCAN_BITS := 16 17 18 19
+# The clock of each chain, as the SDC times its scan ports.
+SCAN_BIT_DOMAINS := 16=clk_core 17=clk_core 18=clk_core 19=clk_ser
 SCAN_SYNC_FIRST := *.meta*
 SCAN_CLOCK_PINS := CLK A A1
+# The slice input registers lead into each partition's first clk_slc chain, so that no chain leaves
+# its clock domain.
+SCAN_LEAD_IN := clk_slc0=u_slice0/scan_in[1] clk_slc1=u_slice1/scan_in[1] clk_slc2=u_slice2/scan_in[1] \
+  clk_slc3=u_slice3/scan_in[1]
+SCAN_PARTITION_REPORT := build/bow_slice/reports/scan_chains.txt
+SCAN_PARTITION_DOMAIN := clk_slc
 
 # POWER GRID
 # Straps on M5 and M6 over the top's rows, M7 straps over everything, joined to the partitions' M6 pins.
@@ -71,3 +79,19 @@ PLACE_TIE_SEPARATION := 0
 
 # ROUTING
 ROUTE_TOP_LAYER := M7
+
+# GDS
+# The partitions' own GDS, and no layout for the kit's fake register files.
+FLOW_EXTRA_GDS = build/bow_slice/6_final.gds
+FINAL_GDS_ALLOW_EMPTY := fake.*
+
+# CLOCK TREE
+# Useful skew on the groups that the specification names, built after the tree (flow/pisgah_bow.skew.csv).
+CTS_SKEW_SCHEDULE := flow/pisgah_bow.skew.csv
+
+# HOLD REPAIR
+# Every register-file input needs the macros' 50 ps of hold from a register on the same tree. The kit's
+# delay cells give that in one or two cells, where BUFx2 takes four, and the top's repair may grow the
+# buffer count further than the default share of the cells.
+CTS_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+CTS_HOLD_BUFFER_PERCENT := 40

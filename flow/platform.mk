@@ -58,3 +58,33 @@ KIT_CLOCK_PIN := CLK
 
 # MACROS
 KIT_MACRO_ORIENTATIONS := R0 MX MY R180
+
+# CLOCK TREE
+# LVT buffers keep the partition's insertion short, which the top's tree must match at every pin.
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 30
+CTS_WIRE_LAYER := M5
+CTS_SKEW_BUFFER := BUFx2_ASAP7_75t_L
+CTS_BOTTOM_LAYER := M4
+# Margins in ps. Flat timing reads hold inside a block a few ps worse than the block alone.
+CTS_SETUP_MARGIN := 10
+CTS_HOLD_MARGIN := 10
+
+# ROUTING STAGES
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_SETUP_MARGIN := 5
+ROUTE_HOLD_MARGIN := 12
+ROUTE_END_ITERATION := 64
+ROUTE_SEED := 42
+KIT_RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+KIT_LAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_GDS = $(foreach vt,$(KIT_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+# ECO ON THE ROUTED DATABASE
+# Targets in ps, read with extracted parasitics at SS and FF. A round runs when either is missed.
+ECO_HOLD_TARGET := 0
+ECO_SETUP_TARGET := 0
+ECO_HOLD_MARGIN := 8
+ECO_SETUP_MARGIN := 3

@@ -108,6 +108,22 @@ def main():
     bits = [int(bit) for bit in flowdb.settings("SCAN_BITS").split()]
     scan_in = flowdb.settings("SCAN_IN")
     scan_out = flowdb.settings("SCAN_OUT")
+    # Domain=INSTANCE/PIN: the level's flops of that domain are stitched ahead of a partition's scan input.
+    lead_in = dict(entry.split("=", 1) for entry in flowdb.settings("SCAN_LEAD_IN", "").split())
+    if lead_in:
+        # The partition's own chain report says which of its chains each lead-in joins.
+        partition_domains = {}
+        with open(flowdb.settings("SCAN_PARTITION_REPORT")) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 3 and fields[0].isdigit() and fields[2].isdigit():
+                    partition_domains[int(fields[0])] = fields[1]
+        wanted = flowdb.settings("SCAN_PARTITION_DOMAIN")
+        for source, pin_name in lead_in.items():
+            bit = int(pin_name.rsplit("[", 1)[1].rstrip("]"))
+            if partition_domains.get(bit) != wanted:
+                flowdb.fail(f"lead-in of {source} joins partition chain {bit}, which is in "
+                            f"{partition_domains.get(bit)}, not {wanted}")
     enable_net = block.findNet(flowdb.settings("SCAN_ENABLE"))
     if enable_net is None:
         flowdb.fail("the scan enable port has no net")
@@ -149,7 +165,7 @@ def main():
     for name in flops:
         if name not in followers:
             items_by_domain[domain[name]].append(name)
-    counts = collections.Counter(domain.values())
+    counts = collections.Counter(source for source in domain.values() if source not in lead_in)
     if len(counts) > len(bits):
         flowdb.fail(f"{len(counts)} clock domains for {len(bits)} chains")
     given = share(counts, len(bits))
@@ -167,6 +183,48 @@ def main():
                 domain_chains.append([])
             domain_chains[-1].extend(group)
         chains.extend((source, chain) for chain in domain_chains)
+
+    # The SDC times each scan bit against the clock of its chain, so the stitching must give that clock.
+    expected = dict(entry.split("=", 1) for entry in flowdb.settings("SCAN_BIT_DOMAINS").split())
+    for bit, (source, _) in zip(bits, chains):
+        if expected.get(str(bit)) != source:
+            flowdb.fail(f"chain {bit} is in {source}, but the SDC times it against {expected.get(str(bit))}")
+
+    # LEAD-IN CHAINS
+    # A partition's scan input keeps its net from the level's port, and the lead-in flops are spliced in
+    # between, so that the chain stays in the partition's clock domain from the port to its end.
+    lead_rows = []
+    for source, pin_name in sorted(lead_in.items()):
+        chain = []
+        for item in snake(items_by_domain.get(source, []), location, die.dx() / dbu, die.dy() / dbu):
+            chain.extend([item] + ([follower[item]] if item in follower else []))
+        if not chain:
+            flowdb.fail(f"no flop of domain {source} for the lead-in to {pin_name}")
+        inst_name, _, pin = pin_name.partition("/")
+        target_inst = block.findInst(inst_name)
+        target = target_inst.findITerm(pin) if target_inst is not None else None
+        if target is None or target.getNet() is None:
+            flowdb.fail(f"lead-in pin {pin_name} is missing or unconnected")
+        net = target.getNet()
+        target.disconnect()
+        wire = 0.0
+        for index, name in enumerate(chain):
+            inst = flops[name]
+            inst.findITerm(in_pin).connect(net)
+            if inst.findITerm(enable_pin).getNet() is None:
+                inst.findITerm(enable_pin).connect(enable_net)
+            out = inst.findITerm(out_pin)
+            net = out.getNet()
+            if net is None:
+                net = flowdb.new_net(block, f"scan_lead_{flowdb.plain_name(target_inst)}_{index}")
+                out.connect(net)
+            if index:
+                previous = location[chain[index - 1]]
+                wire += abs(location[name][0] - previous[0]) + abs(location[name][1] - previous[1])
+        if flowdb.matches(chain[-1], sync_first):
+            flowdb.fail(f"the lead-in to {pin_name} ends on a synchronizer first stage")
+        target.connect(net)
+        lead_rows.append((pin_name, source, chain, wire))
 
     # STITCHING
     rows = []
@@ -205,7 +263,7 @@ def main():
     for name, inst in flops.items():
         if inst.findITerm(in_pin).getNet() is None or inst.findITerm(enable_pin).getNet() != enable_net:
             flowdb.fail(f"{flowdb.plain_name(inst)} is left out of the chains")
-    if sum(len(chain) for _, _, chain, _ in rows) != len(flops):
+    if sum(len(chain) for _, _, chain, _ in rows + lead_rows) != len(flops):
         flowdb.fail("a flop sits in two chains")
 
     # REPORT
@@ -214,12 +272,18 @@ def main():
     for bit, source, chain, wire in rows:
         lines.append(f"{bit:>3} {source:<12} {len(chain):>6} {wire:>9.0f}  "
                      f"{flowdb.plain_name(flops[chain[0]])} -> {flowdb.plain_name(flops[chain[-1]])}")
+    for pin_name, source, chain, wire in lead_rows:
+        lines.append(f"{pin_name:>3} {source:<12} {len(chain):>6} {wire:>9.0f}  "
+                     f"{flowdb.plain_name(flops[chain[0]])} -> {flowdb.plain_name(flops[chain[-1]])}")
     summary = "\n".join(lines)
     print(summary)
     with open(f"{flowdb.settings('REPORTS')}/scan_chains.txt", "w") as handle:
         handle.write(summary + "\n\n")
         for bit, source, chain, _ in rows:
             handle.write(f"chain {bit} {source} {scan_in}[{bit}] -> {scan_out}[{bit}]\n")
+            handle.writelines(f"  {flowdb.plain_name(flops[name])}\n" for name in chain)
+        for pin_name, source, chain, _ in lead_rows:
+            handle.write(f"lead-in {source} -> {pin_name}\n")
             handle.writelines(f"  {flowdb.plain_name(flops[name])}\n" for name in chain)
 
     flowdb.write_block(design, sys.argv[2])

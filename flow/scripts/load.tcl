@@ -1,18 +1,31 @@
 set_thread_count $::env(FLOW_THREADS)
 
-# LIBERTY OF ONE CORNER
+# LIBERTY
 # The kit's Liberty has timing groups on output ports that the reader warns about on every cell.
+# Repair stages load SS and FF together, every other session one corner.
 suppress_message STA 1212
-set corner SS
-if {[info exists ::env(FLOW_CORNER)]} {
-  set corner $::env(FLOW_CORNER)
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+} elseif {[info exists ::env(FLOW_CORNER)]} {
+  set corners [list $::env(FLOW_CORNER)]
 }
-set extra_libs {}
-if {[info exists ::env(FLOW_EXTRA_LIBS_$corner)]} {
-  set extra_libs $::env(FLOW_EXTRA_LIBS_$corner)
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib [concat $::env(KIT_LIBS_$corner) $extra_libs] {
-  read_liberty $lib
+foreach lib_corner $corners {
+  set extra_libs {}
+  if {[info exists ::env(FLOW_EXTRA_LIBS_$lib_corner)]} {
+    set extra_libs $::env(FLOW_EXTRA_LIBS_$lib_corner)
+  }
+  foreach lib [concat $::env(KIT_LIBS_$lib_corner) $extra_libs] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $lib_corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # DATABASE

@@ -3,7 +3,17 @@
 set derate $::env(PLACE_OCV_DERATE)
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
-estimate_parasitics -placement
+
+# PARASITICS
+# Placement estimates, global-route estimates, or the extracted SPEF that the stage has read.
+if {![info exists parasitics]} {
+  set parasitics placement
+}
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+}
 
 # PATHS
 set reports $::env(REPORTS)
@@ -36,8 +46,15 @@ puts $figures [format "hold_violations %d" [sta::endpoint_violation_count min]]
 puts $figures [format "cells %d" $cells]
 puts $figures [format "cell_area_um2 %.1f" $cell_area]
 puts $figures [format "utilization_pct %.1f" [expr {100.0 * $cell_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
+if {[llength $corners] > 1} {
+  foreach report_corner $corners {
+    puts $figures [format "setup_wns_ps_%s %.1f" $report_corner [sta::worst_slack -max -corner $report_corner]]
+    puts $figures [format "hold_wns_ps_%s %.1f" $report_corner [sta::worst_slack -min -corner $report_corner]]
+  }
+}
 close $figures
 puts [exec cat $reports/${stage}_figures.txt]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+

@@ -1,4 +1,4 @@
-set db $::env(BUILD)/4_place.odb
+set db $::env(BUILD)/$::env(VIEWS_STAGE).odb
 source flow/scripts/load.tcl
 set views $::env(BUILD)/views
 set top $::env(DESIGN_TOP)
@@ -16,8 +16,16 @@ foreach line [split $text "\n"] {
   }
 }
 close $copy
-read_sdc $views/$top.views.sdc
-estimate_parasitics -placement
+# The routed level is read with its extracted parasitics and its tree. CI writes views of the placed
+# level, with ideal clocks and estimated wires, for the top's early run.
+if {$::env(VIEWS_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $views/$top.views.sdc
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  read_sdc $views/$top.views.sdc
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL OF THIS CORNER
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib

@@ -1,2 +1,2 @@
-read_db $::env(BUILD)/4_place.odb
-write_def $::env(BUILD)/4_place.def
+read_db $::env(IMAGE_DB)
+write_def $::env(IMAGE_DEF)

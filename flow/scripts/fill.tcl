@@ -1,0 +1,8 @@
+set db $::env(BUILD)/6_2_route.odb
+source flow/scripts/load.tcl
+
+# FILL
+filler_placement $::env(KIT_FILL_CELLS)
+check_placement -verbose
+
+write_db $::env(BUILD)/6_3_fill.tmp.odb

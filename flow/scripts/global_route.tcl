@@ -1,0 +1,44 @@
+set db $::env(BUILD)/5_cts.odb
+source flow/scripts/load.tcl
+
+# HOLD CELLS
+# A level may free delay cells that the kit's list bars, for hold repair at macro pins.
+if {[info exists ::env(CTS_HOLD_CELLS)] && $::env(CTS_HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(CTS_HOLD_CELLS)
+}
+set hold_options {}
+if {[info exists ::env(CTS_HOLD_BUFFER_PERCENT)]} {
+  set hold_options [list -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)]
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
+  -clock $::env(CTS_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$hold_options -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_timing.rpt
+check_placement -verbose
+
+# REPORTS
+set stage groute
+set parasitics global_routing
+source flow/scripts/timing_report.tcl
+check_antennas -report_file $::env(REPORTS)/groute_antennas.rpt
+
+write_db $::env(BUILD)/6_1_groute.tmp.odb
