@@ -34,9 +34,9 @@ fi
 run_step lock signoff lock
 run_step model python3 -m pytest -q model
 run_step eb_depths bash tests/eb_depths/run.sh
-run_step bench_bow_slice signoff run signoff/bow_slice.toml -j 3 --only lock,design,bench,mutants \
+run_step bench_bow_slice signoff run signoff/bow_slice.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff_bow_slice
-run_step bench_pisgah_bow signoff run signoff/pisgah_bow.toml -j 3 --only lock,design,bench,mutants \
+run_step bench_pisgah_bow signoff run signoff/pisgah_bow.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff_pisgah_bow
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -48,9 +48,12 @@ if [ "$(cat "$LOGS/flow_bow_slice.rc")" = 0 ]; then
   run_step floorplan_bow_slice make floorplan-check LEVEL=bow_slice
   run_step early_bow_slice signoff run signoff/bow_slice.toml -j 2 --early build/bow_slice/4_2_scan.odb \
     --out build/ci/early_bow_slice
+  # The own simulations and measurements, each on its bad inputs, on the partition's stitched netlist.
+  run_step sims_bad_inputs make test-sims SIMS_STAGE=4_2_scan
 fi
+run_step layout_checks_bad_inputs make test-layout-checks
 # The top's early run judges the paths into the partitions on the placed partition's views.
-run_step synth_pisgah_bow bash -c "make synth LEVEL=pisgah_bow && make views LEVEL=bow_slice"
+run_step synth_pisgah_bow bash -c "make synth LEVEL=pisgah_bow && make views LEVEL=bow_slice VIEWS_STAGE=4_place"
 wait_step synth_pisgah_bow
 if [ "$(cat "$LOGS/synth_pisgah_bow.rc")" = 0 ]; then
   run_step early_pisgah_bow signoff run signoff/pisgah_bow.toml -j 2 --early build/pisgah_bow/1_synth.v \

@@ -1,0 +1,68 @@
+set out $::env(FLAT_OUT)
+set partitions $::env(FLAT_PARTITIONS)
+
+# LIBERTY AND NETLISTS
+# The partitions are read as their own netlists, so that no timing view stands between the levels.
+suppress_msg 1212
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# PARASITICS
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance $partitions {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+  }
+  report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+}
+
+# CONSTRAINTS
+set ::clock_tree_built $::env(FLAT_PROPAGATED)
+read_sdc $::env(FLAT_SDC)
+
+# The partition's own exceptions, from its constraints' CROSSINGS section on, hold inside every copy. Its clock
+# names are replaced by the top's clocks at that copy's pins, given as one list of pairs for each copy.
+if {$::env(FLAT_PARTITION_SDC) ne ""} {
+  set handle [open $::env(FLAT_PARTITION_SDC)]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n# CROSSINGS" $text]
+  if {$start < 0} {
+    puts "FLAT ERROR no CROSSINGS section in $::env(FLAT_PARTITION_SDC)"
+    exit 1
+  }
+  set exceptions [string range $text $start end]
+  foreach instance $partitions clock_map $::env(FLAT_CLOCK_MAPS) {
+    set mapped $exceptions
+    foreach {partition_clock top_clock} [split $clock_map "="] {
+      regsub -all "get_clocks $partition_clock\\M" $mapped "get_clocks $top_clock" mapped
+    }
+    current_instance $instance
+    eval $mapped
+    current_instance
+    puts "FLAT exceptions $instance [llength [regexp -all -inline -line {^set_\w+} $mapped]]"
+  }
+}
+
+# CHECKS
+report_checks -path_delay max -group_path_count 20 -digits 2 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 2 > $out/hold.rpt
+report_checks -path_delay max -format end -endpoint_path_count 1 -group_path_count 200 > $out/setup_ends.rpt
+report_checks -path_delay min -format end -endpoint_path_count 1 -group_path_count 200 > $out/hold_ends.rpt
+check_setup -verbose > $out/check_setup.rpt
+
+report_checks -path_delay max -slack_max 0 -format end -endpoint_path_count 1 -group_path_count 100000 > $out/setup_violators.rpt
+report_checks -path_delay min -slack_max 0 -format end -endpoint_path_count 1 -group_path_count 100000 > $out/hold_violators.rpt
+report_units
+puts "FLAT setup"
+report_worst_slack -max -digits 4
+report_tns -max -digits 4
+puts "FLAT hold"
+report_worst_slack -min -digits 4
+report_tns -min -digits 4
+puts "FLAT end"

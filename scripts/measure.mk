@@ -1,0 +1,56 @@
+# LAYOUT MEASUREMENTS
+# The newest database of the level, unless MEASURE_DB names another.
+MEASURE_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/6_route.odb $(BUILD)/5_cts.odb \
+  $(BUILD)/4_place.odb) $(BUILD)/4_place.odb)
+MEASURE_OUT ?= $(REPORTS)
+MEASURE_SDC ?= constraints/$(LEVEL).func.sdc
+MEASURE_CORNERS ?= SS FF
+MEASURE_HOLD_PREFIXES ?= hold eco_hold
+MEASURE_PARTITIONS ?= bow_slice
+MEASURE_PARTITION_CLOCKS ?= clk_core clk_slc
+MEASURE_PARTITION_REPORTS ?= build/bow_slice/reports
+LAYOUT_CASE_OUT ?= build/layout_cases
+
+# The skew schedule belongs to the top. A level with a schedule file set must have it.
+MEASURE_SKEW_SCHEDULE ?= $(if $(filter pisgah_bow,$(LEVEL)),flow/pisgah_bow.skew.csv)
+MEASURE_STEPS := hold slvt utilization clock $(if $(filter pisgah_bow,$(LEVEL)),channels)
+
+.PHONY: measure measure-hold measure-slvt measure-utilization measure-channels measure-clock test-layout-checks
+
+measure-database:
+	@test -f $(MEASURE_DB) || { echo "FAIL $(MEASURE_DB) is missing, so $(LEVEL) cannot be measured"; exit 1; }
+.PHONY: measure-database
+
+measure-hold: measure-database
+	$(RUN) $(MEASURE_OUT)/hold_buffers.log $(OR_PY) scripts/layout_figures.py hold_buffers $(MEASURE_DB)
+
+measure-slvt: measure-database
+	$(RUN) $(MEASURE_OUT)/slvt_share.log $(OR_PY) scripts/layout_figures.py slvt_share $(MEASURE_DB)
+
+measure-utilization: measure-database
+	$(RUN) $(MEASURE_OUT)/utilization.log $(OR_PY) scripts/layout_figures.py utilization $(MEASURE_DB)
+
+measure-channels: measure-database
+	$(RUN) $(MEASURE_OUT)/channels.log $(OR_PY) scripts/layout_figures.py channels $(MEASURE_DB)
+
+# One session a corner. Every corner runs before a miss stops the target.
+measure-clock: measure-database $(KIT_LIBS_SS) $(KIT_LIBS_FF)
+	@failed=0; for corner in $(MEASURE_CORNERS); do \
+	  FLOW_CORNER=$$corner $(RUN) $(MEASURE_OUT)/clock_$$corner.log $(OR_TCL) scripts/clock_figures.tcl \
+	    || failed=$$((failed + 1)); \
+	done; \
+	test $$failed = 0
+
+measure:
+	@failed=""; for step in $(MEASURE_STEPS); do \
+	  $(MAKE) -s measure-$$step || failed="$$failed $$step"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "$(LEVEL) misses:$$failed"; exit 1; fi; \
+	echo "$(LEVEL): every layout measurement passed"
+
+# Every measurement must fail on its bad input.
+LAYOUT_CASES := $(sort $(wildcard tests/cases/layout_*))
+test-layout-checks: $(KIT_LIBS_SS)
+	@mkdir -p $(LAYOUT_CASE_OUT)
+	for case in $(LAYOUT_CASES); do scripts/run_layout_case.sh $$case $(LAYOUT_CASE_OUT); done
+	@echo "$(words $(LAYOUT_CASES)) passed, 0 failed"

@@ -1,0 +1,6 @@
+# The port buffer in front of scan_out[0] becomes an inverter. The trace then gives chain 0 an odd inversion,
+# and the shift must still pass, comparing that chain against its inverted sequence.
+/^ *BUF[^ ]*_ASAP7_75t_[A-Z]* [^ ]* (\.A(/{
+  N
+  /\.Y(scan_out\[0\])/s/^\( *\)BUF[^ ]*_ASAP7_75t_\([A-Z]*\) /\1INVx2_ASAP7_75t_\2 /
+}
