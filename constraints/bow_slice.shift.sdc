@@ -1,6 +1,9 @@
 # CLOCKS
-# The top's clock muxes hand both clock ports the scan clock in test mode.
-create_clock -name clk_test -period 5000 [get_ports {clk_slc clk_core}]
+# In test mode the top hands its scan clock to both clock ports, each through the branch that carries the
+# functional clock. The copy on clk_core has a name of its own, so that each port's budget counts from the
+# registers of its own tree. Paths between the two are timed as on one clock.
+create_clock -name clk_test -period 5000 [get_ports clk_slc]
+create_clock -name clk_test_core -period 5000 [get_ports clk_core]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -26,30 +29,36 @@ set_load 5 [get_ports {sts_* scan_out*}]
 
 source /opt/signoff/sdc.tcl
 set test_clock [at_mean_arrival clk_test]
+set test_core_clock [at_mean_arrival clk_test_core]
 
 # SCAN PORTS
 # The tester's share is 1500 ps at the top's south pins, and the top adds up to 250 ps of repeated wire
 # to the farthest partition.
-set_input_delay {*}$test_clock -max 1750 [get_ports scan_in*]
-set_input_delay {*}$test_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$test_clock -max 1750 [get_ports scan_out*]
-set_output_delay {*}$test_clock -min 0 [get_ports scan_out*]
+# Chain 0 runs on the clk_core tree and chains 1 to 3 on the clk_slc tree.
+set_input_delay {*}$test_core_clock -max 1750 [get_ports {scan_in[0]}]
+set_input_delay {*}$test_core_clock -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$test_core_clock -max 1750 [get_ports {scan_out[0]}]
+set_output_delay {*}$test_core_clock -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$test_clock -max 1750 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$test_clock -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$test_clock -max 1750 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$test_clock -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 
 # FUNCTIONAL PORTS
 # They keep their functional budgets. The wires are the same, and the longer period only adds margin.
 set_input_delay {*}$test_clock -max 400 [get_ports sl_data*]
 set_input_delay {*}$test_clock -min 0 [get_ports sl_data*]
-set_output_delay {*}$test_clock -max 120 [get_ports {eb_data* eb_valid eb_marker}]
-set_output_delay {*}$test_clock -min -45 [get_ports {eb_data* eb_valid eb_marker}]
-set_input_delay {*}$test_clock -max 470 [get_ports cfg_*]
-set_input_delay {*}$test_clock -min 0 [get_ports cfg_*]
-set_output_delay {*}$test_clock -max 600 [get_ports sts_*]
-set_output_delay {*}$test_clock -min 0 [get_ports sts_*]
+set_output_delay {*}$test_core_clock -max 120 [get_ports {eb_data* eb_valid eb_marker}]
+set_output_delay {*}$test_core_clock -min -45 [get_ports {eb_data* eb_valid eb_marker}]
+set_input_delay {*}$test_core_clock -max 470 [get_ports cfg_*]
+set_input_delay {*}$test_core_clock -min 0 [get_ports cfg_*]
+set_output_delay {*}$test_core_clock -max 600 [get_ports sts_*]
+set_output_delay {*}$test_core_clock -min 0 [get_ports sts_*]
 
 # RESETS
 # In test mode each reset port reaches every register of its domain through the bypassed synchronizer.
-# Half a period here and half at the top, as in functional operation.
-set_max_delay 444 -ignore_clock_latency -from [get_ports {rst_slc_n rst_core_n}]
+# Half the test period here and half at the top.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_slc_n rst_core_n}]
 # The reset is held steady through a shift, so it has no hold requirement.
 set_false_path -hold -from [get_ports {rst_slc_n rst_core_n}]
 

@@ -14,6 +14,15 @@ sdc = ["constraints/bow_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/bow_slice.shift.sdc"]
 
+# TEST CLOCK ON THE CORE PORT
+# In shift mode the scan clock reaches clk_core through the top's clk_core branch, and the shift SDC names
+# that copy apart so that the clk_core ports count from their own tree. Its limits are clk_test's.
+[[timing.clock]]
+name = "clk_test_core"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
 # PORT BUDGETS
 # Derived from the top's budgets and its placed paths to and from the partition (constraints/bow_slice.func.sdc).
 [[timing.port]]

@@ -6,6 +6,15 @@ synth = "build/pisgah_bow/1_synth.v"
 odb = "build/pisgah_bow/6_final.odb"
 gds = "build/pisgah_bow/6_final.gds"
 
+# TEST CLOCK BRANCHES
+# In shift mode the scan clock passes each functional clock mux into that clock's tree, and the shift SDC
+# names each branch at its mux so that the ports count from their own trees. Their limits are clk_test's.
+[[timing.clock]]
+name = "clk_test_*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pisgah_bow.func.sdc"]
