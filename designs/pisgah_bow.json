@@ -91,7 +91,8 @@
       "+test=core_reset +offset=-1 +seed=3 +verilator+rand+reset+2",
       "+test=core_reset +offset=5 +seed=5 +verilator+rand+reset+2",
       "+test=deskew",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=realign_phase"
     ]
   },
   "spec": "doc/specification.rst",

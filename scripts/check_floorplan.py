@@ -73,7 +73,7 @@ def load(path):
 
 # PARTITIONS
 # At the top, the partition for slice N is the instance whose sl_data its slcN_data ports drive, through the
-# port buffers once they are in.
+# slice input register and the port buffers once they are in.
 def partitions(block):
     found = {}
     for inst in block.getInsts():
@@ -89,9 +89,15 @@ def partitions(block):
                 if match:
                     found[int(match.group(1))] = inst
             driver = next((other for other in net.getITerms() if other.isOutputSignal()), None)
-            if driver is None or not is_repeater(driver.getInst()):
+            if driver is None:
                 break
-            net = next(other for other in driver.getInst().getITerms() if other.isInputSignal()).getNet()
+            data = driver.getInst().findITerm("D")
+            if data is not None:
+                net = data.getNet()
+            elif is_repeater(driver.getInst()):
+                net = next(other for other in driver.getInst().getITerms() if other.isInputSignal()).getNet()
+            else:
+                break
     return found
 
 

@@ -1,9 +1,9 @@
 module pisgah_bow_tb;
 
   // SIZES
-  localparam int MAX_WORDS = 24576;        // stimulus words per slice
-  localparam int MAX_FWD = 20480;          // expected forwarded words
-  localparam int MAX_FRAMES = 320;
+  localparam int MAX_WORDS = 61440;        // stimulus words per slice
+  localparam int MAX_FWD = 40960;          // expected forwarded words
+  localparam int MAX_FRAMES = 800;
   localparam int MAX_SEGMENTS = 3;
   localparam int MAX_READS = 160;
   localparam int MAX_LOG = 65536;
@@ -191,12 +191,18 @@ module pisgah_bow_tb;
     end
   end
 
+  bit ser_stopped = 1'b0;                  // clk_ser held low
+
   initial begin : ser_clock
     real edge_at;
     wait (clocks_on);
     edge_at = $realtime + ser_phase;
     forever begin
       #(edge_at - $realtime);
+      if (ser_stopped && !clk_ser) begin
+        wait (!ser_stopped);
+        edge_at = $realtime;
+      end
       clk_ser = ~clk_ser;
       edge_at = edge_at + ser_period / 2.0;
     end
@@ -322,6 +328,7 @@ module pisgah_bow_tb;
   int extra_skips [MAX_FRAMES][4];
   bit crc_flip [MAX_FRAMES][4];
   int sequence_jump [MAX_FRAMES][4];
+  int skip_flip [MAX_FRAMES][4];           // bit flipped in the first skip word ahead of the frame, or -1
   logic [63:0] packets [MAX_FRAMES][62];
   int packet_count [MAX_FRAMES];
   int segment_count = 0;
@@ -351,6 +358,7 @@ module pisgah_bow_tb;
       extra_skips[f][s] = 0;
       crc_flip[f][s] = 1'b0;
       sequence_jump[f][s] = 0;
+      skip_flip[f][s] = -1;
     end
     frame_count++;
     return f;
@@ -703,7 +711,11 @@ module pisgah_bow_tb;
         // slice words with skips ahead of the frame
         for (int s = 0; s < slice_count; s++) begin
           for (int i = 0; i < ((k % 15 == 0) ? 1 : 0) + extra_skips[f][s] + gap_skips; i++) begin
-            put_word(s, SKIP_WORD);
+            if (i == 0 && skip_flip[f][s] >= 0) begin
+              put_word(s, SKIP_WORD ^ (152'(1) << skip_flip[f][s]));
+            end else begin
+              put_word(s, SKIP_WORD);
+            end
           end
           frame_position[f][s] = stream_length[s];
           put_word(s, MARKER_WORD);
@@ -1260,6 +1272,20 @@ module pisgah_bow_tb;
       return;
     end
     slot = (slot + 1) % 32;
+
+    // The eight FIFOs share one write and one read decision, so every slot carries one block type on all lanes,
+    // and the data blocks of a slot are the eight parts of one word.
+    for (int k = 1; k < lane_count; k++) begin
+      if (kind[k] != kind[0]) begin
+        fail($sformatf("slot %0d of 32: lane %0d sends hdr %b data %016x, lane 0 hdr %b data %016x", slot, k,
+                       ln_hdr[k], ln_data[k], ln_hdr[0], ln_data[0]));
+      end else if (kind[k] == DATA && lane_state[k] == SYNC && lane_state[0] == SYNC
+                   && lane_pointer[k] != lane_pointer[0]) begin
+        fail($sformatf("slot %0d of 32: lane %0d sends word %0d, lane 0 word %0d", slot, k, lane_pointer[k],
+                       lane_pointer[0]));
+      end
+    end
+
     for (int k = 0; k < lane_count; k++) begin
       if (slot == 0 && kind[k] != LANE_MARKER) begin
         fail($sformatf("lane %0d: slot 0 of 32 carries hdr %b data %016x, not the lane marker", k, ln_hdr[k], ln_data[k]));
@@ -1390,7 +1416,7 @@ module pisgah_bow_tb;
   // ACTIONS
   // A run is a list of actions, each started when every slice has sent a given word of a given frame (or at
   // once) and a number of core cycles later.
-  localparam int MAX_ACTIONS = 320;
+  localparam int MAX_ACTIONS = 1600;
   localparam int A_LINK_UP = 0;
   localparam int A_CLEAN = 1;
   localparam int A_RUNNING = 2;
@@ -1418,6 +1444,13 @@ module pisgah_bow_tb;
   localparam int A_NOTE = 24;
   localparam int A_ALIGNED_FALLS = 25;
   localparam int A_SER_PERIOD = 26;
+  localparam int A_WAIT_PINS = 27;
+  localparam int A_LONGEST = 28;
+  localparam int A_SER_STOP = 29;
+
+  // pins as A_PINS and A_WAIT_PINS take them, {st_error, st_aligned, st_lock}
+  localparam int PIN_ALIGNED = 'h10;
+  localparam int PIN_ERROR = 'h20;
 
   localparam int LINE = -2;                // action_word is a line of slice 0's vector file
 
@@ -1566,6 +1599,7 @@ module pisgah_bow_tb;
   real mark_time = 0.0;
   int busy_latency = 40;
   real lane_latency = 40.0;
+  int pins_longest = 0;
 
   task automatic perform(int i);
     int a;
@@ -1575,6 +1609,7 @@ module pisgah_bow_tb;
     longint far_words;
     int lane_start;
     int backlog;
+    int waited;
     real start_time;
     longint start_blocks;
     real gbps;
@@ -1753,6 +1788,27 @@ module pisgah_bow_tb;
         if (st_aligned === 1'b1) begin
           fail($sformatf("st_aligned did not fall within %0d core cycles of %s", a, action_text[i]));
         end
+      end
+      A_WAIT_PINS: begin
+        // b holds the mask in bits 5:0 and the awaited value in bits 13:8
+        waited = 0;
+        while (waited < a && ({st_error, st_aligned, st_lock} & 6'(b)) !== 6'(b >> 8)) begin
+          core_tick();
+          waited++;
+        end
+        if (({st_error, st_aligned, st_lock} & 6'(b)) !== 6'(b >> 8)) begin
+          fail($sformatf("%s: st_error %b, st_aligned %b, st_lock %b after %0d core cycles", action_text[i], st_error,
+                         st_aligned, st_lock, a));
+        end
+        pins_longest = (waited > pins_longest) ? waited : pins_longest;
+      end
+      A_LONGEST: begin
+        note($sformatf("%s: at most %0d core cycles", action_text[i], pins_longest));
+        pins_longest = 0;
+      end
+      A_SER_STOP: begin
+        ser_stopped = (a != 0);
+        note(a != 0 ? "clk_ser stops" : "clk_ser runs again");
       end
       default: fail("unknown action");
     endcase
@@ -2105,7 +2161,8 @@ module pisgah_bow_tb;
     act_after_frame(f_last + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
-  // row 6 of the review for one slice, and slice resets swept over a configuration write into a partition
+  // row 6 of the review for one slice, slice resets swept over a configuration write into a partition, and skip
+  // word errors on slice 2
   localparam int TRIALS = 10;
   localparam int TRIAL_FRAMES = 16;       // a slice relocks and the top realigns within about fourteen frames
   localparam int WRITE_PACKET = 52;
@@ -2113,7 +2170,7 @@ module pisgah_bow_tb;
   function automatic void plan_slice_reset();
     int f;
     int r;
-    int f_reset, f_calibrate, f_final, reference, control;
+    int f_reset, f_calibrate, f_final, reference, control, losses;
     int trial_frame [TRIALS];
     int trial_partition;
     int trial_offset;
@@ -2234,6 +2291,55 @@ module pisgah_bow_tb;
       cfg_reads_done(f);
       void'(add_data(2));
     end
+
+    // One bit of one skip word flipped on slice 2. On data wire 5 and on DBI wire 16 the slice drops its lock,
+    // the top realigns with no deskew error, and the lanes resume at a marker with no word shifted. On the spare,
+    // which slice 2 does not map, the word is still a skip word and nothing changes.
+    f = add_config();
+    cfg_write(f, ERROR_FLAGS, 32'hFF);
+    cfg_write(f, partition_address(2, CONTROL), 32'h8);
+    cfg_pad(f, 20);
+    void'(cfg_read(f, partition_address(2, LOCK_LOSSES), 32'h0));
+    cfg_reads_done(f);
+    act_after_frame(f, A_CLEAN, 1);
+    void'(add_data(2));
+    losses = -1;
+    for (int n = 0; n < 2; n++) begin
+      f = add_data(1);
+      skip_flip[f][2] = (n == 0) ? 8 * 5 + 3 : 8 * 16;
+      for (int s = 0; s < slice_count; s++) begin
+        extra_skips[f][s] = 1;
+      end
+      act_at(f - 1, 40, 0, A_RUNNING, 0);
+      act(0, A_CLEAN, 0);
+      act(0, A_HUNT, 1, 0);
+      act(0, A_WAIT_PINS, 200, 'h04, 0.0, "lock of slice 2 after its skip error");
+      act(0, A_ALIGNED_FALLS, 20, 0, 0.0, "the lock loss of slice 2");
+      act(0, A_RESUMED, 1500, 0, 0.0, $sformatf("the skip error on wire %0d of slice 2", skip_flip[f][2] / 8));
+      act(0, A_RUNNING, 1);
+      void'(add_data(TRIAL_FRAMES));
+      f = add_config();
+      losses = cfg_check(f, partition_address(2, LOCK_LOSSES), R_AT_LEAST, 32'(n + 1));
+      void'(cfg_read(f, ERROR_FLAGS, 32'h40));
+      void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
+      void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+      cfg_reads_done(f);
+      cfg_write(f, ERROR_FLAGS, 32'h40);
+      act_after_frame(f, A_CLEAN, 1);
+      void'(add_data(2));
+    end
+    f = add_data(1);
+    skip_flip[f][2] = 8 * 18 + 6;
+    for (int s = 0; s < slice_count; s++) begin
+      extra_skips[f][s] = 1;
+    end
+    void'(add_data(2));
+    f = add_config();
+    read_reference[cfg_check(f, partition_address(2, LOCK_LOSSES), R_SAME, 32'h0)] = losses;
+    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
+    void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
+    cfg_reads_done(f);
+    void'(add_data(2));
     act_after_frame(frame_count - 1, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
@@ -2311,11 +2417,12 @@ module pisgah_bow_tb;
     act_after_frame(f_second + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
-  // skew of 24 words, a rate-match hold under a slow clk_ser, a lead above 24 words and a realignment
+  // skew of 24 words, a rate-match hold under a slow clk_ser, a lead above 24 words, a realignment, and the
+  // occupancy limit reached alone with clk_ser stopped
   function automatic void plan_deskew();
     int f;
     int r;
-    int f_equal, f_slow, f_lag, f_fix, f_realign, f_check;
+    int f_equal, f_slow, f_lag, f_fix, f_realign, f_check, f_lead, f_stop;
     int skew;
 
     skew = 24;
@@ -2386,6 +2493,23 @@ module pisgah_bow_tb;
     void'(cfg_read(f, ERROR_FLAGS, 32'h0));
     void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
     cfg_reads_done(f);
+    cfg_write(f, TOP_CONTROL, 32'h2);
+    void'(add_data(1));
+
+    // Slices 1 to 3 fall 24 words behind slice 0, and clk_ser stops until the occupancy error, so that slice 0
+    // reaches 49 unread words with no lead above 28 words. One deskew error must be counted.
+    f_lead = add_data(1);
+    for (int s = 1; s < slice_count; s++) begin
+      extra_skips[f_lead][s] = 24;
+    end
+    void'(add_data(2));
+    f_stop = add_data(4);
+    f = add_config();
+    void'(cfg_read(f, DESKEW_ERRORS, 32'd1));
+    void'(cfg_read(f, ERROR_FLAGS, 32'h1));
+    void'(cfg_read(f, LANE_DROPPED, 32'h0));
+    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+    cfg_reads_done(f);
     void'(add_data(2));
 
     // one pair of slices 32 words apart
@@ -2405,6 +2529,66 @@ module pisgah_bow_tb;
 
     // slow serial clock
     act_at(f_slow, 0, 0, A_SLOW_SER, 136, 950, 1.0);
+
+    // occupancy limit alone
+    act_at(f_stop, 10, 0, A_RUNNING, 0);
+    act(0, A_CLEAN, 0);
+    act(0, A_HUNT, 1, 0);
+    act(0, A_SER_STOP, 1);
+    act(0, A_WAIT_PINS, 400, PIN_ERROR | PIN_ERROR << 8, 0.0, "occupancy error with clk_ser stopped");
+    act(0, A_SER_STOP, 0);
+    act(0, A_RESUMED, 3000, 0, 0.0, "the occupancy error");
+    act(0, A_RUNNING, 1);
+    act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
+  endfunction
+
+  // CONTROL.realign in every payload word of a configuration frame, first with every slice's words reaching the
+  // deskew buffer on the same core edges and then with the slices up to 12 and 24 words apart. Each request must
+  // realign with no deskew error, raise st_aligned again within F + 2 x 28 words, and resume at a frame marker.
+  localparam int REALIGN_CYCLES = 122;     // 120 words and the skip words of two gaps
+
+  function automatic void plan_realign_phase();
+    int f;
+    int lags [3][4];
+
+    lags = '{'{0, 0, 0, 0}, '{0, 12, 0, 6}, '{0, 24, 12, 6}};
+    set_lags(0, 0, 0, 0);
+    for (int s = 0; s < slice_count; s++) begin
+      set_slice_clock(s, 0.0, 0.3);
+    end
+    void'(plan_bring_up());
+
+    for (int phase = 0; phase < 3; phase++) begin
+      f = add_data(1);
+      for (int s = 0; s < slice_count; s++) begin
+        extra_skips[f][s] = lags[phase][s] - ((phase > 0) ? lags[phase - 1][s] : 0);
+      end
+      void'(add_data(2));
+      for (int p = 0; p < payload_count; p++) begin
+        f = add_config();
+        cfg_pad(f, p);
+        cfg_write(f, TOP_CONTROL, 32'h1);
+        act_at(f, 0, 0, A_RUNNING, 0);
+        act(0, A_HUNT, 1, 0);
+        act(0, A_ALIGNED_FALLS, 200, 0, 0.0, "CONTROL.realign");
+        act(0, A_WAIT_PINS, REALIGN_CYCLES, PIN_ALIGNED | PIN_ALIGNED << 8, 0.0,
+            $sformatf("realignment from payload word %0d at lags of %0d, %0d, %0d and %0d words", p, lags[phase][0],
+                      lags[phase][1], lags[phase][2], lags[phase][3]));
+        act(40, A_SETTLE, 0, 0, 0.0, $sformatf("CONTROL.realign in payload word %0d", p));
+        act(0, A_RUNNING, 1);
+        void'(add_data(3));
+      end
+      act(0, A_LONGEST, 0, 0, 0.0, $sformatf("st_aligned low after a request at lags of %0d, %0d, %0d and %0d words",
+                                             lags[phase][0], lags[phase][1], lags[phase][2], lags[phase][3]));
+    end
+
+    f = add_config();
+    void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
+    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
+    void'(cfg_read(f, LANE_DROPPED, 32'h0));
+    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+    cfg_reads_done(f);
+    void'(add_data(2));
     act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
@@ -2505,6 +2689,7 @@ module pisgah_bow_tb;
       "core_reset": plan_core_reset();
       "deskew": plan_deskew();
       "test_mode": plan_test_mode();
+      "realign_phase": plan_realign_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (segment_count > 0 && frame_count > 0) begin

@@ -43,10 +43,20 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if master == "bow_slice":
-            for bterm in inst.findITerm("sl_data[0]").getNet().getBTerms():
-                found = re.match(r"slc(\d)_data", bterm.getName())
-                if found:
-                    partitions[int(found.group(1))] = inst
+            # Back from the pin through the slice input register and any inverter on either side of it.
+            net = inst.findITerm("sl_data[0]").getNet()
+            for _ in range(4):
+                if net is None:
+                    break
+                for bterm in net.getBTerms():
+                    found = re.match(r"slc(\d)_data", bterm.getName())
+                    if found:
+                        partitions[int(found.group(1))] = inst
+                driver = flowdb.driver(net)
+                source = None
+                if driver is not None:
+                    source = driver.getInst().findITerm("D") or driver.getInst().findITerm("A")
+                net = source.getNet() if source is not None else None
         elif master == "fakeregfile_128x64":
             fifos[inst.getName()] = inst
     if sorted(partitions) != [0, 1, 2, 3]:
@@ -54,7 +64,7 @@ def main():
 
     # WEST EDGE
     # Each slice port sits level with the partition pin that it feeds, so that its wire runs straight across
-    # the west strip through the port buffer.
+    # the west strip through its input register.
     for slice_index, inst in partitions.items():
         for bit, name in enumerate(pins.bus(block, f"slc{slice_index}_data")):
             place(design, block, name, layer, "west", pin_y(block, inst, f"sl_data[{bit}]"))

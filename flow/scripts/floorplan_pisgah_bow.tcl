@@ -31,18 +31,36 @@ proc bus_centre {master bus first last} {
 }
 
 # MACROS BY THEIR CONNECTIONS
-# A partition is the slice whose port drives its sl_data, a deskew macro belongs to the partition and half
-# word that drive its wdata_in, and a FIFO macro to the lane port that its read data reaches first.
+# A partition is the slice whose port reaches its sl_data through the slice input register, a deskew macro
+# belongs to the partition and half word that drive its wdata_in, and a FIFO macro to the lane port that its
+# read data reaches first.
 set partitions {}
 set deskew {}
 set fifos {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "bow_slice"} {
-    foreach bterm [[[$inst findITerm {sl_data[0]}] getNet] getBTerms] {
-      if {[regexp {^slc(\d)_data} [$bterm getName] -> slice]} {
-        dict set partitions $slice $inst
+    # Back from the pin through the register and any inverter on either side of it.
+    set net [[$inst findITerm {sl_data[0]}] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^slc(\d)_data} [$bterm getName] -> slice]} {
+          dict set partitions $slice $inst
+        }
       }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set data [$driver findITerm D]
+        if {$data eq "NULL"} {
+          set data [$driver findITerm A]
+        }
+        if {$data ne "NULL"} {
+          set next [$data getNet]
+        }
+      }
+      set net $next
     }
   }
 }

@@ -47,6 +47,7 @@ module pisgah_bow (
   logic              core_clock;
   logic              ser_clock;
   logic [3:0]        slice_clock;
+  logic [3:0][151:0] slice_word;       // slice pins registered in the west strip
   logic              core_reset_n;
   logic              ser_reset_n;
 
@@ -152,12 +153,39 @@ module pisgah_bow (
     .rst_sync_n (ser_reset_n)
   );
 
+  // SLICE INPUT REGISTERS
+  // The slice wires are registered at the top on their own clock, so that the port budgets count from
+  // registers that the top's tree reaches, and the partition takes them over a short internal path.
+  slice_input u_slc0_input (
+    .clk  (slice_clock[0]),
+    .pins (slc0_data),
+    .word (slice_word[0])
+  );
+
+  slice_input u_slc1_input (
+    .clk  (slice_clock[1]),
+    .pins (slc1_data),
+    .word (slice_word[1])
+  );
+
+  slice_input u_slc2_input (
+    .clk  (slice_clock[2]),
+    .pins (slc2_data),
+    .word (slice_word[2])
+  );
+
+  slice_input u_slc3_input (
+    .clk  (slice_clock[3]),
+    .pins (slc3_data),
+    .word (slice_word[3])
+  );
+
   // SLICE PARTITIONS
   // The partitions take the raw reset ports and synchronize them inside.
   bow_slice u_slice0 (
     .clk_slc    (slice_clock[0]),
     .rst_slc_n  (rst_slc0_n),
-    .sl_data    (slc0_data),
+    .sl_data    (slice_word[0]),
     .clk_core   (core_clock),
     .rst_core_n (rst_core_n),
     .eb_data    (eb_data[0]),
@@ -180,7 +208,7 @@ module pisgah_bow (
   bow_slice u_slice1 (
     .clk_slc    (slice_clock[1]),
     .rst_slc_n  (rst_slc1_n),
-    .sl_data    (slc1_data),
+    .sl_data    (slice_word[1]),
     .clk_core   (core_clock),
     .rst_core_n (rst_core_n),
     .eb_data    (eb_data[1]),
@@ -203,7 +231,7 @@ module pisgah_bow (
   bow_slice u_slice2 (
     .clk_slc    (slice_clock[2]),
     .rst_slc_n  (rst_slc2_n),
-    .sl_data    (slc2_data),
+    .sl_data    (slice_word[2]),
     .clk_core   (core_clock),
     .rst_core_n (rst_core_n),
     .eb_data    (eb_data[2]),
@@ -226,7 +254,7 @@ module pisgah_bow (
   bow_slice u_slice3 (
     .clk_slc    (slice_clock[3]),
     .rst_slc_n  (rst_slc3_n),
-    .sl_data    (slc3_data),
+    .sl_data    (slice_word[3]),
     .clk_core   (core_clock),
     .rst_core_n (rst_core_n),
     .eb_data    (eb_data[3]),
@@ -258,6 +286,8 @@ module pisgah_bow (
     .word_valid   (eb_valid[0]),
     .word_marker  (eb_marker[0]),
     .locked       (sts_lock[0]),
+    .advance      (advance[0]),
+    .read_entry   (read_count[0][5:0]),
     .read_address (read_address[0]),
     .read_data    (deskew_data[0]),
     .write_count  (write_count[0]),
@@ -272,6 +302,8 @@ module pisgah_bow (
     .word_valid   (eb_valid[1]),
     .word_marker  (eb_marker[1]),
     .locked       (sts_lock[1]),
+    .advance      (advance[1]),
+    .read_entry   (read_count[1][5:0]),
     .read_address (read_address[1]),
     .read_data    (deskew_data[1]),
     .write_count  (write_count[1]),
@@ -286,6 +318,8 @@ module pisgah_bow (
     .word_valid   (eb_valid[2]),
     .word_marker  (eb_marker[2]),
     .locked       (sts_lock[2]),
+    .advance      (advance[2]),
+    .read_entry   (read_count[2][5:0]),
     .read_address (read_address[2]),
     .read_data    (deskew_data[2]),
     .write_count  (write_count[2]),
@@ -300,6 +334,8 @@ module pisgah_bow (
     .word_valid   (eb_valid[3]),
     .word_marker  (eb_marker[3]),
     .locked       (sts_lock[3]),
+    .advance      (advance[3]),
+    .read_entry   (read_count[3][5:0]),
     .read_address (read_address[3]),
     .read_data    (deskew_data[3]),
     .write_count  (write_count[3]),

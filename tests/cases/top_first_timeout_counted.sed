@@ -1,0 +1,3 @@
+# rtl/top/deskew_ctrl.sv
+# +test=realign_phase
+s/(hunt_timeout && hunt_retry)/hunt_timeout/

@@ -1,0 +1,3 @@
+# rtl/top/deskew_ctrl.sv
+# +test=deskew
+s/parameter int MAX_OCCUPANCY = 48,/parameter int MAX_OCCUPANCY = 63,/
