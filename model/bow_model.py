@@ -33,6 +33,7 @@ CONTROL_HEADER = 0b10
 IDLE_DATA = 0x1E
 LANE_MARKER_PREFIX = 0xB53A_5CA3_C59D
 LANE_MARKER_PERIOD = 32
+LANE_COUNT = 8
 BLOCK_MASK = (1 << 64) - 1
 
 # REGISTERS
@@ -351,6 +352,8 @@ class WireAligner:
         self.offset = 0
         self.markers = 0
         self.count = 0
+        self.hold = False
+        self.rehunt = False
 
     @property
     def locked(self):
@@ -372,14 +375,21 @@ class WireAligner:
         aligned = self.aligned()
         if aligned == SKIP_BYTE:
             return SKIP
-        if aligned == MARKER_BYTE:
+        if aligned == MARKER_BYTE and not self.rehunt:
             self.markers = min(self.markers + 1, LOCK_MARKERS)
             self.count = 0
             return MARKER
+        # A candidate that misses its marker passes over the next word, and a wire told to hunt again starts after
+        # its own marker, so that a marker pattern that the payload repeats is not taken twice in a row.
+        self.hold = aligned != MARKER_BYTE and not self.locked
+        self.rehunt = False
         self.markers = 0
         return LOST
 
     def hunt(self):
+        if self.hold:
+            self.hold = False
+            return HUNT
         for offset in range(8, 16):
             if self.byte_at(offset) == MARKER_BYTE:
                 self.offset = offset
@@ -442,7 +452,7 @@ class Partition:
 
     def seek_lock(self, mapped):
         aligners = [self.aligners[wire] for wire in mapped]
-        if not all(aligner.locked for aligner in aligners):
+        if not all(aligner.locked for aligner in aligners) or any(aligner.rehunt for aligner in aligners):
             return
         counts = sorted({aligner.count for aligner in aligners})
         if len(counts) == 1:
@@ -455,7 +465,7 @@ class Partition:
                 aligner.delay()
             return
         for aligner in self.aligners:
-            aligner.markers = 0
+            aligner.rehunt = aligner.markers > 0
         self.lock_losses += 1
 
     def lose_lock(self):
@@ -541,6 +551,38 @@ def align_slices(slice_frames):
         columns = [frames[position + offset][1] for frames, position in zip(slice_frames, positions)]
         aligned.append([join_slices(words) for words in zip(*columns)])
     return aligned
+
+
+def lock_breaks(frames):
+    """Positions in one slice's forwarded frames at which forwarding starts again after a lock loss."""
+    return [index for index in range(1, len(frames)) if frames[index][0] - frames[index - 1][0] >= 2 * FRAME_WORDS]
+
+
+def realign_slices(slice_frames):
+    """Aligned frames from the first frame slot that every slice forwards after its last lock loss.
+
+    A slice that loses frame lock stops forwarding and starts again at a marker after it relocks. The top
+    realigns, drops what it holds and joins the slices again on their markers, so no slice stays shifted. After a
+    silent restart the top can start one slot later than the model, and a bench finds its place from the first
+    forwarded header.
+    """
+    resumes = [frames[index][0] for frames in slice_frames for index in lock_breaks(frames)]
+    if not resumes:
+        return align_slices(slice_frames)
+    first = max(resumes)
+    return align_slices([[frame for frame in frames if frame[0] >= first - SKEW_WORDS] for frames in slice_frames])
+
+
+def check_frame_slots(aligned_frames):
+    """Every aligned frame starts with the marker on all slices, and its headers name one frame."""
+    marker = join_slices([MARKER_WORD] * PARTITION_COUNT)
+    for number, frame in enumerate(aligned_frames):
+        if frame[0] != marker:
+            raise ValueError(f"aligned frame {number} does not start with a marker on every slice")
+        indexes = {header_fields((frame[1] >> (128 * slice_index)) & WORD_MASK)[3]
+                   for slice_index in range(PARTITION_COUNT)}
+        if len(indexes) != 1:
+            raise ValueError(f"aligned frame {number} joins the frames {sorted(indexes)}")
 
 
 def join_slices(words):
@@ -745,6 +787,34 @@ def lane_blocks(lane, blocks, arrivals):
             sent.append((CONTROL_HEADER, IDLE_DATA))
         slot += 1
     return sent
+
+
+def lane_slots(words, arrivals):
+    """Blocks sent on the eight lanes from slot 0; arrivals[i] is the first slot at which word i is in the FIFOs.
+
+    The eight FIFOs are written and read together, so every slot carries one block type on all lanes, and the data
+    blocks of one slot are the eight parts of one aligned word.
+    """
+    return [lane_blocks(lane, [lane_data(word, lane) for word in words], arrivals) for lane in range(LANE_COUNT)]
+
+
+def block_type(lane, block):
+    if block[0] == DATA_HEADER:
+        return "data"
+    if block == (CONTROL_HEADER, IDLE_DATA):
+        return "idle"
+    if block == (CONTROL_HEADER, lane_marker(lane)):
+        return "marker"
+    return "unknown"
+
+
+def check_lane_slots(lanes):
+    if len({len(sent) for sent in lanes}) != 1:
+        raise ValueError("the lanes send different numbers of slots")
+    for slot, blocks in enumerate(zip(*lanes)):
+        types = {block_type(lane, block) for lane, block in enumerate(blocks)}
+        if len(types) != 1:
+            raise ValueError(f"slot {slot}: the lanes send {sorted(types)} blocks")
 
 
 def receive_lane(lane, sent):

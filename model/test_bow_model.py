@@ -176,3 +176,61 @@ def test_lane_blocks_carry_data_between_markers_and_idles():
     assert sent[0] == (model.CONTROL_HEADER, model.lane_marker(3))
     assert (model.CONTROL_HEADER, model.IDLE_DATA) in sent
     assert model.receive_lane(3, sent) == blocks
+
+
+def test_lanes_send_one_block_type_in_every_slot():
+    rng = random.Random(9)
+    words = [rng.getrandbits(512) for _ in range(60)]
+    arrivals = sorted(rng.randrange(90) for _ in words)
+    lanes = model.lane_slots(words, arrivals)
+    model.check_lane_slots(lanes)
+    for lane, sent in enumerate(lanes):
+        assert model.receive_lane(lane, sent) == [model.lane_data(word, lane) for word in words]
+
+
+def test_lane_slot_check_fails_when_one_lane_decides_alone():
+    rng = random.Random(9)
+    words = [rng.getrandbits(512) for _ in range(60)]
+    arrivals = sorted(rng.randrange(90) for _ in words)
+    lanes = model.lane_slots(words, arrivals)
+    late = [arrival + 1 for arrival in arrivals]
+    lanes[1] = model.lane_blocks(1, [model.lane_data(word, 1) for word in words], late)[:len(lanes[0])]
+    with pytest.raises(ValueError, match="slot"):
+        model.check_lane_slots(lanes)
+
+
+# SKIP WORD ERROR ON ONE SLICE
+def skip_error_slices():
+    fars = [model.FarEnd(40 + slice_index) for slice_index in range(model.PARTITION_COUNT)]
+    for far in fars:
+        far.send_training(model.TRAINING_CYCLES + 64)
+        for frame in range(24):
+            far.send_data_frame()
+            far.send_skip()
+    bad_skip = fars[2].frames[12].start - 1
+    fars[2].corrupt(bad_skip, 5, 0x08)
+    partitions = [model.Partition().receive(far.line) for far in fars]
+    return fars, partitions, [model.forwarded_frames(partition.forwarded) for partition in partitions]
+
+
+def test_top_realigns_after_a_skip_word_error_on_one_slice():
+    fars, partitions, slice_frames = skip_error_slices()
+    assert [partition.lock_losses for partition in partitions] == [0, 0, 1, 0]
+    assert [len(model.lock_breaks(frames)) for frames in slice_frames] == [0, 0, 1, 0]
+    aligned = model.realign_slices(slice_frames)
+    assert len(aligned) >= 6
+    model.check_frame_slots(aligned)
+    index = model.header_fields(aligned[0][1] & model.WORD_MASK)[3]
+    assert index > 12
+    for offset, frame in enumerate(aligned):
+        expected = [data for _, data in fars[2].forwarded(fars[2].frames[index + offset])]
+        assert [(word >> 256) & model.WORD_MASK for word in frame] == expected
+
+
+def test_frame_slot_check_fails_on_a_one_word_shift():
+    _, _, slice_frames = skip_error_slices()
+    aligned = model.realign_slices(slice_frames)
+    shifted = [[(word & ~(model.WORD_MASK << 256)) | (((previous >> 256) & model.WORD_MASK) << 256)
+                for word, previous in zip(frame, [frame[-1]] + frame[:-1])] for frame in aligned]
+    with pytest.raises(ValueError, match="marker"):
+        model.check_frame_slots(shifted)

@@ -267,9 +267,6 @@ module bow_slice_tb;
   logic [31:0] info [19];
 
   task automatic load_forwarded(input string file_name);
-    logic [15:0] payload_crc [MaxFrames];
-    logic [15:0] crc;
-    int previous;
     forwarded_count = info[InfoForwardedWords];
     if (forwarded_count <= 0 || forwarded_count > MaxForwarded || forwarded_count % 64 != 0
         || forwarded_count / 64 != info[InfoFrames]) begin
@@ -281,8 +278,13 @@ module bow_slice_tb;
     end
     $readmemh(file_name, forwarded, 0, forwarded_count - 1);
     frame_count = forwarded_count / 64;
+    build_frame_table(file_name);
+  endtask
 
-    // frame table
+  task automatic build_frame_table(input string file_name);
+    logic [15:0] payload_crc [MaxFrames];
+    logic [15:0] crc;
+    int previous;
     for (int f = 0; f < frame_count; f++) begin
       for (int k = 0; k < 64; k++) begin
         if (forwarded[64 * f + k][131:129] != 0 || (k == 0) != forwarded[64 * f + k][128]) begin
@@ -337,6 +339,33 @@ module bow_slice_tb;
     if (problem != "") begin
       fail(problem);
     end
+  endtask
+
+  function automatic logic [127:0] restored_word(input logic [151:0] line);
+    logic [127:0] word;
+    for (int w = 0; w < 16; w++) begin
+      word[8*w +: 8] = line[8*w +: 8] ^ line[8*(w < 8 ? 16 : 17) +: 8];
+    end
+    return word;
+  endfunction
+
+  // Puts one byte on one wire of the line in the same payload word of every frame, so that the payload repeats
+  // there from frame to frame, and gives the scoreboard the words and headers that follow. Only for a set with
+  // no stuck wire and no remap, whose forwarded words are the line with DBI undone.
+  task automatic fill_payload(input int wire_index, input int word_index, input logic [7:0] value);
+    int k;
+    for (int i = 0; i < u_far_end.stim_count; i++) begin
+      k = u_far_end.stim_index[i];
+      if (k >= 0 && k % 64 == word_index) begin
+        if (forwarded[k][127:0] != restored_word(u_far_end.stim[i])) begin
+          fail($sformatf("fill: forwarded word %0d is not stimulus line %0d with DBI undone", k, i));
+          return;
+        end
+        u_far_end.stim[i][8*wire_index +: 8] = value;
+        forwarded[k][127:0] = restored_word(u_far_end.stim[i]);
+      end
+    end
+    build_frame_table("fill");
   endtask
 
   // RESET TRACKING
@@ -1030,6 +1059,39 @@ module bow_slice_tb;
              expected_failed, expected_map);
   endtask
 
+  // After a core reset alone the slice side gives back the last training's results, so the registers show
+  // them within a reload time of the release.
+  task automatic check_restore(input logic [18:0] expected_failed, input int expected_map,
+                               input bit expected_training_failed, input string what);
+    logic [31:0] status;
+    longint done_ps;
+    longint latest;
+    latest = core_release_ps + ReloadMaxEdges * core_period_ps;
+    for (int i = 0; i < ReloadMaxEdges; i++) begin
+      read_register(RegStatus, status);
+      // a first read that comes late can only tell that the restore has happened by then
+      if (i == 0 && now_ps() > latest) begin
+        latest = now_ps();
+      end
+      if (status[StatusDone]) begin
+        break;
+      end
+    end
+    done_ps = now_ps();
+    if (!status[StatusDone] || done_ps > latest) begin
+      fail($sformatf("%s: STATUS reads %h %0d ps after the release", what, status, done_ps - core_release_ps));
+    end
+    if (status[StatusTrainingFailed] != expected_training_failed) begin
+      fail($sformatf("%s: STATUS.training_failed is %0d", what, status[StatusTrainingFailed]));
+    end
+    expect_register(RegFailed, 32'hFFFF_FFFF, {13'd0, expected_failed}, {what, ": FAILED"});
+    expect_register(RegMap, 32'hFFFF_FFFF, 32'(expected_map), {what, ": MAP"});
+    wait_core(2);
+    wait_busy_clear({what, ": reload after the restore"});
+    $display("%s: results back %0d ps after the release, FAILED %h, MAP %0d", what, done_ps - core_release_ps,
+             expected_failed, expected_map);
+  endtask
+
   // Training starts when the reset ends or a train write is taken; the done flag must fall meanwhile.
   task automatic expect_training_running(input string what);
     expect_register(RegStatus, 32'h1 << StatusDone, 32'h0, {what, ": STATUS.training_done during training"});
@@ -1359,7 +1421,8 @@ module bow_slice_tb;
       wait_slice(offset_words);
       u_far_end.restart();
     end
-    check_training(19'(1) << wire_index, spare ? NoMap : wire_index, spare, what);
+    // a failed spare alone leaves every logical wire in place, so training does not fail
+    check_training(19'(1) << wire_index, spare ? NoMap : wire_index, 0, what);
     rebase_counters();
     relock(4, 20000, what);
     expect_locked(what);
@@ -1489,6 +1552,27 @@ module bow_slice_tb;
     if (sts_lock || sb_state == Track && sb_resync_ok == 0) begin
       fail("frame lock with a stuck data wire and no remap");
     end
+
+    // A wire dead from power-up never synchronizes, so its window never opens, and training still ends on its
+    // timer. A dead spare alone shows in FAILED only. With a dead data wire as well, training fails.
+    clear_faults();
+    u_far_end.spare_source = -1;
+    set_fault(18, FaultStuck0);
+    power_on(20000, 0);
+    check_training(19'(1) << 18, NoMap, 0, "spare stuck at 0 from power-up");
+    rebase_counters();
+    relock(4, 20000, "spare stuck at 0 from power-up");
+    expect_locked("spare stuck at 0 from power-up");
+    expect_wire_lock(AllWires & ~(19'(1) << 18), "spare stuck at 0 from power-up");
+    check_counters("spare stuck at 0 from power-up");
+    set_fault(18, FaultStuck1);
+    set_fault(8, FaultStuck1);
+    power_on(20000, 0);
+    check_training((19'(1) << 18) | (19'(1) << 8), NoMap, 1, "spare and wire 8 stuck at 1 from power-up");
+    wait_slice(2000);
+    if (sts_lock) begin
+      fail("frame lock with wire 8 and the spare stuck at 1");
+    end
   endtask
 
   // Waits until the last frame of the set's first pass is forwarded.
@@ -1518,6 +1602,22 @@ module bow_slice_tb;
     expect_register(RegSequenceErrors, 32'hFFFF_FFFF, sequence_count, {what, ": SEQUENCE_ERRORS of the set"});
     expect_register(RegLockLosses, 32'hFFFF_FFFF, info[InfoLockLosses], {what, ": LOCK_LOSSES of the set"});
     expect_register(RegWireLock, 32'hFFFF_FFFF, info[InfoWireLock], {what, ": WIRE_LOCK of the set"});
+  endtask
+
+  // Lets the set's own corrupted marker pass, with the restart that it causes, when it would fall within the
+  // next frames.
+  task automatic pass_lost_marker(input int frames, input string what);
+    longint marker_index;
+    marker_index = 64 * longint'(info[InfoLostMarkerFrame])
+                   + u_far_end.newest_index / forwarded_count * forwarded_count;
+    if (marker_index < u_far_end.newest_index) begin
+      marker_index += forwarded_count;
+    end
+    if (marker_index - u_far_end.newest_index < 64 * frames) begin
+      resync_at_index = marker_index - 8;
+      wait (u_far_end.newest_index >= marker_index);
+      relock(2, 2000, what);
+    end
   endtask
 
   task automatic test_errors();
@@ -1580,17 +1680,46 @@ module bow_slice_tb;
       fail($sformatf("a corrupted marker gave %0d lock losses at sts_lock", loss_min));
     end
 
-    // One bit wrong on one mapped wire of a skip word: the wires disagree where a marker is due, so the lock is
-    // lost once. Whether the word itself is forwarded the interface leaves open.
+    // A skip word that one mapped wire gets wrong is neither marker nor skip there, so the lock is lost once and
+    // the word is never written. The scoreboard stays strict, so a forwarded skip word fails the run. A byte
+    // turned into the marker also fails the alignment that follows, which counts a second loss.
     u_far_end.skip_mode = SkipEveryGap;
     wait_frames(2, 400, "skip in every gap");
-    rebase_counters();
-    u_far_end.corrupt_skip_wire = 6;
-    sb_go_loose();
-    relock(4, 2000, "corrupted skip");
-    check_counters("corrupted skip");
-    if (loss_min != 1) begin
-      fail($sformatf("a corrupted skip word gave %0d lock losses at sts_lock", loss_min));
+    for (int trial = 0; trial < 6; trial++) begin
+      int wire_index;
+      logic [7:0] mask;
+      string what;
+      pass_lost_marker(14, "the set's corrupted marker");
+      wire_index = trial == 0 ? 6 : trial == 1 ? 0 : trial == 2 ? 15 : trial == 3 ? 16 : trial == 4 ? 9 : 18;
+      mask = trial == 0 ? 8'h01 : trial == 1 ? 8'h80 : trial == 2 ? 8'h10 : trial == 3 ? 8'h04 : trial == 4 ? 8'hFF
+             : 8'h20;
+      what = $sformatf("skip word with wire %0d changed by %h", wire_index, mask);
+      wait_mid_frame();
+      rebase_counters();
+      map_change_falls = lock_falls;
+      u_far_end.corrupt_skip_mask = mask;
+      u_far_end.corrupt_skip_wire = wire_index;
+      if (wire_index == 18) begin
+        // the spare carries no logical wire, so only its own lock is lost
+        wait_frames(6, 800, what);
+        expect_lock_kept(what);
+        expect_wire_lock(AllWires, what);
+      end else begin
+        sb_allow_resync();
+        relock(4, 2000, what);
+        expect_locked(what);
+        expect_wire_lock(AllWires, what);
+        if (loss_min != 1) begin
+          fail($sformatf("%s: %0d lock losses at sts_lock", what, loss_min));
+        end
+        if (mask == 8'hFF) begin
+          loss_max++;
+        end
+      end
+      if (u_far_end.corrupt_skip_wire >= 0) begin
+        fail({what, ": no skip word was sent"});
+      end
+      check_counters(what);
     end
   endtask
 
@@ -1652,6 +1781,36 @@ module bow_slice_tb;
     rebase_counters();
     wait_frames(8, 1000, "remap");
     check_counters("remap");
+
+    // Core reset alone in frame lock while the far end goes on sending frames, with no PRBS. The map and the
+    // failed flags come back from the slice side, no training runs, and the spare keeps carrying the failed wire.
+    // A slice reset alone after that reloads the same map.
+    wait_mid_frame();
+    #(random_below(800));
+    assert_core_reset();
+    #(10000);
+    release_resets(1, 0);
+    check_restore(info[InfoFailed][18:0], info[InfoMap], info[InfoTrainingFailed][0], "core reset alone");
+    rebase_counters();
+    relock(4, 2000, "core reset alone");
+    expect_locked("core reset alone");
+    expect_register(RegStatus, 32'h1F, 32'h3, "STATUS after the core reset alone");
+    expect_register(RegControl, 32'hFFFF_FFFF, 32'h0, "CONTROL after the core reset alone");
+    wait_core(TrainingCycles);
+    expect_register(RegStatus, 32'h1F, 32'h3, "STATUS a training time after the core reset alone");
+    expect_register(RegFailed, 32'hFFFF_FFFF, info[InfoFailed], "FAILED a training time after the core reset alone");
+    expect_register(RegMap, 32'hFFFF_FFFF, info[InfoMap], "MAP a training time after the core reset alone");
+    check_counters("core reset alone");
+    wait_mid_frame();
+    assert_slice_reset();
+    #(10000);
+    release_resets(0, 1);
+    relock(4, 600, "slice reset after the core reset");
+    expect_register(RegFailed, 32'hFFFF_FFFF, info[InfoFailed], "FAILED after the slice reset");
+    expect_register(RegMap, 32'hFFFF_FFFF, info[InfoMap], "MAP after the slice reset");
+    expect_register(RegWireLock, 32'hFFFF_FFFF, info[InfoWireLock], "WIRE_LOCK after the slice reset");
+    wait_frames(4, 600, "slice reset after the core reset");
+    check_counters("slice reset after the core reset");
 
     // a second set, trained from a power-on reset of both sides
     if ($value$plusargs("then_set=%s", next_set)) begin
@@ -1899,7 +2058,8 @@ module bow_slice_tb;
       fail($sformatf("a slice reset in frame lock gave %0d lock losses at sts_lock", loss_min));
     end
 
-    // core reset alone, minimum length, while the far end keeps sending frames until its release
+    // Core reset alone, minimum length, while the far end keeps sending frames until its release, where it is
+    // reset as well. The partition takes its results back from the slice side and does not train.
     wait_mid_frame();
     #(random_below(800));
     assert_core_reset();
@@ -1913,7 +2073,7 @@ module bow_slice_tb;
       fail($sformatf("CONTROL read in the first cycle after the core reset gives %h", value));
     end
     expect_reset_values("after the core reset alone");
-    check_training('0, NoMap, 0, "core reset alone");
+    check_restore('0, NoMap, 0, "core reset alone");
     rebase_counters();
     write_and_wait(RegControl, MapOverride);
     expect_register(RegMap, 32'hFFFF_FFFF, 32'd3, "MAP written in the first cycle after the core reset");
@@ -1930,6 +2090,73 @@ module bow_slice_tb;
     rebase_counters();
     relock(3, 20000, "both resets");
     check_counters("both resets");
+
+    // Payload that repeats in every frame: the skip pattern on data wire 3 and on DBI wire 16, then also the
+    // marker pattern on every mapped wire, each in one payload word of its own. A slice reset alone starts every hunt afresh, and
+    // the resets are placed so that the hunts start before and after each of these words.
+    // With a skip in every gap a false candidate fails before it locks, and with sparse skips it locks and fails
+    // the slice alignment, so the marker pattern is tried under both.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      // the reset has flushed every word sent before the change when the payload changes
+      wait_mid_frame();
+      assert_slice_reset();
+      #(10000);
+      if (pattern == 0) begin
+        fill_payload(3, 20, 8'h1B);
+        fill_payload(16, 33, 8'h1B);
+      end else begin
+        for (int w = 0; w < 18; w++) begin
+          fill_payload(w, 2 + (3 * w + 7) % 60, 8'hE4);
+        end
+      end
+      release_resets(0, 1);
+      relock(3, 2000, "repeating payload");
+      for (int start = pattern; start < 64; start += 9 + 7 * (1 - pattern)) begin
+        string what;
+        what = $sformatf("repeating payload with %s, slice reset at word %0d", pattern == 0 ? "skip patterns"
+                         : "skip and marker patterns", start);
+        u_far_end.skip_mode = pattern == 0 ? SkipOtherGap : start % 2 == 1 ? SkipEveryGap : SkipSparse;
+        rebase_counters();
+        wait (u_far_end.newest_index % 64 == 63);
+        wait (u_far_end.newest_index % 64 == start);
+        assert_slice_reset();
+        #(10000);
+        release_resets(0, 1);
+        relock(3, 2000, what);
+        $display("%s: %0d core cycles from the release to three frames forwarded", what,
+                 (now_ps() - slice_release_ps) / core_period_ps);
+        expect_locked(what);
+        expect_wire_lock(AllWires, what);
+        loss_max += pattern;
+        check_counters(what);
+      end
+    end
+
+    // A wire that loses its lock at a corrupted marker hunts at once and takes the next marker as its candidate.
+    // Wire 15 carries a constant payload, so no false candidate delays it, and the next skip word is 14 frames
+    // away, so forwarding must restart within five frames of the request: one to reach the corrupted marker,
+    // three markers and one of margin.
+    wait_mid_frame();
+    assert_slice_reset();
+    #(10000);
+    for (int k = 2; k < 64; k++) begin
+      fill_payload(15, k, 8'h00);
+    end
+    u_far_end.skip_mode = SkipSparse;
+    release_resets(0, 1);
+    relock(3, 2000, "constant payload on wire 15");
+    rebase_counters();
+    begin
+      int skips;
+      skips = u_far_end.skips_sent;
+      wait (u_far_end.skips_sent != skips);
+    end
+    u_far_end.corrupt_left = 1;
+    u_far_end.corrupt_marker_wire = 15;
+    sb_allow_resync();
+    relock(3, 5 * 64, "corrupted marker on wire 15");
+    expect_wire_lock(AllWires, "corrupted marker on wire 15");
+    check_counters("corrupted marker on wire 15");
 
     // In test mode the reset synchronizers pass the port straight through, so a write that the first edge after
     // the release samples is taken. Test mode changes only while the core side is in reset, and the far end is
@@ -1958,7 +2185,8 @@ module bow_slice_tb;
   endtask
 
   // Core reset in each cycle of a configuration transfer that starts with a marker at the pins, so that the
-  // same sweep crosses every cycle of an elastic-buffer crossing.
+  // same sweep crosses every cycle of an elastic-buffer crossing. The far end goes on sending frames, and each
+  // reset must end with the trained map back in use and no training.
   task automatic test_core_sweep();
     power_on(10000, 0);
     check_training('0, NoMap, 0, "core sweep");
@@ -1975,13 +2203,10 @@ module bow_slice_tb;
       assert_core_reset();
       #(10000);
       release_resets(1, 0);
-      u_far_end.restart();
-      training_start_ps = core_release_ps;
+      check_restore('0, NoMap, 0, $sformatf("core reset %0d cycles into a transfer", k));
       expect_reset_values($sformatf("core reset %0d cycles into a transfer", k));
-      expect_register(RegMap, 32'hFFFF_FFFF, NoMap, "MAP after the core reset");
-      check_training('0, NoMap, 0, $sformatf("core reset %0d cycles into a transfer", k));
       rebase_counters();
-      relock(2, 20000, $sformatf("core reset %0d cycles into a transfer", k));
+      relock(2, 2000, $sformatf("core reset %0d cycles into a transfer", k));
       expect_register(RegPrbsErrors, 32'hFFFF_FFFF, 32'h0, "PRBS_ERRORS after the core reset");
       check_counters($sformatf("core reset %0d cycles into a transfer", k));
     end

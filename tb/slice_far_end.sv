@@ -37,7 +37,8 @@ module slice_far_end (
   int     noise_period;        // a noisy wire flips one bit in this many
   int     corrupt_marker_wire; // flips one bit of the next marker on this wire, -1 for none
   int     corrupt_left;
-  int     corrupt_skip_wire;   // flips one bit of the next skip word on this wire, -1 for none
+  int     corrupt_skip_wire;   // changes the next skip word on this wire, -1 for none
+  logic [7:0] corrupt_skip_mask;  // bits of that wire's byte that are flipped
   int     burst_gap [19];
   int     burst_first [19];  // first flipped bit after a restart
   int     burst_bits [19];   // length of the burst
@@ -107,6 +108,7 @@ module slice_far_end (
     corrupt_marker_wire = -1;
     corrupt_left = 0;
     corrupt_skip_wire = -1;
+    corrupt_skip_mask = 8'h01;
     for (int w = 0; w < 19; w++) begin
       lag[w] = 0;
       fault[w] = FaultNone;
@@ -302,7 +304,7 @@ module slice_far_end (
       end
     end
     if (corrupt_skip_wire >= 0 && is_skip(word)) begin
-      word[8*corrupt_skip_wire] = ~word[8*corrupt_skip_wire];
+      word[8*corrupt_skip_wire +: 8] ^= corrupt_skip_mask;
       corrupt_skip_wire = -1;
     end
 

@@ -45,6 +45,7 @@ module bow_slice #(
   logic [WIRES-1:0] prbs_live_error;
   logic [WIRES-1:0] used;
   logic         hunt;
+  logic         rehunt;
   logic [143:0] mapped;
   logic         marker_word;
   logic [127:0] word;
@@ -113,6 +114,7 @@ module bow_slice #(
       .rst_n       (slc_rst_n),
       .enable      (configured),
       .hunt        (hunt),
+      .rehunt      (rehunt),
       .slip        (slip[w]),
       .wire_byte   (slice_word[8*w +: 8]),
       .stream      (stream),
@@ -164,6 +166,7 @@ module bow_slice #(
     .write        (write),
     .write_marker (write_marker),
     .hunt         (hunt),
+    .rehunt       (rehunt),
     .slip         (slip),
     .lock_loss    (lock_loss)
   );

@@ -5,12 +5,13 @@ module config_receive (
   input  logic        stop,
   input  logic        flush,
   input  logic        request,          // clk_core toggle
-  input  logic [7:0]  bundle,           // clk_core, held while the request is open
+  input  logic [27:0] bundle,           // clk_core, held while the request is open
   input  logic [18:0] prbs_failed,
   input  logic [18:0] prbs_live_error,
   output logic        acknowledge,
-  output logic        result_toggle,
+  output logic        result_toggle,    // a training result, or the held one after a core reset
   output logic [18:0] result_failed,
+  output logic        empty_toggle,     // no result is held after a core reset
   output logic [18:0] prbs_errors,
   output logic [4:0]  map,
   output logic        prbs_live,
@@ -26,6 +27,10 @@ module config_receive (
   logic        clear_command;
   logic [11:0] train_count;
   logic        finish;
+  logic        held_valid;
+  logic [18:0] held_failed;      // last training result, kept through a core reset
+  logic [2:0]  stop_history;
+  logic        answer;
 
   // HANDSHAKE
   sync_2ff #(
@@ -99,14 +104,49 @@ module config_receive (
     end
   end
 
+  // HELD RESULT
+  // A core reset alone clears the core side's copy of the result, so the slice side keeps one of its own, and
+  // takes the core side's copy in the reload after its own reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (finish) begin
+      held_valid <= 1'b1;
+    end else if (take && !held_valid && bundle[27]) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      held_failed <= prbs_failed;
+    end else if (take && !held_valid && bundle[27]) begin
+      held_failed <= bundle[26:8];
+    end
+  end
+
   // RESULTS
+  // The end of every stop is answered with the held result, or with the empty toggle when none is held. The
+  // answer waits three cycles, so that the core side has seen this side out of reset before it arrives.
+  always_ff @(posedge clk) begin
+    stop_history <= {stop_history[1:0], stop};
+  end
+
+  assign answer = !stop && stop_history == 3'b100;
+
   always_ff @(posedge clk) begin
     if (flush) begin
       result_toggle <= 1'b0;
       result_failed <= '0;
+      empty_toggle <= 1'b0;
     end else if (finish) begin
       result_toggle <= !result_toggle;
       result_failed <= prbs_failed;
+    end else if (answer && held_valid) begin
+      result_toggle <= !result_toggle;
+      result_failed <= held_failed;
+    end else if (answer) begin
+      empty_toggle <= !empty_toggle;
     end
   end
 

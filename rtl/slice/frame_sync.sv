@@ -13,6 +13,7 @@ module frame_sync (
   output logic        write,
   output logic        write_marker,
   output logic        hunt,
+  output logic        rehunt,
   output logic [18:0] slip,
   output logic        lock_loss
 );
@@ -42,11 +43,13 @@ module frame_sync (
       late <= 1'b0;
       write <= 1'b0;
       hunt <= 1'b0;
+      rehunt <= 1'b0;
       slip <= '0;
       lock_loss <= 1'b0;
     end else begin
       write <= 1'b0;
       hunt <= 1'b0;
+      rehunt <= 1'b0;
       slip <= '0;
       lock_loss <= 1'b0;
       late <= 1'b0;
@@ -68,7 +71,7 @@ module frame_sync (
         if (all_locked && late_marker && !(|(marker & early)) && early_high) begin
           slip <= early;
         end else if (all_locked) begin
-          hunt <= 1'b1;
+          rehunt <= 1'b1;
           lock_loss <= 1'b1;
         end
       end else if (all_locked && marker_word) begin

@@ -64,7 +64,7 @@ module slice_config (
   logic        train_next;
   logic        clear_next;
   logic        request;
-  logic [7:0]  bundle;             // [4:0] map, [5] prbs_live, [6] train, [7] clear
+  logic [27:0] bundle;             // [4:0] map, [5] prbs_live, [6] train, [7] clear, [26:8] failed, [27] trained
   logic        send_pending;
   logic        train_pending;
   logic        clear_pending;
@@ -78,6 +78,13 @@ module slice_config (
   logic        result_sync;
   logic        result_seen;
   logic        result_arrived;
+  logic        empty_toggle;
+  logic        empty_sync;
+  logic        empty_seen;
+  logic        empty_arrived;
+  logic        restoring;          // after a core reset, until the slice side has answered
+  logic        restored;
+  logic        trained;            // the failed flags come from a training
   logic        evaluate;
   logic [4:0]  failed_index;
   logic [17:0] index_decoded;
@@ -105,7 +112,7 @@ module slice_config (
   assign trained_next = evaluate ? chosen_map : trained_map;
   assign map_in_use = map_override ? map_value : trained_map;
   assign map_next = override_next ? value_next : trained_next;
-  assign train_next = train_pending || (control_write && cfg_wdata[1]);
+  assign train_next = (train_pending && !restored) || (control_write && cfg_wdata[1]);
   assign clear_next = clear_pending || clear_counters;
 
   always_ff @(posedge clk_core) begin
@@ -151,7 +158,7 @@ module slice_config (
 
   assign single_failure = failed_wires[17:0] == index_decoded;
   assign chosen_map = single_failure && !failed_wires[18] ? failed_index : NO_MAP;
-  assign chosen_failed = |failed_wires && chosen_map == NO_MAP;
+  assign chosen_failed = |failed_wires[17:0] && chosen_map == NO_MAP;
 
   // TRAINING RESULTS
   sync_2ff #(
@@ -162,27 +169,48 @@ module slice_config (
     .q   (result_sync)
   );
 
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_empty_sync (
+    .clk (clk_core),
+    .d   (empty_toggle),
+    .q   (empty_sync)
+  );
+
   assign result_arrived = !core_stop && result_sync != result_seen;
+  assign empty_arrived = !core_stop && empty_sync != empty_seen;
 
   always_ff @(posedge clk_core) begin
     result_seen <= result_sync;
+    empty_seen <= empty_sync;
   end
+
+  // After a core reset the slice side answers with the result that it holds, which is taken in place of a
+  // training, or says that it holds none, and training follows.
+  assign restored = restoring && result_arrived;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       failed_wires <= '0;
       evaluate <= 1'b0;
+      restoring <= 1'b1;
+      trained <= 1'b0;
     end else begin
       evaluate <= result_arrived;
       if (result_arrived) begin
         failed_wires <= result_failed;
+        trained <= 1'b1;
+      end
+      if (result_arrived || empty_arrived) begin
+        restoring <= 1'b0;
       end
     end
   end
 
   // CONFIGURATION TRANSFER
   // Every write, every training result and every return of the slice side from reset sends
-  // the latest values. A core reset leaves a train and a clear command pending.
+  // the latest values. A core reset leaves a train and a clear command pending, and nothing is
+  // sent until the slice side has answered it.
   sync_2ff #(
     .WIDTH (1)
   ) u_acknowledge_sync (
@@ -193,7 +221,7 @@ module slice_config (
 
   assign want = send_pending || cfg_valid || evaluate || !core_peer_ok;
   assign transfer_open = request != acknowledge_sync;
-  assign launch = want && !transfer_open && !core_stop;
+  assign launch = want && !transfer_open && !core_stop && !restoring;
 
   always_ff @(posedge clk_core) begin
     if (core_flush) begin
@@ -205,7 +233,7 @@ module slice_config (
 
   always_ff @(posedge clk_core) begin
     if (launch) begin
-      bundle <= {clear_next, train_next, live_next, map_next};
+      bundle <= {trained, failed_wires, clear_next, train_next, live_next, map_next};
     end
   end
 
@@ -235,6 +263,7 @@ module slice_config (
     .acknowledge     (acknowledge),
     .result_toggle   (result_toggle),
     .result_failed   (result_failed),
+    .empty_toggle    (empty_toggle),
     .prbs_errors     (prbs_errors),
     .map             (slice_map),
     .prbs_live       (prbs_live),

@@ -4,6 +4,7 @@ module wire_align (
   input  logic        rst_n,
   input  logic        enable,       // slice side has taken its configuration
   input  logic        hunt,         // every wire hunts again
+  input  logic        rehunt,       // hunt again after the next own marker
   input  logic        slip,         // move from offset o to o - 8
   input  logic [7:0]  wire_byte,    // this wire's byte in the input register
   output logic [22:0] stream,       // last 23 bits of the wire, earliest bit highest
@@ -32,6 +33,11 @@ module wire_align (
   logic        hunting;
   logic        confirmed;  // two markers seen at the candidate offset
   logic        slip_hold;
+  logic        take;
+  logic        lose;
+  logic        hold_off;   // the word after a candidate missed its marker
+  logic        rehunt_pending;
+  logic        deferred;   // hunt again at the next own marker
 
   // WINDOW
   always_ff @(posedge clk) begin
@@ -62,8 +68,10 @@ module wire_align (
   end
 
   // OFFSET
+  assign take = hunting && |hunt_match && !hold_off;
+
   always_ff @(posedge clk) begin
-    if (hunting && |hunt_match) begin
+    if (take) begin
       offset <= {1'b1, hunt_offset};
     end else if (slip) begin
       offset[3] <= 1'b0;
@@ -74,6 +82,8 @@ module wire_align (
 
   // LOCK STATE
   assign frame_end = &count;
+  assign lose = !hunting && frame_end && !marker_here && !skip_here;
+  assign deferred = rehunt_pending || rehunt;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable || hunt) begin
@@ -84,28 +94,39 @@ module wire_align (
       slip_hold <= 1'b0;
       marker <= 1'b0;
       skip <= 1'b0;
+      hold_off <= 1'b0;
+      rehunt_pending <= 1'b0;
     end else begin
       slip_hold <= slip;
-      marker <= !hunting && !slip_hold && frame_end && marker_here;
+      marker <= !hunting && !slip_hold && frame_end && marker_here && !deferred;
       skip <= !hunting && !slip_hold && frame_end && skip_here;
+      hold_off <= !slip_hold && lose && !locked;
+
+      if (rehunt) begin
+        rehunt_pending <= !hunting;
+      end
 
       // A slip shows the last word again for one cycle, so that word is not counted.
+      // A candidate that misses its marker does not take the next word as a candidate, and a wire told to
+      // hunt again does so only after its own next marker. Either way a marker pattern that the payload
+      // repeats in every frame is passed over, and the hunt moves on to the next one in the frame.
       if (!slip_hold) begin
         if (hunting) begin
-          if (|hunt_match) begin
+          if (take) begin
             hunting <= 1'b0;
             count <= 6'd0;
           end
         end else if (!frame_end) begin
           count <= count + 6'd1;
-        end else if (marker_here) begin
+        end else if (marker_here && !deferred) begin
           count <= 6'd0;
           confirmed <= !confirmed && !locked;
           locked <= locked || confirmed;
-        end else if (!skip_here) begin
+        end else if (marker_here || !skip_here) begin
           hunting <= 1'b1;
           confirmed <= 1'b0;
           locked <= 1'b0;
+          rehunt_pending <= 1'b0;
         end
       end
     end
