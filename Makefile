@@ -54,7 +54,7 @@ $(BUILD)/$(1).stamp: FORCE | $(2)
 	@$(STAMP) $$@ $$@.settings $(4)
 endef
 
-.PHONY: help synth floorplan pdn global place cts groute route fill eco final views image flow all ci-flow test-flow-checks clean-level FORCE
+.PHONY: help synth floorplan pdn global place cts groute route fill eco final views handoff image flow all ci-flow test-flow-checks clean-level FORCE
 FORCE:
 
 help:
@@ -246,8 +246,19 @@ $(BUILD)/$(DESIGN_TOP)_$(IMAGE_STAGE).png: $(BUILD)/8_image.stamp
 
 image: $(BUILD)/$(DESIGN_TOP)_$(IMAGE_STAGE).png
 
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty per corner, netlist, SPEF and the SDC of each mode, gathered in one folder.
+HANDOFF := $(BUILD)/handoff
+handoff: final views
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF)/
+	cp $(VIEWS)/$(DESIGN_TOP).lef $(foreach corner,$(KIT_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF)/
+	cp $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)
+.PHONY: handoff
+
 # WHOLE LEVEL
-flow all: final views image
+flow all: final views handoff image
 
 # SIGN-OFF
 # Every level from committed files to GDS, the partition first, then the sign-off command and the
@@ -300,6 +311,13 @@ test-floorplan-checks:
 floorplan-case:
 	flow/scripts/run_floorplan_case.sh $(FLOORPLAN_CASE) build/floorplan_cases
 .PHONY: test-floorplan-checks floorplan-case
+
+# BENCH BAD INPUTS
+# Each case under tests/cases breaks one RTL file, and the bench run that it names must fail. Outside CI,
+# because every case builds a bench of its own.
+test-bench-cases:
+	bash tests/bench_cases/run.sh
+.PHONY: test-bench-cases
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 vectors:
