@@ -72,23 +72,31 @@ if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && $setup < $::env(ECO_S
       incr touched
     }
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   puts "eco: [llength $locked] cells held, $touched cells new, moved or resized"
-  # The incremental global route reports congestion where the old routes stood; its report is kept for
-  # reading, and the detailed route settles the wiring.
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/eco_${mode}_congestion.rpt
-  detailed_route \
-    -output_drc $::env(REPORTS)/eco_${mode}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -or_seed $::env(ROUTE_SEED) \
-    -verbose 1
-  filler_placement $::env(KIT_FILL_CELLS)
+  if {$touched == 0} {
+    # Repair changed nothing, so the routed wiring stands as it is.
+    global_route -end_incremental -allow_congestion
+    filler_placement $::env(KIT_FILL_CELLS)
+    source flow/scripts/supply_connect.tcl
+  } else {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    # The incremental global route reports congestion where the old routes stood; its report is kept for
+    # reading, and the detailed route settles the wiring.
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/eco_${mode}_congestion.rpt
+    detailed_route \
+      -output_drc $::env(REPORTS)/eco_${mode}_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -or_seed $::env(ROUTE_SEED) \
+      -verbose 1
+    filler_placement $::env(KIT_FILL_CELLS)
+    source flow/scripts/supply_connect.tcl
+  }
   check_placement -verbose
   extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 }

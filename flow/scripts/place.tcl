@@ -11,6 +11,9 @@ foreach tie [list $::env(KIT_TIE_HI) $::env(KIT_TIE_LO)] {
 buffer_ports
 
 # ELECTRICAL REPAIR
+# The scan enable is held constant in both modes, and repair leaves a constant net alone, so its case
+# analysis is lifted here to have its fanout to every scan flop buffered.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 estimate_parasitics -placement
 repair_design
 
