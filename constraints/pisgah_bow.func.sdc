@@ -54,19 +54,21 @@ set_output_delay {*}$core_clock -min 0 [get_ports st_*]
 # SCAN PORTS
 # Scan data carries nothing in functional operation, and the tester uses the ports only in shift. A quarter
 # period outside leaves the rest for the longest chain end, up to 450 um from the south pins. Each bit is
-# timed against the clock of the chain behind it: bits 4s to 4s+3 enter partition s (clk_slcs or clk_core),
-# bits 16 to 18 are the top's clk_core chains and bit 19 its clk_ser chain.
+# timed against the clock of its chain: bit 4s enters partition s's clk_core chain, bits 4s+1 to 4s+3 its
+# clk_slcs chains (bit 4s+1 through the top's slice s input register), bits 16 to 18 are the top's clk_core
+# chains and bit 19 its clk_ser chain.
 foreach slice {0 1 2 3} {
   set slice_clock [at_mean_arrival clk_slc$slice]
-  for {set bit [expr {4 * $slice}]} {$bit < 4 * $slice + 4} {incr bit} {
+  set core_bit [expr {4 * $slice}]
+  set_input_delay {*}$core_clock -max 200 [get_ports scan_in\[$core_bit\]]
+  set_input_delay {*}$core_clock -min 0 [get_ports scan_in\[$core_bit\]]
+  set_output_delay {*}$core_clock -max 200 [get_ports scan_out\[$core_bit\]]
+  set_output_delay {*}$core_clock -min 0 [get_ports scan_out\[$core_bit\]]
+  for {set bit [expr {4 * $slice + 1}]} {$bit < 4 * $slice + 4} {incr bit} {
     set_input_delay {*}$slice_clock -max 200 [get_ports scan_in\[$bit\]]
     set_input_delay {*}$slice_clock -min 0 [get_ports scan_in\[$bit\]]
-    set_input_delay {*}$core_clock -max 200 -add_delay [get_ports scan_in\[$bit\]]
-    set_input_delay {*}$core_clock -min 0 -add_delay [get_ports scan_in\[$bit\]]
     set_output_delay {*}$slice_clock -max 200 [get_ports scan_out\[$bit\]]
     set_output_delay {*}$slice_clock -min 0 [get_ports scan_out\[$bit\]]
-    set_output_delay {*}$core_clock -max 200 -add_delay [get_ports scan_out\[$bit\]]
-    set_output_delay {*}$core_clock -min 0 -add_delay [get_ports scan_out\[$bit\]]
   }
 }
 set_input_delay {*}$core_clock -max 200 [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
