@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by three independent passes, each looking for one kind of fault
 across the whole design: ordinary operation, limits, errors and mode changes, and the budgets. Each pass worked
 concrete cases through the plan and reported only faults that it could show with a failing case. The twelve
-distinct faults below were all fixed in the plan. The last column names the test or run that covers each fix,
-as ``bench +plusargs`` for a testbench run.
+distinct faults below, rows 1 to 12, were all fixed in the plan. A second review of the plan, again by reading
+only, raised the cases from row 13 on, which were tried on the design as built. The last column names the test
+or run that covers each fix, as ``bench +plusargs`` for a testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +106,33 @@ as ``bench +plusargs`` for a testbench run.
      - The flat clock and timing script across both levels, which comes with the clock-tree stage and has not
        run yet.
 
+   * - 13
+     - The read pointer waits at entry P for the latest slice, which writes P on the edge at which the macros
+       also read P. If the encoders used that read, a write-through model would pass every test while the macro
+       returned old or undefined data.
+     - low
+     - The read pointer counts an entry as written only from the edge after its write, so the read whose data
+       is used always comes one ``clk_core`` cycle after the write. The macros did read the entry being written
+       on that edge and dropped the data, so their read enable is now low on that edge. The macro models return
+       X for a read and a write of one address on one edge and stop the run.
+     - every ``pisgah_bow_tb`` run (macro models), ``pisgah_bow_tb +test=realign_phase`` (all first markers on
+       one edge, then the read right behind the writes)
+   * - 14
+     - Each lane decides data or idle alone, so when one lane's synchronizer resolves a cycle earlier the eight
+       blocks of one word leave in different slots.
+     - high
+     - Already handled: one write position, one crossing, one write enable and one registered grant serve all
+       eight FIFOs and lanes.
+     - every ``pisgah_bow_tb`` run (every slot carries one block type on all lanes, and the data blocks of one
+       word), including ``rst_ser_n`` and ``rst_core_n`` alone in traffic
+   * - 15
+     - One bit error in a skip word shifts a slice by one word, and since only the first marker after frame
+       lock sets the write pointer, the shift lasts and nothing reports it.
+     - high
+     - Already handled: a mapped wire that shows neither skip nor marker where a marker is due drops the
+       slice's frame lock, and the top realigns on the next markers as after any lock loss.
+     - ``pisgah_bow_tb +test=slice_reset`` (one bit flipped in a skip word of slice 2 on data wire 5, on DBI
+       wire 16 and on the unmapped spare), ``bow_slice_tb`` for the partition's side
 Two points were left to the specification, because the plan does not decide them: how the far end learns
 which wire failed (``MAP`` and ``FAILED`` report it, and the system relays it), and the training handshake with
 the far end beyond the bound on the reset offset.

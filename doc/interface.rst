@@ -122,11 +122,12 @@ Every functional clock has its own active-low reset. Assertion is asynchronous, 
      - 20
      - ``clk_test``
      - south
-     - bits 4s to 4s+3 are partition s's chains, bits 16 to 19 the top's own
+     - bits 4s to 4s+3 are partition s's chains, bit 4s+1 led in through the top's slice s input register,
+       bits 16 to 19 the top's own
 
 Inputs are sampled on the rising edge of their clock and every output changes only after the rising edge of its
-clock. Slice inputs have a register next to their pins, and every lane and status output leaves a register next
-to its pin.
+clock. Slice inputs have a register next to their pins in the west strip, on their slice clock, ahead of the
+partition's own input register, and every lane and status output leaves a register next to its pin.
 
 Partition ports
 ---------------
@@ -371,6 +372,13 @@ error, and a second such restart in a row counts a deskew error. A realignment c
 all four slices and starts again. A slice that loses frame lock or is reset starts the same realignment. Words in
 the buffer at a realignment are dropped.
 
+A skip word in which a mapped wire shows another value drops the slice's frame lock (see "Alignment and frame
+lock"), and the top realigns as for any lock loss. ``st_lock`` and ``STATUS`` show the slice unlocked,
+``st_aligned`` falls, the partition's ``LOCK_LOSSES`` counts the loss and ``ERROR_FLAGS`` bit 4 + s is set, and
+``DESKEW_ERRORS`` does not count. Forwarding resumes at a frame marker on every slice, so no slice stays shifted.
+A bit error on the spare while it is not mapped changes nothing. The top does not check markers after the first,
+because a partition forwards only in frame lock, which checks the position of every marker.
+
 Frames to lanes
 ~~~~~~~~~~~~~~~
 
@@ -404,8 +412,10 @@ Each lane block is 66 bits, ``lnK_hdr`` and ``lnK_data``, sent one per ``clk_ser
      - no
 
 After ``rst_ser_n`` ends, every lane counts slots from 0. Each slot whose number is a multiple of 32 (the first
-one included) carries a lane marker block. Any other slot carries the lane's next data block when its rate-match
-FIFO holds one, and an idle block otherwise. All eight lanes count their slots together.
+one included) carries a lane marker block. Any other slot carries a data block when the FIFOs hold one, and an
+idle block otherwise. All eight lanes count their slots together. The eight FIFOs are written and read together,
+so every slot carries the same type of block on all eight lanes, and the data blocks of one slot are the eight
+parts of one aligned word. Resets do not change this.
 
 Data blocks are scrambled with the self-synchronous scrambler x^58+x^39+1 in line order:
 ``out[i] = in[i] ^ out[i-39] ^ out[i-58]``, over the stream of data blocks only. The scrambler is cleared to zero
@@ -658,8 +668,11 @@ Where requests meet
    * - write 1 to an ``ERROR_FLAGS`` bit in the cycle that the same error occurs
      - the flag stays set
    * - write and read of one deskew entry
-     - a word is read only in a cycle after the one that wrote it, and never overwritten before it is read,
-       because more than 48 unread words is a deskew error
+     - a word is read only on an edge after the one that wrote it. The deskew macros are never read at the entry
+       that the same edge writes, and no entry is overwritten before it is read, because more than 48 unread
+       words is a deskew error
+   * - ``rst_ser_n`` or ``rst_core_n`` alone while blocks wait in the FIFOs
+     - every lane loses the same words and keeps the same block type in each slot
    * - ``CONTROL.train`` written while training
      - training restarts from the write's arrival in ``clk_slc``
    * - ``MAP`` written while ``map_override`` is 0
@@ -681,7 +694,9 @@ Figures
 
 - ``FIGURE latency_cycles`` (partition bench): ``clk_core`` edges from the ``clk_slc`` edge that samples a word at
   the pins to the edge that writes it into the deskew macro (the first ``clk_core`` edge after ``eb_valid``), at
-  minimum elastic-buffer fill, with every wire at a lag of 0. At most 11.
+  minimum elastic-buffer fill, with every wire at a lag of 0. At most 11. At the top the slice wires pass one
+  more register in the west strip (``slice_input``), so from the top's ``slcN_data`` pins the same count is one
+  more.
 - ``FIGURE throughput_gbps`` (top bench): with every slice offered continuous data frames at 1.125 GHz +300 ppm
   and one skip word per 1,024 words, the data blocks on the eight lanes over at least 8,192 core cycles, times 64
   bits, divided by the time. At least 575.4 Gb/s.

@@ -212,6 +212,13 @@ unread words is twice that. An occupancy above 48 or a lead above 24 is reported
 realignment, which leaves 16 entries between the write position and the oldest unread entry, so an entry is never
 overwritten unread.
 
+The write count takes an entry on the edge that writes it, and the read pointer's ready flags are registered
+from that count, so the read whose data is consumed comes one ``clk_core`` cycle (888 ps) after the write edge.
+The macros' read enable is low on the edge that writes the entry at the read address, so the nearest enabled
+reads of an entry are one cycle before and one cycle after its write. A scheduled offset d between a deskew
+macro's ``rclk`` and its ``wclk`` leaves 888 ps - abs(d) between them, at least 538 ps with offsets capped at
+350 ps, so the skew schedule may move ``rclk`` freely within that cap.
+
 Rate-match FIFO
 ~~~~~~~~~~~~~~~
 
@@ -275,6 +282,66 @@ that need it.
 Hold buffers stay under 8% of standard-cell area in a partition and 10% at the top. SLVT stays at most 32% of
 cells, so synthesis and placement use RVT and LVT and allow SLVT only in repair.
 
+Trees as built
+~~~~~~~~~~~~~~
+
+Both levels build their trees with OpenROAD's tree builder from LVT buffers (BUFx4, BUFx8 and BUFx12f), with
+the clock wires estimated on M5 and routed on M4 to M6. The SDC is read again once the tree is built, so that
+the port budgets count from the registers' mean arrival, and repair then loads SS and FF together, with 10 ps
+of hold margin for the few picoseconds by which flat timing reads hold inside a block worse than the block
+alone. The scan chains' hold is repaired in a second session of the shift SDC.
+
+- Partition: ``clk_core`` and ``clk_slc`` are two trees from their pins. The 14 elastic-buffer entry gates sit
+  on the ``clk_slc`` tree and each drives a tree of its own, and the tree builder balances the ungated registers
+  to them. The partition's insertion is written into its timing views, one corner a session.
+- Top: each functional clock passes its test mux and then its own tree. The register files' clock pins are
+  taken off the tree before it is built and hung afterwards on the leaf net of the nearest register of the
+  same clock net, because the tree builder would give them a macro tree of their own that is clocked well
+  before the registers around them. The tree builder reads each partition's insertion from its views and
+  balances the partition pins that much earlier.
+- Test mode: the scan clock passes every mux into that clock's tree, and the shift SDC names each branch at
+  its mux (``clk_test_core``, ``clk_test_ser``, ``clk_test_slcN``, and ``clk_test_core`` for the partition's
+  ``clk_core`` pin), so that each port counts from its own tree. The branches are balanced for their own
+  functional clocks, not against each other, and no chain crosses between them.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule is built from the placed slack of the two named groups. On the placed top with ideal clocks and
+the routed partition's views, the read pointer to the deskew macros' ``raddr_in`` had +171.7 ps of setup
+slack, and the deskew macros' read data to the encoder registers +313.7 ps. Neither group needs an offset,
+and scheduled skew spends hold margin at FF, so both targets are 0 ps. The deskew macros' ``rclk`` pins are
+still listed as a group (``flow/pisgah_bow.skew.csv``), so that their offset from the domain is measured and
+held to its target. The encoder registers are left out of the file, because a group of registers would be
+moved by a buffer on each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - placed slack
+     - target
+     - achieved
+   * - ``deskew_read``
+     - ``u_deskew*.u_ram_*.u_macro/rclk`` against the ``clk_core`` registers
+     - +171.7 ps (``raddr_in``)
+     - 0 ps
+     - see the clock figures of the final run
+   * - encoder capture
+     - ``u_laneN.word`` registers
+     - +313.7 ps (read data)
+     - 0 ps
+     - not built
+
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register-file input needs the macros' 50 ps of hold (55 ps with the 10% derate) from a register on the
+same tree, about 870 data inputs in all, and the slice input registers, whose clock arrives about 175 ps after
+the tree's root at FF, lose about 17 ps of their hold budget to the 5% derates. The top's repair may use the
+kit's delay cells (HB1xp67 to HB4xp67), which the kit's list of cells not to use otherwise bars.
+
 Power
 -----
 
@@ -289,6 +356,26 @@ Scan replaces every functional flip-flop. A chain stays in one clock domain, so 
 and needs no lockup latch. Clock gates take ``scan_en`` on their test enable. Each partition has four chains and
 the top four of its own, with the partitions' chains brought to the top's ``scan_in`` and ``scan_out`` bits 0 to
 15. Chains are stitched by location after placement by the project's own OpenDB script.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL of both levels is frozen at commit f211383, after the first full pass of both levels to GDS. A later
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The partition's outline comes from the floorplan step, which sizes the core so that the scan-replaced cells
+(2,736.9 um2 at the floorplan) fill 62% of it, at 1:2 on the site and row grid: a core of 46.656 x 95.310 um and
+a die of 48.816 x 97.632 um (4,766.0 um2) with 1.08 um margins. After placement the standard cells take
+2,707.0 um2, 60.9% of that core, because placement repair removes some synthesis buffers. Placed area alone at
+62% would give a core of 4,366 um2, 46.7 x 93.4 um at 1:2, and a die of about 48.9 x 95.6 um, 1.9% smaller
+than the built one. We keep the built outline, whose margin pays for the tree and hold buffers (67.3% after
+the ECO), and hold it as a goal on ``die_area_um2`` in the partition's configuration.
+
+The top's die is 106.596 x 431.460 um. Its width is the west strip (14.04 um) and a halo (2.16 um), the
+partition (48.816 um), two halos, the deskew column (8.36 um), a halo, the encoder segment (14.04 um), a halo
+and the FIFO column, each edge on the site grid, plus the 1.08 um margins. Its height is the south strip (12.96
+um) and a halo, four partitions at a pitch of their height plus a 4.32 um channel on a 2.16 um grid, a halo and
+the north strip (2.16 um), plus the margins. The channels measure 6.05 um between the partitions' outlines.
 
 Decisions beyond the plan
 -------------------------
@@ -319,7 +406,20 @@ one where it can be seen at the ports.
   which the elastic buffers' fill and their skip deletion move the write counts apart. With 24 it reported
   false deskew errors at 24 words of skew.
 - The eight FIFOs share one write and one read position and one crossing, so that a ``clk_ser`` reset loses the
-  same words on every lane and the lanes never drift apart.
+  same words on every lane, the lanes never drift apart, and every slot carries one block type on all lanes.
+  The data or idle decision is one registered grant in ``clk_ser`` from the one synchronized write position,
+  and the write enable is one in ``clk_core``. The synthesized netlist holds one copy of the write position
+  synchronizer (16 flip-flops) and one grant flip-flop, and every later netlist must hold the same.
+- The deskew macros skip the read on the edge that writes the entry at the read address, and their read data
+  holds. The read pointer never uses that edge's data, and the kit's macro leaves such a read undefined. The
+  enable is chosen by the advance decision through one multiplexer, as the read address is, so ``ren`` has the
+  timing of ``raddr``.
+- The slice wires are registered once more at the top, in the west strip on their slice clock, ahead of the
+  partition's own input register. The top's port budgets then count from registers that its own tree reaches.
+  Without them the slice data ports were timed against the ideal clock edge while the partition captured about
+  240 ps of tree later at SS and 140 ps at FF, which left 608 inputs each needing that much hold delay. The
+  register adds one cycle, 9 from the top's pins, within the 11 allowed, and the top's slice registers lead
+  into each partition's first ``clk_slc`` chain, so no chain leaves its clock domain.
 - A configuration frame's marker waits in the lane's hold register until its header is read, then is written
   or dropped with the frame, with no lasting delay.
 - The packet CRC is checked over two cycles, because in one it is eleven XOR levels deep.

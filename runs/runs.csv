@@ -8,3 +8,11 @@ pisgah_bow-first-floorplan,9a94923+,pisgah_bow,place,-0.0981,-0.1040,0.0566,0.09
 bow_slice-depth-14,7ec7913,bow_slice,place,0.0202,0.0,0.0203,0.099,,2637.1,EB_DEPTH 14 and registered cfg_ inputs: 16651 cells; die 47.952x95.904
 pisgah_bow-depth-14,7ec7913,pisgah_bow,place,-0.0048,-0.0048,0.0582,0.099,,1914.6,packet CRC over two cycles; worst scan_out[12] from partition 3 in func mode; die 105.732x423.360
 pisgah_bow-sent-binary,0908670,pisgah_bow,place,-0.0012,-0.0012,0.0587,0.099,,1914.6,sent position decoded a cycle early; worst scan_out[12] from partition 3 in func mode (-26.2 ps before on u_fifo_ctrl.dropped)
+bow_slice-first-tree,bbaa9a8+,bow_slice,cts,0.0261,0.0,0.0129,,,2941.7,2394 hold buffers at a 15 ps margin (1420 of 1586 close endpoints on SI); shift session 613 more on eb_data and -0.2274 on the test-mode reset; see first-full-pass.rst
+bow_slice-first-tree,bbaa9a8+,bow_slice,cts,0.0261,0.0,0.0057,,,2897.8,hold margin 10 ps: 1791 hold buffers (4.5%); shift session clean with clk_test_core and the 2.5 ns reset bound
+bow_slice-first-route,bbaa9a8+,bow_slice,route,0.0936,0.0,-0.0129,0.0,0,2991.9,extracted at SS and FF before the ECO; global route +0.0157/+0.0117 with 0 overflow; hold miss scan_in[3] timed against clk_core into a clk_slc chain
+bow_slice-eco-trial,bbaa9a8+,bow_slice,eco,,,,,434472,,ECO routing only the touched nets over the routed database: 434472 violations at 90% of the first iteration (192085 with every old cell locked); stopped
+pisgah_bow-tree-placed-views,bbaa9a8+,pisgah_bow,cts,,,,,,,views of the placed partition: 42 delay buffers in each branch; hold repair stopped at RSZ-0060 after 4441 buffers; 608 misses on the slice data ports
+pisgah_bow-tree-routed-views,505e82d+,pisgah_bow,cts,0.0111,0.0,0.0062,,,2700.8,views of the routed partition (RTL bbaa9a8): 2324 + 984 hold buffers = 12.5% of standard-cell area; shift misses on ln*_data and slc*_data against one test clock
+bow_slice-full-pass,f211383,bow_slice,eco,0.0936,0.0,0.0080,0.0,0,2990.9,functional mode after one ECO round (1 hold buffer; every wire routed again); shift mode -0.0068 on scan_in[3]; the shift ECO round was stopped after 45 min in detailed routing with 11 violations left
+pisgah_bow-full-pass,f211383,pisgah_bow,eco,0.1212,0.0,0.0081,0.0,0,2608.3,own cells; before the ECO -0.1143 hold on scan_in[5] timed against clk_core into the slice-1 lead-in; ECO added 13 hold buffers; shift mode -0.0168 on six FIFO raddr_in pins that repair left alone

@@ -72,3 +72,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the functional ones after synthesis and the chains are stitched after placement"
+
+# OUTLINE
+# The partition's die at RTL freeze, 48.816 x 97.632 um (doc/specification.rst, RTL freeze and outlines).
+[[goal]]
+figure = "die_area_um2"
+max = 4766.1
