@@ -101,7 +101,9 @@ stream, and the leading slice chooses the type of a new frame. The pipeline is a
        checks are registered from this cycle's counts. A registered error or restart realigns at the next
        edge, which writes nothing
 
-The macro returns the old word when one edge both writes and reads an entry, and the model has no bypass. The
+The model's macro returns the old word when one edge both writes and reads an entry, and the model has no
+bypass. The RTL skips that read and keeps the previous read data, which the model's old word stands for,
+because neither is consumed. The
 frame type comes from slice 0's header bit in ``rdata`` in the cycle in which the header is consumed. A held
 marker is then written or dropped, and the header enters the register behind it. A realignment drops a held
 marker, and a word that has already left the deskew buffer still reaches the FIFO. The scrambler moves only when
@@ -298,7 +300,7 @@ Bench tests from the counterexamples
      - every FIFO position changes one Gray bit at a time, and no FIFO entry is written while unread.
        ``LANE_DROPPED`` equals the words lost, the lanes restart with a lane marker in slot 0, and the data
        is in order after the first block
-   * - ``pisgah_bow_tb +test=deskew_same_edge``
+   * - ``pisgah_bow_tb +test=realign_phase``, first phase
      - deskew_pipeline 1
      - fill the deskew macros with another frame's words, realign, then present every slice's marker in the
        same cycle and each following word with gaps of zero and one cycle
@@ -312,8 +314,8 @@ Bench tests from the counterexamples
        ``DESKEW_ERRORS`` raised only by occupancy after a hold
    * - ``pisgah_bow_tb +test=realign_phase``
      - deskew_pipeline 3
-     - ``CONTROL.realign`` written at each of the 64 word phases of a frame, with the slices skewed by 0, 24 and
-       28 words at the deskew write
+     - ``CONTROL.realign`` written in each of the 62 payload words of a configuration frame, with the slices
+       lagging by 0, (0, 12, 0, 6) and (0, 24, 12, 6) words at the pins, up to 28 at the deskew write
      - ``DESKEW_ERRORS`` stays 0, ``st_aligned`` rises within F + 2 x δ words of the request, and the first
        forwarded word is a marker
    * - ``pisgah_bow_tb +test=config_scrambler``
@@ -321,7 +323,7 @@ Bench tests from the counterexamples
      - data, configuration, configuration, data frames back to back, with the lanes read without a gap
      - the lanes descrambled continuously from the first block give every data frame bit for bit, the first
        block after each configuration frame included
-   * - ``pisgah_bow_tb +test=occupancy_limit``
+   * - ``pisgah_bow_tb +test=deskew``, last phase
      - deskew_pipeline 5
      - ``clk_ser`` stopped so that the read holds, with one slice leading by 24 words, until that slice holds 49
        unread words
