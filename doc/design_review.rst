@@ -132,7 +132,32 @@ or run that covers each fix, as ``bench +plusargs`` for a testbench run.
      - Already handled: a mapped wire that shows neither skip nor marker where a marker is due drops the
        slice's frame lock, and the top realigns on the next markers as after any lock loss.
      - ``pisgah_bow_tb +test=slice_reset`` (one bit flipped in a skip word of slice 2 on data wire 5, on DBI
-       wire 16 and on the unmapped spare), ``bow_slice_tb`` for the partition's side
+       wire 16 and on the unmapped spare), ``bow_slice_tb +test=errors`` for the partition's side (``slice_skip_written.sed`` makes it fail)
+   * - 16
+     - A core reset alone cleared the failed-wire flags and the map in ``clk_core`` while ``clk_slc`` kept using
+       them, so a later slice reset loaded the cleared map, selected the dead wire again and never locked.
+     - high
+     - The slice side keeps the last training result and answers the core side after a core reset with it,
+       or says that it holds none and training follows. The core side sends nothing until that answer.
+     - ``bow_slice_tb +test=remap`` (core reset alone after training around a dead wire, then a slice reset with no PRBS
+       from the far end; ``tests/cases/slice_no_restore.sed`` makes it fail)
+   * - 17
+     - Payload that repeats in every frame with the skip pattern on one wire could keep that wire from locking.
+     - medium
+     - Already handled for the skip pattern: the aligner counts every word and looks for a skip only where a
+       marker is due. The marker pattern repeated in the payload could hold a hunting wire, so a candidate
+       that misses its marker no longer takes the next word, and a failed alignment hunts again only after
+       each wire's own next marker.
+     - ``bow_slice_tb +test=resets`` (slice reset in traffic with repeating payload carrying the skip and the marker
+       patterns on one wire; ``slice_no_hold_off.sed`` and ``slice_immediate_rehunt.sed`` make it fail)
+   * - 18
+     - A wire stuck at 0 from power-up never synchronizes, so its window never opens and it might never be
+       marked failed.
+     - high
+     - Already handled: a window that has not closed by the end of training counts as failed, and training
+       ends on its timer. A failed spare alone no longer fails training, since no mapped wire is lost.
+     - ``bow_slice_tb +test=faults_early`` (data wires and the spare stuck at 0 and at 1 from power-up;
+       ``slice_spare_fails_training.sed`` makes it fail)
 Two points were left to the specification, because the plan does not decide them: how the far end learns
 which wire failed (``MAP`` and ``FAILED`` report it, and the system relays it), and the training handshake with
 the far end beyond the bound on the reset offset.
