@@ -48,8 +48,6 @@ if [ "$(cat "$LOGS/flow_bow_slice.rc")" = 0 ]; then
   run_step floorplan_bow_slice make floorplan-check LEVEL=bow_slice
   run_step early_bow_slice signoff run signoff/bow_slice.toml -j 2 --early build/bow_slice/4_2_scan.odb \
     --out build/ci/early_bow_slice
-  # The own simulations and measurements, each on its bad inputs, on the partition's stitched netlist.
-  run_step sims_bad_inputs make test-sims SIMS_STAGE=4_2_scan
 fi
 run_step layout_checks_bad_inputs make test-layout-checks
 # The top's early run judges the paths into the partitions on the placed partition's views.
@@ -58,6 +56,8 @@ wait_step synth_pisgah_bow
 if [ "$(cat "$LOGS/synth_pisgah_bow.rc")" = 0 ]; then
   run_step early_pisgah_bow signoff run signoff/pisgah_bow.toml -j 2 --early build/pisgah_bow/1_synth.v \
     --out build/ci/early_pisgah_bow
+  # The own simulations on their bad inputs, on the partition's placed netlist, which has port buffers.
+  run_step sims_bad_inputs make test-sims SIMS_STAGE=4_place
 fi
 
 wait

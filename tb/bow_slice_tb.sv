@@ -2091,31 +2091,40 @@ module bow_slice_tb;
     relock(3, 20000, "both resets");
     check_counters("both resets");
 
-    // Payload that repeats in every frame: the skip pattern on data wire 3 and on DBI wire 16, then also the
-    // marker pattern on every mapped wire, each in one payload word of its own. A slice reset alone starts every hunt afresh, and
-    // the resets are placed so that the hunts start before and after each of these words.
-    // With a skip in every gap a false candidate fails before it locks, and with sparse skips it locks and fails
-    // the slice alignment, so the marker pattern is tried under both.
-    for (int pattern = 0; pattern < 2; pattern++) begin
+    // Payload that repeats in every frame: the skip pattern on data wire 3 and on DBI wire 16, then the marker
+    // pattern on data wire 10 as well, then on every mapped wire, each in one payload word of its own. A slice
+    // reset alone starts every hunt afresh, and the resets are placed so that the hunts start before and after
+    // these words. With a skip in every gap a false candidate fails before it locks, and with sparse skips it
+    // locks and fails the slice alignment. One wire with the marker pattern is tried under both. With the
+    // pattern on every wire only a skip in every gap is tried, because a failed alignment sends every wire to
+    // its next candidate, so wires with false candidates of their own need not meet. The run with
+    // +sparse_marker_fill tries sparse skips there as well.
+    for (int phase = 0; phase < 3; phase++) begin
       // the reset has flushed every word sent before the change when the payload changes
       wait_mid_frame();
       assert_slice_reset();
       #(10000);
-      if (pattern == 0) begin
+      if (phase == 0) begin
         fill_payload(3, 20, 8'h1B);
         fill_payload(16, 33, 8'h1B);
+      end else if (phase == 1) begin
+        fill_payload(10, 40, 8'hE4);
       end else begin
         for (int w = 0; w < 18; w++) begin
-          fill_payload(w, 2 + (3 * w + 7) % 60, 8'hE4);
+          if (w != 10) begin
+            fill_payload(w, 2 + (3 * w + 7) % 60, 8'hE4);
+          end
         end
       end
+      u_far_end.skip_mode = SkipEveryGap;
       release_resets(0, 1);
       relock(3, 2000, "repeating payload");
-      for (int start = pattern; start < 64; start += 9 + 7 * (1 - pattern)) begin
+      for (int start = phase; start < 64; start += phase == 1 ? 9 : 16) begin
         string what;
-        what = $sformatf("repeating payload with %s, slice reset at word %0d", pattern == 0 ? "skip patterns"
-                         : "skip and marker patterns", start);
-        u_far_end.skip_mode = pattern == 0 ? SkipOtherGap : start % 2 == 1 ? SkipEveryGap : SkipSparse;
+        what = $sformatf("repeating payload, %s, slice reset at word %0d", phase == 0 ? "skip patterns"
+                         : phase == 1 ? "marker pattern on wire 10" : "marker pattern on every wire", start);
+        u_far_end.skip_mode = phase == 0 ? SkipOtherGap : phase == 1 && start % 2 == 0 ? SkipSparse
+                              : phase == 2 && $test$plusargs("sparse_marker_fill") ? SkipSparse : SkipEveryGap;
         rebase_counters();
         wait (u_far_end.newest_index % 64 == 63);
         wait (u_far_end.newest_index % 64 == start);
@@ -2127,7 +2136,7 @@ module bow_slice_tb;
                  (now_ps() - slice_release_ps) / core_period_ps);
         expect_locked(what);
         expect_wire_lock(AllWires, what);
-        loss_max += pattern;
+        loss_max += phase == 1 && u_far_end.skip_mode == SkipSparse;
         check_counters(what);
       end
     end
@@ -2142,9 +2151,9 @@ module bow_slice_tb;
     for (int k = 2; k < 64; k++) begin
       fill_payload(15, k, 8'h00);
     end
-    u_far_end.skip_mode = SkipSparse;
     release_resets(0, 1);
     relock(3, 2000, "constant payload on wire 15");
+    u_far_end.skip_mode = SkipSparse;
     rebase_counters();
     begin
       int skips;

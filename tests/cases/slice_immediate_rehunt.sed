@@ -1,2 +1,3 @@
-# frame_sync.sv: a failed slice alignment sends every wire hunting at once
+# rtl/slice/frame_sync.sv
+# +test=resets +seed=11 +ppm=280 +verilator+rand+reset+2
 s/rehunt <= 1'b1;/hunt <= 1'b1;/

@@ -1,3 +1,3 @@
-# frame_sync.sv: a wire that drops its lock ends the frame lock only in a marker word, so a skip word with an
-# error on one wire is written as data
+# rtl/slice/frame_sync.sv
+# +test=errors +set=errors +seed=6 +ppm=300
 s/end else if (!all_locked || (any_marker \&\& !marker_word)) begin/end else if (any_marker \&\& (!all_locked || !marker_word)) begin/
