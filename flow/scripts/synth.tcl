@@ -36,6 +36,12 @@ hierarchy -check -top $top
 if {!$::env(SYNTH_KEEP_UNITS)} {
   flatten
 }
+
+# REGISTER ARRAYS
+# Arrays become flip-flops word by word here, because synth's memory passes would merge fixed-address
+# words into wider ones and name the flip-flops after the merged words.
+yosys proc
+memory -nowiden
 synth -top $top -noabc
 opt -purge
 
