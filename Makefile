@@ -8,7 +8,6 @@ LEVEL ?= bow_slice
 BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-FLOW_THREADS ?= 6
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -19,6 +18,8 @@ $(error flow/$(LEVEL).mk is missing: LEVEL names a design with its own settings)
 endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
+# Each level pins its thread count, because the router's result depends on it.
+FLOW_THREADS ?= 6
 
 # DESIGN
 DESIGN_JSON := designs/$(LEVEL).json
@@ -170,33 +171,48 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 
 route: $(BUILD)/6_2_route.odb
 
-FILL_FILES = $(BUILD)/6_2_route.odb flow/scripts/load.tcl flow/scripts/fill.tcl
-$(eval $(call stamp_rule,6_3_fill,$(BUILD)/6_2_route.odb,KIT_,$(FILL_FILES)))
-
-$(BUILD)/6_3_fill.odb: $(BUILD)/6_3_fill.stamp
-	$(RUN) $(LOGS)/6_3_fill.log $(OR_TCL) flow/scripts/fill.tcl
-	mv $(BUILD)/6_3_fill.tmp.odb $@
-
-fill: $(BUILD)/6_3_fill.odb
-
 # ECO ON THE ROUTED DATABASE
-ECO_FILES = $(BUILD)/6_3_fill.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
+# One repair session a mode on the routed database's extracted parasitics, the functional SDC first. When
+# either changed a cell, the repaired placement is routed again from scratch, global then detailed, each in a
+# fresh session; otherwise the routed database passes unchanged.
+ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
+  flow/scripts/global_route.tcl flow/scripts/detail_route.tcl flow/scripts/supply_connect.tcl \
   flow/scripts/timing_report.tcl
-$(eval $(call stamp_rule,6_4_eco,$(BUILD)/6_3_fill.odb $(KIT_LIBS_FF),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
+$(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
 
-$(BUILD)/6_4_eco.odb: $(BUILD)/6_4_eco.stamp
-	ECO_MODE=func ECO_INPUT=$(BUILD)/6_3_fill.odb ECO_OUTPUT=$(BUILD)/6_4_eco_func.odb \
-	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_4_eco_func.log $(OR_TCL) flow/scripts/eco.tcl
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_4_eco_func.odb ECO_OUTPUT=$(BUILD)/6_4_eco.tmp.odb \
-	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_4_eco_shift.log $(OR_TCL) flow/scripts/eco.tcl
-	mv $(BUILD)/6_4_eco.tmp.odb $@
+ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
+	rm -f $(ECO_CHANGES)
+	ECO_MODE=func ECO_INPUT=$(BUILD)/6_2_route.odb ECO_OUTPUT=$(BUILD)/6_3_eco_func.odb ECO_CHANGES=$(ECO_CHANGES) \
+	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_func.log $(OR_TCL) flow/scripts/eco.tcl
+	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_3_eco_func.odb ECO_OUTPUT=$(BUILD)/6_3_eco_repair.odb ECO_CHANGES=$(ECO_CHANGES) \
+	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_shift.log $(OR_TCL) flow/scripts/eco.tcl
+	if awk '$$2 > 0 { changed = 1 } END { exit !changed }' $(ECO_CHANGES); then \
+	  GROUTE_INPUT=$(BUILD)/6_3_eco_repair.odb GROUTE_OUTPUT=$(BUILD)/6_3_eco_groute.odb GROUTE_REPAIR=0 \
+	    FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_groute.log $(OR_TCL) flow/scripts/global_route.tcl && \
+	  DROUTE_INPUT=$(BUILD)/6_3_eco_groute.odb DROUTE_OUTPUT=$(BUILD)/6_3_eco.tmp.odb DROUTE_TAG=eco_route \
+	    $(RUN) $(LOGS)/6_3_eco_route.log $(OR_TCL) flow/scripts/detail_route.tcl; \
+	else \
+	  cp $(BUILD)/6_2_route.odb $(BUILD)/6_3_eco.tmp.odb; \
+	fi
+	mv $(BUILD)/6_3_eco.tmp.odb $@
 
-eco: $(BUILD)/6_4_eco.odb
+eco: $(BUILD)/6_3_eco.odb
+
+# FILL
+FILL_FILES = $(BUILD)/6_3_eco.odb flow/scripts/load.tcl flow/scripts/fill.tcl flow/scripts/supply_connect.tcl
+$(eval $(call stamp_rule,6_4_fill,$(BUILD)/6_3_eco.odb,KIT_,$(FILL_FILES)))
+
+$(BUILD)/6_4_fill.odb: $(BUILD)/6_4_fill.stamp
+	$(RUN) $(LOGS)/6_4_fill.log $(OR_TCL) flow/scripts/fill.tcl
+	mv $(BUILD)/6_4_fill.tmp.odb $@
+
+fill: $(BUILD)/6_4_fill.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The GDS merge is the platform's own script, and the fake register files have no layout.
-FINAL_FILES = $(BUILD)/6_4_eco.odb flow/scripts/load.tcl flow/scripts/final.tcl $(FLOW_EXTRA_GDS)
-$(eval $(call stamp_rule,6_final,$(BUILD)/6_4_eco.odb,KIT_ FLOW_EXTRA_GDS FINAL_,$(FINAL_FILES)))
+FINAL_FILES = $(BUILD)/6_4_fill.odb flow/scripts/load.tcl flow/scripts/final.tcl $(FLOW_EXTRA_GDS)
+$(eval $(call stamp_rule,6_final,$(BUILD)/6_4_fill.odb,KIT_ FLOW_EXTRA_GDS FINAL_,$(FINAL_FILES)))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(RUN) $(LOGS)/6_5_final.log $(OR_TCL) flow/scripts/final.tcl

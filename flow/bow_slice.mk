@@ -52,3 +52,6 @@ FINAL_GDS_ALLOW_EMPTY :=
 # CLOCK TREE
 # The partition has no scheduled offsets.
 CTS_SKEW_SCHEDULE :=
+
+# THREADS
+FLOW_THREADS ?= 8

@@ -29,13 +29,15 @@ set parasitics extracted
 source flow/scripts/timing_report.tcl
 
 # ECO ROUND
-# Hold and setup misses left after routing are repaired on the routed database. Only the nets whose
-# pins change are rerouted, and the placer moves only the new cells.
+# Hold and setup misses left after routing are repaired on the routed database's extracted parasitics. Only
+# new and resized cells move. The stage then routes the placement of both modes' repairs once, in fresh
+# sessions. The extractor re-encodes the wires that it reads, so the database written here is not routed
+# from.
+set block [ord::get_db_block]
+set touched 0
 set hold [sta::worst_slack -min]
 set setup [sta::worst_slack -max]
 if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && $setup < $::env(ECO_SETUP_TARGET))} {
-  set block [ord::get_db_block]
-  remove_fillers
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -46,7 +48,7 @@ if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && $setup < $::env(ECO_S
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
 
-  # Only new cells move: every cell of the routed database is locked while they are legalized.
+  # Every cell of the routed database is locked while the new ones are legalized.
   set locked {}
   foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -60,46 +62,31 @@ if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && $setup < $::env(ECO_S
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
+  global_route -end_incremental -allow_congestion
   source flow/scripts/supply_connect.tcl
+  check_placement -verbose
 
-  # Cells that are new, moved or resized, for the report. A detailed route of only their nets over the
-  # routed database left about 190,000 violations on the partition, so every signal wire is taken off and
-  # the whole block is routed again on the updated guides.
-  set touched 0
+  # The nets of new, moved or resized cells lose their stale wires, so that the next session's extraction
+  # does not read them as connected.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
       incr touched
-    }
-  }
-  puts "eco: [llength $locked] cells held, $touched cells new, moved or resized"
-  if {$touched == 0} {
-    # Repair changed nothing, so the routed wiring stands as it is.
-    global_route -end_incremental -allow_congestion
-    filler_placement $::env(KIT_FILL_CELLS)
-    source flow/scripts/supply_connect.tcl
-  } else {
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
-    # The incremental global route reports congestion where the old routes stood; its report is kept for
-    # reading, and the detailed route settles the wiring.
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/eco_${mode}_congestion.rpt
-    detailed_route \
-      -output_drc $::env(REPORTS)/eco_${mode}_drc.rpt \
-      -droute_end_iter $::env(ROUTE_END_ITERATION) \
-      -or_seed $::env(ROUTE_SEED) \
-      -verbose 1
-    filler_placement $::env(KIT_FILL_CELLS)
-    source flow/scripts/supply_connect.tcl
   }
-  check_placement -verbose
-  extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+  estimate_parasitics -global_routing
+  set parasitics global_routing
 }
+puts "eco_${mode}_cells_changed $touched"
+set changes [open $::env(ECO_CHANGES) a]
+puts $changes "$mode $touched"
+close $changes
 
 set stage eco_$mode
 source flow/scripts/timing_report.tcl

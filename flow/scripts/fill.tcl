@@ -1,4 +1,4 @@
-set db $::env(BUILD)/6_2_route.odb
+set db $::env(BUILD)/6_3_eco.odb
 source flow/scripts/load.tcl
 
 # FILL
@@ -6,4 +6,4 @@ filler_placement $::env(KIT_FILL_CELLS)
 source flow/scripts/supply_connect.tcl
 check_placement -verbose
 
-write_db $::env(BUILD)/6_3_fill.tmp.odb
+write_db $::env(BUILD)/6_4_fill.tmp.odb

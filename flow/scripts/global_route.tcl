@@ -1,4 +1,13 @@
+# The routing stage reads the tree's database; the ECO stage reads its repaired placement and routes it
+# again without a repair of its own (GROUTE_INPUT, GROUTE_OUTPUT, GROUTE_REPAIR = 0).
 set db $::env(BUILD)/5_cts.odb
+set output $::env(BUILD)/6_1_groute.tmp.odb
+set repair 1
+if {[info exists ::env(GROUTE_INPUT)]} {
+  set db $::env(GROUTE_INPUT)
+  set output $::env(GROUTE_OUTPUT)
+  set repair $::env(GROUTE_REPAIR)
+}
 source flow/scripts/load.tcl
 
 # HOLD CELLS
@@ -16,29 +25,43 @@ set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
   -clock $::env(CTS_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
 
 # GLOBAL ROUTE
+# A repaired placement from the ECO stage is routed from scratch: every signal wire is taken off first.
+if {!$repair} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set_global_routing_layer_adjustment $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
+set prefix groute
+if {!$repair} {
+  set prefix eco_groute
+}
+global_route -congestion_report_file $::env(REPORTS)/${prefix}_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_design.rpt
+if {$repair} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$hold_options -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$hold_options -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_timing.rpt
+}
 check_placement -verbose
 
 # REPORTS
-set stage groute
+set stage $prefix
 set parasitics global_routing
 source flow/scripts/timing_report.tcl
-check_antennas -report_file $::env(REPORTS)/groute_antennas.rpt
+check_antennas -report_file $::env(REPORTS)/${prefix}_antennas.rpt
 
-write_db $::env(BUILD)/6_1_groute.tmp.odb
+write_db $output
