@@ -42,7 +42,12 @@ FLOORPLAN_SOUTH_STRIP := 12.96
 FLOORPLAN_NORTH_STRIP := 2.16
 FLOORPLAN_PIN_LAYER := M4
 FLOORPLAN_SOUTH_PIN_LAYER := M5
-FLOORPLAN_EXTRA_FILES := flow/py/pins.py $(PARTITION_LEF)
+# Registers placed by script: the read-pointer copies beside each band's raddr_in pins, the deskew control
+# beside clk_core, configuration and status in the south strip east of the partitions.
+FLOORPLAN_POINTER_WIDTH := 7.56
+FLOORPLAN_POINTER_HEIGHT := 8.1
+FLOORPLAN_CONTROL_HEIGHT := 10.8
+FLOORPLAN_EXTRA_FILES := flow/py/pins.py $(PARTITION_LEF) flow/scripts/floorplan_pisgah_bow_registers.tcl
 
 # SCAN
 # Four chains of the top's own on scan_in[19:16] and scan_out[19:16]. The partitions' chains pass through.
@@ -95,3 +100,6 @@ CTS_SKEW_SCHEDULE := flow/pisgah_bow.skew.csv
 # buffer count further than the default share of the cells.
 CTS_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CTS_HOLD_BUFFER_PERCENT := 40
+
+# THREADS
+FLOW_THREADS ?= 4

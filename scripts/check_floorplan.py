@@ -13,7 +13,7 @@ from openroad import Design, Tech
 # Utilization is of standard cells over the core less its blocks, at placement before repair.
 TARGETS = {
     "bow_slice": {"utilization": 0.62, "utilization_tolerance": 0.02, "chains": 4},
-    "pisgah_bow": {"channel_um": 10.0, "chains": 4},
+    "pisgah_bow": {"channel_um": 10.0, "chains": 4, "control_reach_um": 15.0},
 }
 EDGE_TOLERANCE_UM = 0.01
 
@@ -495,6 +495,58 @@ def channels(checks, block, level, parts):
                 f"(at most {limit}), FLOORPLAN_CHANNEL {flow}")
 
 
+# REGISTER GROUPS
+# The plan puts each band's read-pointer copy in its own band east of the partitions, the rest of the deskew
+# control at the clk_core pin between slices 1 and 2, and configuration and status south of slice 0.
+GROUPS = [
+    (r"^u_deskew_ctrl\.u_pointer(\d)\.", "pointer"),
+    (r"^u_deskew_ctrl\.", "deskew_ctrl"),
+    (r"^u_(config|status)\.", "config_status"),
+]
+
+
+def register_groups(checks, block, level, parts):
+    reach = TARGETS[level].get("control_reach_um")
+    if reach is None:
+        checks.item("groups", True, "no register groups at this level")
+        return
+    dbu = block.getDbUnitsPerMicron()
+    clock = block.findBTerm("clk_core")
+    clock_y = centre(clock.getBPins()[0].getBBox())[1] / dbu
+    east = max(parts[index].getBBox().xMax() for index in parts) / dbu
+    south = parts[0].getBBox().yMin() / dbu
+    counts = collections.Counter()
+    misses = []
+    for inst in block.getInsts():
+        name = plain(inst)
+        for pattern, group in GROUPS:
+            found = re.match(pattern, name)
+            if not found:
+                continue
+            x, y = (value / dbu for value in centre(inst.getBBox()))
+            if group == "pointer":
+                band = parts[int(found.group(1))].getBBox()
+                placed = band.yMin() / dbu <= y <= band.yMax() / dbu and x > east
+                group = f"pointer{found.group(1)}"
+            elif group == "deskew_ctrl":
+                placed = abs(y - clock_y) <= reach and x > east
+            else:
+                placed = y < south and x > east
+            counts[group] += 1
+            if not placed:
+                misses.append(f"{name} of {group} at ({x:.2f}, {y:.2f})")
+            break
+    expected = ["pointer0", "pointer1", "pointer2", "pointer3", "deskew_ctrl", "config_status"]
+    empty = [group for group in expected if not counts[group]]
+    passed = not misses and not empty
+    detail = ", ".join(f"{group} {counts[group]}" for group in expected)
+    if empty:
+        detail += f"; no registers in {', '.join(empty)}"
+    if misses:
+        detail += f"; {len(misses)} out of place, first {misses[0]}"
+    checks.item("groups", passed, detail)
+
+
 def main():
     level = setting("LEVEL")
     if level not in TARGETS:
@@ -505,14 +557,15 @@ def main():
     print(f"floorplan check of {level} on {sys.argv[1]}", flush=True)
     checks = Checks()
     parts = partitions(block)
-    wanted = os.environ.get("CHECK_LIST", "utilization keep-outs pins orientation chains layers channels").split()
+    wanted = os.environ.get("CHECK_LIST", "utilization keep-outs pins orientation chains layers channels groups").split()
     for name, run in [("utilization", lambda: utilization(checks, block, level, dbu)),
                       ("keep-outs", lambda: keepouts(checks, block, dbu)),
                       ("pins", lambda: pins(checks, block, level, parts)),
                       ("orientation", lambda: orientation(checks, block, parts)),
                       ("chains", lambda: chains(checks, block, level, parts)),
                       ("layers", lambda: layers(checks, block, level)),
-                      ("channels", lambda: channels(checks, block, level, parts))]:
+                      ("channels", lambda: channels(checks, block, level, parts)),
+                      ("groups", lambda: register_groups(checks, block, level, parts))]:
         if name not in wanted:
             continue
         try:

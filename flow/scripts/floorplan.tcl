@@ -13,6 +13,13 @@ tapcell \
   -tapcell_master $::env(KIT_TAP_CELL) \
   -endcap_master $::env(KIT_TAP_CELL)
 
+# PLACED REGISTERS
+# A level may place groups of registers by script once the taps stand.
+set level_script flow/scripts/floorplan_$::env(LEVEL)_registers.tcl
+if {[file exists $level_script]} {
+  source $level_script
+}
+
 # FIGURES
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
