@@ -1,9 +1,37 @@
 # MACRO CLOCK PINS
 # The tree builder would put the register files on a macro tree of their own, clocked well before the
-# registers around them. Their clock pins are taken off before the tree and hung on the leaf net of the
-# nearest register of the same net afterwards.
+# registers around them. Their clock pins are taken off before the tree. Afterwards each gets a leaf
+# buffer of its own, fed from the same net as the leaf buffer of the nearest register, because a clock pin
+# of 25 fF hung on a register leaf net slowed that net's edges past 60 ps. The root buffer cell drives the
+# macro pin about as fast as a leaf buffer drives its registers.
 set block [ord::get_db_block]
 if {$cts_step eq "before"} {
+  # Registers that the floorplan placed by script are free from here on.
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "registers released from their floorplan places: $released"
+
+  # TEST CLOCK PORT BUFFER
+  # The port buffering skips clk_test, which the functional SDC holds at 0.
+  set port [$block findBTerm clk_test]
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clk_test_port_buffer]
+  set buffered [odb::dbNet_create $block clk_test_buffered]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
+
   set ::macro_clock_pins {}
   foreach inst [$block getInsts] {
     if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
@@ -35,7 +63,9 @@ if {$cts_step eq "before"} {
     foreach register $registers {
       set sink [$block findInst $register]
       set clock [$sink findITerm $::env(KIT_CLOCK_PIN)]
-      if {$clock eq "NULL"} continue
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
       lassign [$clock getAvgXY] found sx sy
       set distance [expr {abs($sx - $x) + abs($sy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -43,8 +73,22 @@ if {$cts_step eq "before"} {
         set best_distance $distance
       }
     }
-    $iterm connect [$best getNet]
-    puts [format "%s/%s on %s, %.1f um from its register" $name $pin [[$best getNet] getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    if {$best eq ""} {
+      error "$name/$pin: no register of its clock net hangs on a leaf buffer"
+    }
+    set driver [[$best getNet] getFirstOutput]
+    set input [[$driver getInst] findITerm A]
+    set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    set tag [string map {. _ / _ [ _ ] _} "${name}_$pin"]
+    set buffer [odb::dbInst_create $block $master clkleaf_$tag]
+    set net [odb::dbNet_create $block clkleaf_$tag]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on its own %s from %s, %.1f um from its register" $name $pin [$master getName] \
+      [[$input getNet] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }

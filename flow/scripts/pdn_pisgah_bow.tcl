@@ -53,7 +53,13 @@ dict for {pin_layer masters} $masters_by_layer {
   if {$strap_layer eq "M7"} {
     add_pdn_connect -grid blocks_$pin_layer -layers [list $pin_layer $strap_layer] -cut_pitch {0.34 0.08}
   } else {
+    # The register files draw their current through 44 M4 rails a net. Straps of their own at a fifth of the
+    # core pitch cross each rail several times, where the core's M5 straps crossed it once or twice and
+    # left 2.5% of drop at the macros.
+    add_pdn_stripe -grid blocks_$pin_layer -layer $strap_layer -width 0.12 -spacing 0.072 \
+      -pitch [expr {$::env(PDN_STRAP_PITCH) / 5.0}] -offset 0.3
     add_pdn_connect -grid blocks_$pin_layer -layers [list $pin_layer $strap_layer]
+    add_pdn_connect -grid blocks_$pin_layer -layers [list $strap_layer M6]
   }
 }
 
