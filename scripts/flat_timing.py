@@ -89,8 +89,14 @@ def session(args, mode, corner):
         counts = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", annotation, flags=re.M)
         if len(counts) != 2:
             return None, f"the parasitic annotation report could not be read ({out}/annotation.rpt)"
-        if sum(int(count) for count in counts) > 0:
-            return None, f"{' and '.join(counts)} drivers without full parasitics ({out}/annotation.rpt)"
+        split = re.search(r"^FLAT unannotated loaded (\d+) dangling (\d+)$", text, flags=re.M)
+        if split is None or int(split.group(1)) + int(split.group(2)) != int(counts[0]):
+            return None, f"the unannotated drivers could not be told apart by load ({log_path})"
+        loaded = int(split.group(1)) + int(counts[1])
+        if loaded > 0:
+            return None, (f"{split.group(1)} drivers with loads have no parasitics and {counts[1]} only part of "
+                          f"them ({out}/annotation.rpt)")
+        figures["dangling_unannotated"] = int(split.group(2))
     notes = re.findall(r"^Warning \d+: (\S+\.sdc line \d+, .*)$", text, flags=re.M)
     figures["notes"] = sorted({re.sub(r"'(\w+?)\d+/", r"'\1*/", note) for note in notes})
     exceptions = re.findall(r"^FLAT exceptions (\S+) (\d+)$", text, flags=re.M)
@@ -152,6 +158,9 @@ def main():
             if figures[f"{check}_wns"] < 0:
                 problems.append(f"{mode} {corner}: negative {check} slack {figures[f'{check}_wns']:.4f} ns "
                                 f"on {figures[f'{check}_violators']} endpoints")
+    dangling = sorted({figures.get("dangling_unannotated", 0) for figures, _ in results.values() if figures})
+    if dangling and dangling[-1]:
+        lines += ["", f"drivers without parasitics that drive no load (left out): {dangling[-1]}"]
     notes = sorted({note for figures, _ in results.values() if figures for note in figures["notes"]})
     if notes:
         lines += ["", "constraints that the flat netlist cannot hold:"] + [f"  {note}" for note in notes]

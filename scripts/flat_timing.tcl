@@ -19,6 +19,42 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
     read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
   }
   report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+  # A driver without parasitics that drives no load, such as the tree builder's dummy clock loads, times
+  # nothing, so it is counted apart from the rest.
+  set handle [open $out/annotation.rpt]
+  set dangling 0
+  set loaded 0
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "Found * partially unannotated drivers*" $line]} break
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    # Loads across the hierarchy: leaf inputs and the top's output ports.
+    set loads 0
+    if {$net ne ""} {
+      set pins [$net connected_pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        set direction [sta::pin_direction $pin]
+        if {([$pin is_leaf] && $direction in {input bidirect}) || ([$pin is_top_level_port] && $direction ne "input")} {
+          incr loads
+        }
+      }
+      $pins finish
+    }
+    if {$loads == 0} {
+      incr dangling
+    } else {
+      incr loaded
+    }
+  }
+  close $handle
+  puts "FLAT unannotated loaded $loaded dangling $dangling"
 }
 
 # CONSTRAINTS

@@ -132,6 +132,15 @@ test-sims: $(SIMS_MODELS) $(call sims_netlist,bow_slice) $(KIT_LIBS_SS)
 	  --netlists tests/cases/sim_flat_negative/bow_slice.v tests/cases/sim_flat_negative/pisgah_bow.v \
 	  --sdc "tests/cases/sim_flat_no_paths/pisgah_bow.{mode}.sdc" --partition-sdc "" \
 	  --out $(SIMS_CASES)/sim_flat_no_paths
-	@echo "6 passed, 0 failed"
+	scripts/expect_failure.sh $(SIMS_CASES)/sim_flat_unannotated.log \
+	  "FLAT TIMING FAIL: func SS: 27 drivers with loads have no parasitics" \
+	  $(PYTHON) scripts/flat_timing.py --modes func --corners SS --libs SS $(KIT_LIBS_SS) \
+	  --netlists tests/cases/sim_flat_negative/bow_slice.v tests/cases/sim_flat_negative/pisgah_bow.v \
+	  --top-spef tests/cases/sim_flat_unannotated/pisgah_bow.spef \
+	  --partition-spef tests/cases/sim_flat_unannotated/bow_slice.spef \
+	  --sdc "tests/cases/sim_flat_negative/pisgah_bow.{mode}.sdc" \
+	  --partition-sdc "tests/cases/sim_flat_negative/bow_slice.{mode}.sdc" \
+	  --clock-map func "clk_slc=clk_slc{index}" --out $(SIMS_CASES)/sim_flat_unannotated
+	@echo "7 passed, 0 failed"
 
 .PHONY: sims sims-models scan-shift scan-shift-bow_slice scan-shift-pisgah_bow four-state flat-timing test-sims
