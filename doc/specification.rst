@@ -252,6 +252,20 @@ output registers in the rows above and below each FIFO pair. Lanes 2s and 2s+1 a
 deskew macro is about 230 um from it. Configuration decode and status collection are in the south of the east
 strip. Routing uses M1 to M7.
 
+The floorplan script places three groups of registers itself, once the taps stand, and holds them through
+global placement, so that the placer draws their logic to them. The tree stage frees them for repair.
+
+- Each band's read-pointer copy (``u_deskew_ctrl.u_pointerN``, 12 registers) goes into a 7.56 x 8.1 um box in
+  the encoder segment, centred on the band's deskew ``raddr_in`` pins.
+- The rest of ``deskew_ctrl`` (41 registers) goes into a 10.8 um high box across the encoder segment and FIFO
+  column, centred on the channel between slices 1 and 2, where ``clk_core`` enters.
+- Configuration and status (418 registers) go into the south strip east of the partitions.
+
+We tried the placer's own region fences first. They stopped global placement (GPL-0304), because each region
+counted every macro of the die as its own fixed area and so had no free area left. The project's floorplan
+check holds the placed registers to the plan (pointer copy N inside band N east of the partitions, the deskew
+control within 15 um of the ``clk_core`` pin's height, configuration and status south of slice 0).
+
 The die is about 110 x 460 um. Four partitions of 104 um and three channels give 432 to 446 um of height, and the
 west strip (14 um), a partition (52 um), a deskew column with halos (12 um), the encoder segment (14 um) and a FIFO
 column with halos (12 um) give about 104 um of width before the edge margins.
@@ -295,10 +309,13 @@ alone. The scan chains' hold is repaired in a second session of the shift SDC.
   on the ``clk_slc`` tree and each drives a tree of its own, and the tree builder balances the ungated registers
   to them. The partition's insertion is written into its timing views, one corner a session.
 - Top: each functional clock passes its test mux and then its own tree. The register files' clock pins are
-  taken off the tree before it is built and hung afterwards on the leaf net of the nearest register of the
-  same clock net, because the tree builder would give them a macro tree of their own that is clocked well
-  before the registers around them. The tree builder reads each partition's insertion from its views and
-  balances the partition pins that much earlier.
+  taken off the tree before it is built, because the tree builder would give them a macro tree of their own
+  that is clocked well before the registers around them. Afterwards each clock pin gets a BUFx12f of its own,
+  fed from the net that drives the leaf buffer of the nearest register of the same clock. A macro clock pin
+  takes 25 fF, the load of some 40 registers, and the first full pass, which hung the pins directly on register
+  leaf nets, read up to 165 ps of clock slew at TT (at most 60 ps). The tree
+  builder reads each partition's insertion from its views and balances the partition pins that much earlier.
+  ``clk_test`` gets a port buffer by script, because the port buffering skips a port under case analysis.
 - Test mode: the scan clock passes every mux into that clock's tree, and the shift SDC names each branch at
   its mux (``clk_test_core``, ``clk_test_ser``, ``clk_test_slcN``, and ``clk_test_core`` for the partition's
   ``clk_core`` pin), so that each port counts from its own tree. The branches are balanced for their own
@@ -347,7 +364,9 @@ Power
 
 The static IR drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, because the drops
 of the two levels add. The partition grid runs to M6 with its supply pins on M6. The top grid adds M7 straps over
-the partitions and is fed at points that stand for the chip grid's vias above.
+the partitions and is fed at points that stand for the chip grid's vias above. Each register file draws its
+current through 44 M4 rails a net, so the top puts M5 straps of its own over every register file at a fifth of
+the core pitch (1.08 um), to cross each rail several times.
 
 Test
 ----
