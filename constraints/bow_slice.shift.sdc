@@ -71,7 +71,14 @@ set_max_delay 888 -ignore_clock_latency -to [get_pins *.meta*/D]
 set_false_path -hold -to [get_pins *.meta*/D]
 
 # The held data of the elastic buffer, the configuration bundle and the training results keep their
-# functional bound, and their hold is not checked, for the same reason.
-set_max_delay 888 -ignore_clock_latency -from [get_cells {u_buffer.entry* u_config.bundle* u_config.u_receive.result_failed*}]
-# Held data is never captured through D in shift, so it has no hold requirement.
-set_false_path -hold -from [get_cells {u_buffer.entry* u_config.bundle* u_config.u_receive.result_failed*}]
+# functional bound toward the other branch, and their hold there is not checked, for the same reason. The
+# bounds name the capturing branch, so that the chains through these registers and their scan outputs keep
+# the shift period and their hold checks.
+set_max_delay 888 -ignore_clock_latency -from [get_cells u_buffer.entry*] -to [get_clocks clk_test_core]
+set_max_delay 888 -ignore_clock_latency -from [get_cells u_config.bundle*] -to [get_clocks clk_test]
+set_max_delay 888 -ignore_clock_latency -from [get_cells u_config.u_receive.result_failed*] \
+  -to [get_clocks clk_test_core]
+# Held data is never captured through D in shift, so it has no hold requirement toward the other branch.
+set_false_path -hold -from [get_cells u_buffer.entry*] -to [get_clocks clk_test_core]
+set_false_path -hold -from [get_cells u_config.bundle*] -to [get_clocks clk_test]
+set_false_path -hold -from [get_cells u_config.u_receive.result_failed*] -to [get_clocks clk_test_core]
