@@ -172,7 +172,7 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 route: $(BUILD)/6_2_route.odb
 
 # ECO ON THE ROUTED DATABASE
-# One repair session a mode on the routed database's extracted parasitics, the functional SDC first. When
+# One repair session a mode on the routed database's extracted parasitics, in the order of ECO_MODES. When
 # either changed a cell, the repaired placement is routed again from scratch, global then detailed, each in a
 # fresh session; otherwise the routed database passes unchanged.
 ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
@@ -183,10 +183,13 @@ $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF),ECO_ ROUT
 ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	rm -f $(ECO_CHANGES)
-	ECO_MODE=func ECO_INPUT=$(BUILD)/6_2_route.odb ECO_OUTPUT=$(BUILD)/6_3_eco_func.odb ECO_CHANGES=$(ECO_CHANGES) \
-	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_func.log $(OR_TCL) flow/scripts/eco.tcl
-	ECO_MODE=shift ECO_INPUT=$(BUILD)/6_3_eco_func.odb ECO_OUTPUT=$(BUILD)/6_3_eco_repair.odb ECO_CHANGES=$(ECO_CHANGES) \
-	  FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_shift.log $(OR_TCL) flow/scripts/eco.tcl
+	input=$(BUILD)/6_2_route.odb; \
+	for mode in $(ECO_MODES); do \
+	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(BUILD)/6_3_eco_$$mode.odb ECO_CHANGES=$(ECO_CHANGES) \
+	    FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_$$mode.log $(OR_TCL) flow/scripts/eco.tcl; \
+	  input=$(BUILD)/6_3_eco_$$mode.odb; \
+	done; \
+	cp $$input $(BUILD)/6_3_eco_repair.odb
 	if awk '$$2 > 0 { changed = 1 } END { exit !changed }' $(ECO_CHANGES); then \
 	  GROUTE_INPUT=$(BUILD)/6_3_eco_repair.odb GROUTE_OUTPUT=$(BUILD)/6_3_eco_groute.odb GROUTE_REPAIR=0 \
 	    FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_groute.log $(OR_TCL) flow/scripts/global_route.tcl && \

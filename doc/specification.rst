@@ -310,12 +310,14 @@ alone. The scan chains' hold is repaired in a second session of the shift SDC.
   to them. The partition's insertion is written into its timing views, one corner a session.
 - Top: each functional clock passes its test mux and then its own tree. The register files' clock pins are
   taken off the tree before it is built, because the tree builder would give them a macro tree of their own
-  that is clocked well before the registers around them. Afterwards each clock pin gets a BUFx12f of its own,
-  fed from the net that drives the leaf buffer of the nearest register of the same clock. A macro clock pin
+  that is clocked well before the registers around them. Afterwards each clock pin gets a leaf buffer of its
+  own, of the same cell and fed from the same net as the leaf buffer of the nearest register of the same
+  clock. A macro clock pin
   takes 25 fF, the load of some 40 registers, and the first full pass, which hung the pins directly on register
   leaf nets, read up to 165 ps of clock slew at TT (at most 60 ps). The tree
   builder reads each partition's insertion from its views and balances the partition pins that much earlier.
-  ``clk_test`` gets a port buffer by script, because the port buffering skips a port under case analysis.
+  ``clk_test`` gets a port buffer by script, and ``test_mode`` one repair of its net with its case lifted,
+  because the port buffering and repair skip a port under case analysis.
 - Test mode: the scan clock passes every mux into that clock's tree, and the shift SDC names each branch at
   its mux (``clk_test_core``, ``clk_test_ser``, ``clk_test_slcN``, and ``clk_test_core`` for the partition's
   ``clk_core`` pin), so that each port counts from its own tree. The branches are balanced for their own

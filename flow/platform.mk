@@ -84,6 +84,9 @@ KIT_GDS = $(foreach vt,$(KIT_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,
 
 # ECO ON THE ROUTED DATABASE
 # Targets in ps, read with extracted parasitics at SS and FF. A round runs when either is missed.
+# The shift session runs first: its hold repair cannot see the functional setup, and the functional session
+# after it repairs what the shift buffers took from the read-pointer paths.
+ECO_MODES := shift func
 ECO_HOLD_TARGET := 0
 ECO_SETUP_TARGET := 0
 ECO_HOLD_MARGIN := 8

@@ -1,9 +1,9 @@
 # MACRO CLOCK PINS
 # The tree builder would put the register files on a macro tree of their own, clocked well before the
 # registers around them. Their clock pins are taken off before the tree. Afterwards each gets a leaf
-# buffer of its own, fed from the same net as the leaf buffer of the nearest register, because a clock pin
-# of 25 fF hung on a register leaf net slowed that net's edges past 60 ps. The root buffer cell drives the
-# macro pin about as fast as a leaf buffer drives its registers.
+# buffer of its own, of the same cell and fed from the same net as the leaf buffer of the nearest register,
+# because a clock pin of 25 fF hung on a register leaf net slowed that net's edges past 60 ps. A faster cell
+# put the macros ahead of their registers, and the skew schedule's buffer then took them 60 ps behind.
 set block [ord::get_db_block]
 if {$cts_step eq "before"} {
   # Registers that the floorplan placed by script are free from here on.
@@ -31,6 +31,14 @@ if {$cts_step eq "before"} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [$block getDbUnitsPerMicron]}]
   $buffer setPlacementStatus PLACED
+
+  # TEST MODE FANOUT
+  # test_mode is held by case analysis in both modes, which repair leaves alone, so the case is lifted for
+  # one repair of its net from the south pin to the clock muxes and the partitions.
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
 
   set ::macro_clock_pins {}
   foreach inst [$block getInsts] {
@@ -78,9 +86,9 @@ if {$cts_step eq "before"} {
     }
     set driver [[$best getNet] getFirstOutput]
     set input [[$driver getInst] findITerm A]
-    set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    set master [[$driver getInst] getMaster]
     set tag [string map {. _ / _ [ _ ] _} "${name}_$pin"]
-    set buffer [odb::dbInst_create $block $master clkleaf_$tag]
+    set buffer [odb::dbInst_create $block $master clkleaf_buffer_$tag]
     set net [odb::dbNet_create $block clkleaf_$tag]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
