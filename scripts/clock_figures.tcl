@@ -84,7 +84,11 @@ say "clock figures of $level on $source_name at $corner"
 # Clocks are propagated as after the tree. The SDC's derates stay, so arrivals are late arrivals.
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
+# A corner's own SPEF where the level has one, else the final extraction that every corner shares.
 set spef [file rootname $source_name]_$corner.spef
+if {![file exists $spef] && [file exists [file rootname $source_name].spef]} {
+  set spef [file rootname $source_name].spef
+}
 if {[file exists $spef]} {
   read_spef $spef
   say "parasitics: $spef"
