@@ -104,6 +104,12 @@ set_max_delay 2500 -ignore_clock_latency -to [get_pins {u_slice*/rst_slc_n u_sli
 # The reset is held steady through a shift, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_*]
 
+# FUNCTIONAL DATA INPUTS
+# With scan_en high every scan flip-flop takes SI, by its cell function, so a D input's hold is not a shift
+# requirement. The scan shift simulation shifts every chain with the functional inputs unknown and shows that
+# no flop captures D while scan_en is 1. The functional SDC keeps every D input's hold.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+
 # CROSSINGS
 # With scan_en high no D input is captured, but the timer still checks the functional crossings,
 # which now join the clk_core and clk_ser trees on one clock. They keep their functional bound.

@@ -101,5 +101,10 @@ CTS_SKEW_SCHEDULE := flow/pisgah_bow.skew.csv
 CTS_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CTS_HOLD_BUFFER_PERCENT := 40
 
+# ECO
+# The top's reroute after the ECO moved setup by up to 30 ps on the cross-band paths, so its functional round
+# repairs setup with more margin than the partition's.
+ECO_SETUP_MARGIN := 15
+
 # THREADS
 FLOW_THREADS ?= 4

@@ -32,13 +32,13 @@ if {$cts_step eq "before"} {
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [$block getDbUnitsPerMicron]}]
   $buffer setPlacementStatus PLACED
 
-  # TEST MODE FANOUT
-  # test_mode is held by case analysis in both modes, which repair leaves alone, so the case is lifted for
-  # one repair of its net from the south pin to the clock muxes and the partitions.
-  unset_case_analysis [get_ports test_mode]
+  # TEST MODE AND TEST CLOCK FANOUT
+  # test_mode and clk_test are held by case analysis in the functional SDC, which repair leaves alone, so the
+  # cases are lifted for one repair of their nets from the south pins to the clock muxes and the partitions.
+  unset_case_analysis [get_ports {test_mode clk_test}]
   estimate_parasitics -placement
   repair_design
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {test_mode clk_test}]
 
   set ::macro_clock_pins {}
   foreach inst [$block getInsts] {

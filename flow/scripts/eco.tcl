@@ -37,12 +37,18 @@ set block [ord::get_db_block]
 set touched 0
 set hold [sta::worst_slack -min]
 set setup [sta::worst_slack -max]
-if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && $setup < $::env(ECO_SETUP_TARGET))} {
+set slew_misses [sta::max_slew_violation_count]
+if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && ($setup < $::env(ECO_SETUP_TARGET) || $slew_misses))} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+  # Long nets that the estimates before routing passed, such as the configuration data from the south strip
+  # to every partition, can miss the slew limit once extracted.
+  if {$mode eq "func"} {
+    repair_design
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options -verbose
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
