@@ -58,12 +58,8 @@ dict for {pin_layer masters} $masters_by_layer {
     # left 2.5% of drop at the macros.
     add_pdn_stripe -grid blocks_$pin_layer -layer $strap_layer -width 0.12 -spacing 0.072 \
       -pitch [expr {$::env(PDN_STRAP_PITCH) / 5.0}] -offset 0.3
-    # M6 at half the core pitch above them, after the M5 straps alone left 2.09% of VSS drop.
-    add_pdn_stripe -grid blocks_$pin_layer -layer M6 -width 0.288 -spacing 0.096 \
-      -pitch [expr {$::env(PDN_STRAP_PITCH) / 2.0}] -offset 0.513
     add_pdn_connect -grid blocks_$pin_layer -layers [list $pin_layer $strap_layer]
     add_pdn_connect -grid blocks_$pin_layer -layers [list $strap_layer M6]
-    add_pdn_connect -grid blocks_$pin_layer -layers {M6 M7} -cut_pitch {0.34 0.08}
   }
 }
 
