@@ -36,7 +36,7 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
     }
     # Loads across the hierarchy: leaf inputs and the top's output ports.
     set loads 0
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set pins [$net connected_pin_iterator]
       while {[$pins has_next]} {
         set pin [$pins next]
