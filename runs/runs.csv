@@ -16,3 +16,9 @@ pisgah_bow-tree-placed-views,bbaa9a8+,pisgah_bow,cts,,,,,,,views of the placed p
 pisgah_bow-tree-routed-views,505e82d+,pisgah_bow,cts,0.0111,0.0,0.0062,,,2700.8,views of the routed partition (RTL bbaa9a8): 2324 + 984 hold buffers = 12.5% of standard-cell area; shift misses on ln*_data and slc*_data against one test clock
 bow_slice-full-pass,f211383,bow_slice,eco,0.0936,0.0,0.0080,0.0,0,2990.9,functional mode after one ECO round (1 hold buffer; every wire routed again); shift mode -0.0068 on scan_in[3]; the shift ECO round was stopped after 45 min in detailed routing with 11 violations left
 pisgah_bow-full-pass,f211383,pisgah_bow,eco,0.1212,0.0,0.0081,0.0,0,2608.3,own cells; before the ECO -0.1143 hold on scan_in[5] timed against clk_core into the slice-1 lead-in; ECO added 13 hold buffers; shift mode -0.0168 on six FIFO raddr_in pins that repair left alone
+pisgah_bow-region-fences,31eb40f+,pisgah_bow,global,,,,,,,placer region fences for the pointer copies and control registers: GPL-0304 (every region counted all macros as its own fixed area); registers placed by script instead
+pisgah_bow-macro-leaf-x12,961b576,pisgah_bow,final,-0.1253,,,0.0,0,2591.5,BUFx12f leaf buffers on the register-file clock pins; skew schedule BUFx2 took the deskew macros 60 ps late; hold cells in the read-pointer path; netlist rejected (instance and net of one name)
+pisgah_bow-shift-eco-first,fc44ed4,pisgah_bow,final,-0.0342,,0.0010,0.0,0,2614.6,leaf buffers copy the register's leaf cell; shift ECO session put a 140 ps delay cell on u_deskew0.write_count[5] for a D-input hold
+pisgah_bow-macro-m6,be851bf,pisgah_bow,pdn,,,,,,,M6 straps in the register files' macro grids cut the deskew macros off VDD (PSM-0069); taken out
+bow_slice-second-pass,6a63289,bow_slice,final,0.0271,0.0,0.0090,0.0,0,3045.5,SIGNOFF PASS (28 checks); ECO 2 shift + 9 functional cells and one reroute; final database written before extraction
+pisgah_bow-second-pass,6a63289,pisgah_bow,final,-0.0371,0.0,0.0032,0.0,0,2615.7,sign-off with the SDC of 8043b06; misses: one cross-band setup path; VSS drop 2.09%; clk_ser leaf slew; cfg_wdata slew

@@ -1,29 +1,29 @@
 name,figure,value
 bow_slice,bench_latency_cycles,8
-bow_slice,cell_area_um2,2990.93
+bow_slice,cell_area_um2,3045.51
 bow_slice,core_area_um2,4446.78
 bow_slice,die_area_um2,4766
-bow_slice,excepted_endpoints,6914
-bow_slice,exceptions,20
-bow_slice,hold_slack_ns,0.009178
+bow_slice,excepted_endpoints,3114
+bow_slice,exceptions,24
+bow_slice,hold_slack_ns,0.008995
 bow_slice,max_delays_ns,3.832
 bow_slice,period_ns,0.888
-bow_slice,power_mw,9.19171
-bow_slice,setup_slack_ns,-1.05577
-bow_slice,synth_cells,16925
+bow_slice,power_mw,9.18184
+bow_slice,setup_slack_ns,0.027074
+bow_slice,synth_cells,16919
 bow_slice,timed_endpoints,16010
-bow_slice,wire_length_um,77067.2
+bow_slice,wire_length_um,77797.2
 pisgah_bow,bench_throughput_gbps,575.51
-pisgah_bow,cell_area_um2,2608.26
+pisgah_bow,cell_area_um2,2615.71
 pisgah_bow,core_area_um2,44834.4
 pisgah_bow,die_area_um2,45991.9
-pisgah_bow,excepted_endpoints,2934
-pisgah_bow,exceptions,16
-pisgah_bow,hold_slack_ns,-0.031042
+pisgah_bow,excepted_endpoints,5806
+pisgah_bow,exceptions,17
+pisgah_bow,hold_slack_ns,0.003211
 pisgah_bow,max_delays_ns,3.777
 pisgah_bow,period_ns,0.888
-pisgah_bow,power_mw,154.968
-pisgah_bow,setup_slack_ns,-0.060255
+pisgah_bow,power_mw,155.153
+pisgah_bow,setup_slack_ns,-0.037121
 pisgah_bow,synth_cells,13429
 pisgah_bow,timed_endpoints,19018
-pisgah_bow,wire_length_um,156600
+pisgah_bow,wire_length_um,169912

@@ -9,38 +9,40 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 
 ![routed top](runs/pisgah_bow-route.png)
 
-**Status: not signed off.** Both levels have been taken through the clock tree, routing, fill and the ECO
-stage to GDS, and through a whole `signoff run` in both modes (the records are in `runs/first-full-pass.rst`
-and `runs/signoff.csv`); every miss stands in `signoff/pending` with its figure. The own flat-timing script
-could not read slack yet (missing parasitics on 444 top drivers). The RTL is frozen at commit f211383.
+**Status: not signed off.** The partition `bow_slice` gives SIGNOFF PASS in both modes (run
+bow_slice-second-pass). The top `pisgah_bow` gives SIGNOFF OPEN: 24 checks pass, and its four open
+checks (slack, IR drop, clock slew, signal slew) stand in `signoff/pending` with their figures and causes. The records are `runs/first-full-pass.rst` and
+`runs/second-pass.rst`, with the sign-off figures in `runs/signoff.csv`. The RTL is frozen at commit f211383.
 
 ## Targets and results
 
-Timing figures are the flow's own, at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted
-parasitics, 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the
-top is timed on the partition's views, so every top timing figure is an estimate. The run names refer to
-`runs/runs.csv` and the records beside it, and the sign-off figures to `runs/signoff.csv`.
+Sign-off figures are from `signoff run`, and the others from the flow's own reports and the project's own
+checks (`make own-checks`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted parasitics,
+5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the top is timed
+on the partition's views, so every top timing figure is an estimate. The run names refer to `runs/runs.csv`
+and the records beside it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, partition | 0.888 ns, slack >= 0 | +93.6 ps after routing (flow); sign-off -1.056 ns on one shift-mode scan output | bow_slice-full-pass, f211383 |
-| core clock, setup at SS, top | 0.888 ns, slack >= 0 | +121.2 ps after routing (flow); sign-off -60.3 ps on scan_out[12] | pisgah_bow-full-pass, f211383 |
-| hold at SS and FF, functional mode | slack >= 0 with 8 ps uncertainty | partition +8.0 ps, top +8.1 ps after the ECO | both full-pass runs, f211383 |
-| hold at SS and FF, shift mode | slack >= 0 | partition -6.8 ps, top -16.8 ps at FF (shift ECO rounds stopped; pending) | both full-pass runs, f211383 |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks passed | bow_slice-second-pass, 6a63289 |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF OPEN: setup (-37.1 ps on one cross-band path), VSS drop 2.09%, clock slew at TT on one clk_ser leaf, signal slew on the cfg_wdata nets (signoff/pending); 24 checks pass | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
+| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +27.1 ps; top -37.1 ps (u_deskew0.write_count[5] to u_pointer3.ready[0]) | both second-pass runs, 6a63289 |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +9.0 ps; top +3.2 ps | both second-pass runs, 6a63289 |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload`, 9ce357c |
 | latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic`, f211383 |
-| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 60.9% after placement | bow_slice-full-pass, f211383 |
-| partition cells | about 20,000 | 16,479 placed, 19,188 after the tree and repair | bow_slice-full-pass, f211383 |
-| top's own cells | about 15,000 | 15,112 placed, 17,860 after the tree and repair | pisgah_bow-full-pass, f211383 |
-| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-full-pass, f211383 |
-| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-full-pass, f211383 |
-| SLVT share | <= 32% of cells | 0% at both levels | both full-pass runs, f211383 |
-| hold-buffer area | < 8% partition, < 10% top | partition 5.20%, top 9.42% | both full-pass runs, f211383 |
-| insertion, skew, schedule offsets | 350/600 ps, 80 ps (clk_core 40/60/100 ps), offsets within 15 ps | partition insertion 129.4/247.0 ps, skew 13.5/16.6 ps (clk_core/clk_slc, SS); top clk_core 379.7 ps and 95.9 ps skew, clk_ser skew 111.7 ps, flat clk_core 368.1 ps and 95.9 ps; deskew_read offset 47.3 ps against 0 (misses pending) | both full-pass runs, f211383 |
-| static IR drop | 1% partition, 2% top, 3% per rail in total | top 2.46% on VSS (miss, pending); partition within its limit | sign-off runs, f211383 |
-| DRC | no violation beyond a stock block's | partition 12,658 and top 13,249 markers, mostly V1.M2.EN.2 and corner spacing (pending) | sign-off runs, f211383 |
-| sign-off | SIGNOFF PASS at every level in both modes | SIGNOFF FAIL at both levels: partition 18 checks passed, 9 failed; top 16 passed, 12 failed (signoff/pending) | sign-off runs, f211383 |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.2%, 97.9% | `signoff run --only coverage`, f211383 and 9ce357c |
+| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 62.0% at placement, 68.5% routed | bow_slice-second-pass, 6a63289 |
+| partition cells | about 20,000 | 16,919 synthesized, 19,407 routed | bow_slice-second-pass, 6a63289 |
+| top's own cells | about 15,000 | 13,429 synthesized, 17,561 routed | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
+| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
+| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
+| SLVT share | <= 32% of cells | 0% at both levels | both second-pass runs, 6a63289 |
+| hold-buffer area | < 8% partition, < 10% top | partition 5.22%, top +3.2 psBUF | both second-pass runs, 6a63289 |
+| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 118.2/12.5 ps, clk_slc 237.8/21.0 ps (SS); top clk_core 323.5/48.4 ps, clk_ser 247.5/59.1 ps, clk_slcN at partition registers at most 191.8 ps (SS) | both second-pass runs, 6a63289 |
+| skew schedule offset | within 15 ps of its target | deskew_read 16.0 ps at SS (miss), 9.4 ps at FF | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
+| static IR drop | 1% partition, 2% top, 3% per rail in total | partition within its limit; top top 2.09% on VSS (miss) | both second-pass runs, 6a63289 |
+| DRC, LVS, routing | no violation beyond a stock block's | partition clean; top top clean (register files and partitions taken as their LEF pins inside) | both second-pass runs, 6a63289 |
+| flat timing across the hierarchy | slack >= 0 | setup -37.1 ps at SS on 2 endpoints (miss), hold +3.2 ps | `make flat-timing`, 6a63289 |
+| coverage | 90% of lines and branches | partition 100%, 100%; top 98.2%, 97.9% | `signoff run --only coverage`, 6a63289 |
 
 ## Layout of the repository
 
@@ -76,7 +78,7 @@ benches' bad inputs, both outside CI.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the partition first), runs `signoff run` on
 each and the project's own checks (`make own-checks`: layout and clock figures, scan shift, four-state reset,
-flat timing). It takes about three hours on 8 threads.
+flat timing). It takes about three hours, the partition on 8 threads and the top on 4.
 
 ## RTL freeze
 
