@@ -108,9 +108,13 @@ set_false_path -hold -from [get_ports rst_*]
 # With scan_en high every scan flip-flop takes SI, by its cell function, so a D input's hold is not a shift
 # requirement. The scan shift simulation shifts every chain with the functional inputs unknown and shows that
 # no flop captures D while scan_en is 1. The functional SDC keeps every D input's hold. The slice input
-# registers keep theirs, because their D inputs carry the slice ports' budgets.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ u_slc*_input.*"] \
+# registers keep theirs, because their D inputs carry the slice ports' budgets. The synthesized netlist has no
+# scan flip-flops yet, so the cut stands only once scan replacement has run.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH* && name !~ u_slc*_input.*"] \
   -filter "lib_pin_name == D"]
+if {[llength $scan_data_pins]} {
+  set_false_path -hold -to $scan_data_pins
+}
 
 # CROSSINGS
 # With scan_en high no D input is captured, but the timer still checks the functional crossings,
