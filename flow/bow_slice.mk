@@ -15,6 +15,9 @@ FLOORPLAN_UTILIZATION := 0.62
 FLOORPLAN_ASPECT := 2.0
 FLOORPLAN_CORE_MARGIN := 1.08
 FLOORPLAN_WIDTH_STEP := 0.432
+# The outline at RTL freeze (48.816 x 97.632 um), which the limits hold as the die-area goal. Later RTL
+# changes fill the same outline, and the utilization check judges the result.
+FLOORPLAN_DIE_WIDTH := 48.816
 FLOORPLAN_PIN_LAYER := M4
 FLOORPLAN_EXTRA_FILES :=
 FLOW_EXTRA_LEFS :=

@@ -89,6 +89,57 @@ def read_def(path):
     return nets, pins
 
 
+# BLOCK OUTLINES
+# A partition's abstract can read as an empty cell, so blocks are drawn from their placement in the DEF and the
+# SIZE of their LEF macro.
+def read_macro_sizes(paths, patterns):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "MACRO":
+                    name = fields[1] if matches(fields[1], patterns) else None
+                elif name and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                    sizes[name] = (float(fields[1]), float(fields[3].rstrip(";")))
+                    name = None
+    return sizes
+
+
+def read_block_placements(path, sizes):
+    boxes = []
+    units_per_um = 1000.0
+    section = False
+    entry = ""
+    with open(path) as handle:
+        for line in handle:
+            head = line.strip()
+            if head.startswith("UNITS DISTANCE MICRONS"):
+                units_per_um = float(head.split()[3])
+            elif head.startswith("COMPONENTS "):
+                section = True
+            elif head.startswith("END COMPONENTS"):
+                break
+            elif section:
+                entry += " " + head
+                if not head.endswith(";"):
+                    continue
+                fields = entry.split()
+                entry = ""
+                if len(fields) < 3 or fields[2] not in sizes:
+                    continue
+                placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(fields))
+                if not placed:
+                    continue
+                x, y = int(placed.group(1)) / units_per_um, int(placed.group(2)) / units_per_um
+                w, h = sizes[fields[2]]
+                if placed.group(3) in ("E", "W", "FE", "FW"):
+                    w, h = h, w
+                boxes.append((plain(fields[1]), fields[2], pya.DBox(x, y, x + w, y + h)))
+    return boxes
+
+
 def assign_units(names, units, nets):
     unit_of = {}
     for name in names:
@@ -165,6 +216,11 @@ for instance in top.each_inst():
         blocks.append((name, master, instance.dbbox()))
         continue
     cells[name] = instance.bbox()
+
+placed_blocks = read_block_placements(def_file, read_macro_sizes(config.lef_files, BLOCK_MASTERS))
+if len(placed_blocks) != len(blocks):
+    raise RuntimeError(f"{len(blocks)} blocks in the layout, {len(placed_blocks)} with a placement and a LEF SIZE")
+blocks = placed_blocks
 
 nets, ports = read_def(def_file)
 unit_of = assign_units(cells, units, nets)

@@ -179,10 +179,32 @@ def main():
         size = counts[source] / given[source]
         domain_chains = [[]]
         for group in expanded:
-            if len(domain_chains[-1]) >= size and len(domain_chains) < given[source]:
+            if sum(len(kept) for kept in domain_chains[-1]) >= size and len(domain_chains) < given[source]:
                 domain_chains.append([])
-            domain_chains[-1].extend(group)
+            domain_chains[-1].append(group)
         chains.extend((source, chain) for chain in domain_chains)
+
+    # CHAIN ENDS AT THEIR OUTPUT PINS
+    # The path from a chain's last flop to its scan output leaves the level, so each chain runs towards its
+    # output pin: where that pin lies nearer the chain's first flop than its last, the chain is taken in the
+    # other order, synchronizer pairs kept in theirs. The scan input's path ends at a flop and is the shorter.
+    def pin_location(name):
+        bterm = block.findBTerm(name)
+        if bterm is None:
+            flowdb.fail(f"no port {name}")
+        box = bterm.getBBox()
+        return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+    def distance(point, name):
+        return abs(location[name][0] - point[0]) + abs(location[name][1] - point[1])
+
+    reversed_bits = []
+    for index, (bit, (source, groups)) in enumerate(zip(bits, chains)):
+        tail = pin_location(f"{scan_out}[{bit}]")
+        if distance(tail, groups[0][0]) < distance(tail, groups[-1][-1]):
+            groups = groups[::-1]
+            reversed_bits.append(bit)
+        chains[index] = (source, [name for group in groups for name in group])
 
     # The SDC times each scan bit against the clock of its chain, so the stitching must give that clock.
     expected = dict(entry.split("=", 1) for entry in flowdb.settings("SCAN_BIT_DOMAINS").split())
@@ -267,7 +289,8 @@ def main():
         flowdb.fail("a flop sits in two chains")
 
     # REPORT
-    lines = [f"chains {len(rows)}, scan flops {len(flops)}, synchronizer pairs kept together {len(follower)}", ""]
+    lines = [f"chains {len(rows)}, scan flops {len(flops)}, synchronizer pairs kept together {len(follower)}",
+             "taken towards the output pin: " + (" ".join(str(bit) for bit in reversed_bits) or "none"), ""]
     lines.append(f"{'bit':>3} {'domain':<12} {'flops':>6} {'wire_um':>9}  first -> last")
     for bit, source, chain, wire in rows:
         lines.append(f"{bit:>3} {source:<12} {len(chain):>6} {wire:>9.0f}  "

@@ -33,6 +33,14 @@ foreach candidate [list [expr {floor($exact / $step) * $step}] [expr {ceil($exac
     set core_height $candidate_core_height
   }
 }
+# A width given by FLOORPLAN_DIE_WIDTH (the outline that the limits hold as a goal) stands in for the solved
+# one; the core is then cut to whole sites and rows the same way, and the utilization follows the cells.
+if {[info exists ::env(FLOORPLAN_DIE_WIDTH)] && $::env(FLOORPLAN_DIE_WIDTH) ne ""} {
+  set width $::env(FLOORPLAN_DIE_WIDTH)
+  set core_width [expr {floor(($width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+  set core_height [expr {floor(($aspect * $width - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+  puts [format "outline fixed at %.3f um wide; the solved width was %.3f um" $width $exact]
+}
 set height [expr {$aspect * $width}]
 
 initialize_floorplan \
