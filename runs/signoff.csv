@@ -1,18 +1,18 @@
 name,figure,value
 bow_slice,bench_latency_cycles,8
-bow_slice,cell_area_um2,3045.51
+bow_slice,cell_area_um2,3097
 bow_slice,core_area_um2,4446.78
 bow_slice,die_area_um2,4766
-bow_slice,excepted_endpoints,3114
+bow_slice,excepted_endpoints,3152
 bow_slice,exceptions,24
-bow_slice,hold_slack_ns,0.008995
+bow_slice,hold_slack_ns,0.008111
 bow_slice,max_delays_ns,3.832
 bow_slice,period_ns,0.888
-bow_slice,power_mw,9.18184
-bow_slice,setup_slack_ns,0.027074
-bow_slice,synth_cells,16919
-bow_slice,timed_endpoints,16010
-bow_slice,wire_length_um,77797.2
+bow_slice,power_mw,9.34297
+bow_slice,setup_slack_ns,0.029691
+bow_slice,synth_cells,17402
+bow_slice,timed_endpoints,16454
+bow_slice,wire_length_um,78924.4
 pisgah_bow,bench_throughput_gbps,575.51
 pisgah_bow,cell_area_um2,2615.71
 pisgah_bow,core_area_um2,44834.4

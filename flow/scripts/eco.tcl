@@ -58,15 +58,23 @@ if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && ($setup < $::env(ECO_
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
 
-  # Every cell of the routed database is locked while the new ones are legalized.
+  # Every unchanged cell of the routed database is locked while the new and resized ones are legalized: a
+  # cell that repair gave a wider master grows in place and must be free to move off its neighbours.
   set locked {}
+  set resized 0
   foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
-    if {[dict exists $before [$inst getName]] && $status in {PLACED FIRM}} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[dict exists $before $name] && $status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
       lappend locked [list $inst $status]
     }
   }
+  puts "ECO legalization: [llength $locked] cells locked, $resized resized cells free"
   detailed_placement
   foreach entry $locked {
     lassign $entry inst status
