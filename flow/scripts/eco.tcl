@@ -23,7 +23,7 @@ set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) \
 set_global_routing_layer_adjustment $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+extract_for_timing $::env(BUILD)/6_3_eco_${mode}_input.spef
 set stage eco_${mode}_before
 set parasitics extracted
 source flow/scripts/timing_report.tcl
@@ -56,6 +56,8 @@ if {$hold < $::env(ECO_HOLD_TARGET) || ($mode eq "func" && ($setup < $::env(ECO_
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options -verbose
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    # A hold cell put in front of a long wire can break the slew limit there.
+    repair_design
   }
 
   # Every unchanged cell of the routed database is locked while the new and resized ones are legalized: a

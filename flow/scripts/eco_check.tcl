@@ -9,7 +9,7 @@ if {$mode eq "func"} {
 } else {
   read_sdc $::env(FLOW_SHIFT_SDC)
 }
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+extract_for_timing $::env(BUILD)/6_3_eco_check_${mode}_$::env(ECO_ROUND).spef
 set stage eco_check_${mode}_$::env(ECO_ROUND)
 set parasitics extracted
 source flow/scripts/timing_report.tcl

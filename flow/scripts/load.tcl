@@ -34,3 +34,19 @@ if {[info exists db]} {
   source $::env(KIT_RC)
   set_dont_use $::env(KIT_DONT_USE)
 }
+
+# EXTRACTED PARASITICS
+# extract_parasitics keeps its result in the database and gives the timer nothing: a session that times on
+# the extraction writes it as SPEF and reads it back, into every corner that it loaded.
+proc extract_for_timing {spef} {
+  global corners
+  extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+  write_spef $spef
+  if {[llength $corners] > 1} {
+    foreach scene $corners {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}

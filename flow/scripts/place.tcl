@@ -9,12 +9,14 @@ foreach tie [list $::env(KIT_TIE_HI) $::env(KIT_TIE_LO)] {
   repair_tie_fanout -separation $::env(PLACE_TIE_SEPARATION) [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
 }
 
+buffer_ports
+
 # LEVEL PLAN
+# After the port buffers, so that a level's plan edits only nets between cells and never moves a port.
 set level_script flow/scripts/place_$::env(LEVEL).tcl
 if {[file exists $level_script]} {
   source $level_script
 }
-buffer_ports
 
 # ELECTRICAL REPAIR
 # The scan enable is held constant in both modes, and repair leaves a constant net alone, so its case

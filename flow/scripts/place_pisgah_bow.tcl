@@ -128,20 +128,17 @@ puts "repeaters: [llength $removed] placement buffers taken out"
 # CHAINS
 set chains 0
 set repeaters 0
+set port_nets 0
 foreach net [plan_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set driver_y [pin_y $driver]
-  } else {
-    set input_port ""
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set input_port $bterm
-      }
-    }
-    if {$input_port eq ""} continue
-    set driver_y [pin_y $input_port]
+  # The plan runs after the port buffers, so a net that still reaches a port is left as it is: moving a port
+  # onto a chain stage made loops through the port buffers.
+  if {[llength [$net getBTerms]]} {
+    incr port_nets
+    continue
   }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_y [pin_y $driver]
   set loads {}
   set anchor ""
   foreach iterm [$net getITerms] {
@@ -149,11 +146,6 @@ foreach net [plan_nets] {
     lappend loads [list [pin_y $iterm] $iterm]
     if {$anchor eq "" && [is_partition_pin $iterm]} {
       set anchor [pin_y $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} {
-      lappend loads [list [pin_y $bterm] $bterm]
     }
   }
   if {$anchor eq ""} {
@@ -182,6 +174,11 @@ foreach net [plan_nets] {
   if {![llength $heights]} continue
   set heights [lsort -integer -increasing [lmap y $heights {expr {abs($y - $driver_y)}}]]
   set heights [lmap distance $heights {expr {$driver_y + $direction * $distance}}]
+  # A partition's output cell is small and sits inside its halo, so a chain that it drives starts with a
+  # repeater at its pin: the partition then drives a few microns, not a band.
+  if {[is_partition_pin $driver]} {
+    set heights [linsert $heights 0 $driver_y]
+  }
 
   # Stage 0 is the driver's own net.
   set stages [list [list $driver_y $net]]
@@ -217,4 +214,4 @@ foreach net [plan_nets] {
   }
   incr chains
 }
-puts "repeaters: $repeaters on $chains nets"
+puts "repeaters: $repeaters on $chains nets; $port_nets nets on a port left alone"
