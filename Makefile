@@ -43,6 +43,11 @@ define newline
 
 
 endef
+# A make of one level called from another starts from the environment that the caller was given, without
+# the caller's own level settings: every variable is exported, and a ?= default such as FLOW_SDC or
+# FLOW_THREADS would otherwise take the first level's value into the second.
+level_variables = $(foreach v,$(.VARIABLES),$(if $(filter file override,$(origin $(v))),$(v)))
+SUBMAKE = env $(addprefix -u ,$(filter-out SHELL MAKEFLAGS MAKELEVEL,$(level_variables))) $(MAKE)
 stage_settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES))),$(v)=$($(v))$(newline))
 tool_versions := $(shell $(OPENROAD) -version 2>/dev/null; $(YOSYS) -V 2>/dev/null)
 
@@ -319,8 +324,8 @@ handoff-level: final views
 # GDS and views are built from the partition's.
 ifeq ($(origin LEVEL)$(MAKECMDGOALS),filehandoff)
 handoff:
-	$(MAKE) handoff-level LEVEL=bow_slice
-	$(MAKE) handoff-level LEVEL=pisgah_bow
+	$(SUBMAKE) handoff-level LEVEL=bow_slice
+	$(SUBMAKE) handoff-level LEVEL=pisgah_bow
 else
 handoff: handoff-level
 endif
@@ -334,12 +339,12 @@ flow all: final views handoff image
 # project's own scripts at both levels.
 SIGNOFF_OUT := build/signoff
 signoff:
-	$(MAKE) flow LEVEL=bow_slice
-	$(MAKE) flow LEVEL=pisgah_bow
+	$(SUBMAKE) flow LEVEL=bow_slice
+	$(SUBMAKE) flow LEVEL=pisgah_bow
 	status=0; \
 	signoff run signoff/bow_slice.toml -j 4 --out $(SIGNOFF_OUT)/bow_slice || status=1; \
 	signoff run signoff/pisgah_bow.toml -j 4 --out $(SIGNOFF_OUT)/pisgah_bow || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 .PHONY: signoff
 
@@ -373,7 +378,7 @@ FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
 test-floorplan-checks:
 	for case in $(FLOORPLAN_CASES); do \
 	  level=$$(sed -n 's/^LEVEL=//p' $$case/case.env); \
-	  $(MAKE) -s floorplan-case LEVEL=$$level FLOORPLAN_CASE=$$case; \
+	  $(SUBMAKE) -s floorplan-case LEVEL=$$level FLOORPLAN_CASE=$$case; \
 	done
 	@echo "$(words $(FLOORPLAN_CASES)) passed, 0 failed"
 
@@ -401,9 +406,9 @@ include scripts/measure.mk scripts/sims.mk
 # The project's own checks on the final databases of both levels, the partition first.
 own-checks:
 	status=0; \
-	$(MAKE) measure LEVEL=bow_slice || status=1; \
-	$(MAKE) measure LEVEL=pisgah_bow || status=1; \
-	$(MAKE) sims || status=1; \
+	$(SUBMAKE) measure LEVEL=bow_slice || status=1; \
+	$(SUBMAKE) measure LEVEL=pisgah_bow || status=1; \
+	$(SUBMAKE) sims || status=1; \
 	exit $$status
 .PHONY: own-checks
 

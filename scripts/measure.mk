@@ -1,18 +1,21 @@
 # LAYOUT MEASUREMENTS
-# The newest database of the level, unless MEASURE_DB names another.
-MEASURE_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/6_route.odb $(BUILD)/5_cts.odb \
+# The newest database of the level, unless MEASURE_DB names another on make's command line. The level's
+# settings are plain assignments, not ?=: every variable is exported, so a value computed for one level would
+# otherwise pass through the environment into a sub-make of another (own-checks measured the partition's
+# database twice that way).
+MEASURE_DB = $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/6_route.odb $(BUILD)/5_cts.odb \
   $(BUILD)/4_place.odb) $(BUILD)/4_place.odb)
-MEASURE_OUT ?= $(REPORTS)
-MEASURE_SDC ?= constraints/$(LEVEL).func.sdc
-MEASURE_CORNERS ?= SS FF
-MEASURE_HOLD_PREFIXES ?= hold eco_hold load_hold
-MEASURE_PARTITIONS ?= bow_slice
-MEASURE_PARTITION_CLOCKS ?= clk_core clk_slc
-MEASURE_PARTITION_REPORTS ?= build/bow_slice/reports
-LAYOUT_CASE_OUT ?= build/layout_cases
+MEASURE_OUT = $(REPORTS)
+MEASURE_SDC = constraints/$(LEVEL).func.sdc
+MEASURE_CORNERS = SS FF
+MEASURE_HOLD_PREFIXES = hold eco_hold load_hold
+MEASURE_PARTITIONS = bow_slice
+MEASURE_PARTITION_CLOCKS = clk_core clk_slc
+MEASURE_PARTITION_REPORTS = build/bow_slice/reports
+LAYOUT_CASE_OUT = build/layout_cases
 
 # The skew schedule belongs to the top. A level with a schedule file set must have it.
-MEASURE_SKEW_SCHEDULE ?= $(if $(filter pisgah_bow,$(LEVEL)),flow/pisgah_bow.skew.csv)
+MEASURE_SKEW_SCHEDULE = $(if $(filter pisgah_bow,$(LEVEL)),flow/pisgah_bow.skew.csv)
 MEASURE_STEPS := hold slvt utilization clock $(if $(filter pisgah_bow,$(LEVEL)),channels)
 
 .PHONY: measure measure-hold measure-slvt measure-utilization measure-channels measure-clock test-layout-checks
