@@ -189,6 +189,9 @@ ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/lo
 $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
 
 ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
+# A level may go on past an ECO that leaves misses (FLOW_ECO_MISSES = continue), so that its layout reaches
+# sign-off, which then reports each miss; the misses are listed in reports/eco_misses.txt.
+FLOW_ECO_MISSES ?= stop
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	input=$(BUILD)/6_2_route.odb; passed=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -218,7 +221,12 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	done; \
 	cp $$input $(BUILD)/6_3_eco_last.odb; \
 	if [[ $$passed = 0 ]]; then \
-	  echo "6_3_eco: misses remain on the rerouted database (logs/6_3_eco_*_check_*.log)"; exit 1; \
+	  grep -h "ECO CHECK FAIL" $(LOGS)/6_3_eco_$${round}_check_*.log > $(REPORTS)/eco_misses.txt || true; \
+	  echo "6_3_eco: misses remain on the rerouted database (logs/6_3_eco_*_check_*.log, reports/eco_misses.txt)"; \
+	  if [[ "$(FLOW_ECO_MISSES)" != continue ]]; then exit 1; fi; \
+	  echo "6_3_eco: the level goes on with its last round (FLOW_ECO_MISSES = continue), for sign-off to judge"; \
+	else \
+	  rm -f $(REPORTS)/eco_misses.txt; \
 	fi; \
 	cp $$input $(BUILD)/6_3_eco.tmp.odb
 	mv $(BUILD)/6_3_eco.tmp.odb $@
@@ -335,15 +343,21 @@ endif
 flow all: final views handoff image
 
 # SIGN-OFF
-# Every level from committed files to GDS, the partition first, then the sign-off command and the
-# project's own scripts at both levels.
+# Every level from committed files to GDS, the partition first, then the sign-off command on both levels side
+# by side (each log under build/signoff) and the project's own scripts at both levels.
 SIGNOFF_OUT := build/signoff
+# Flags for both sign-off runs, such as --record after a change that moves the recorded figures, or --release.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(SUBMAKE) flow LEVEL=bow_slice
 	$(SUBMAKE) flow LEVEL=pisgah_bow
-	status=0; \
-	signoff run signoff/bow_slice.toml -j 4 --out $(SIGNOFF_OUT)/bow_slice || status=1; \
-	signoff run signoff/pisgah_bow.toml -j 4 --out $(SIGNOFF_OUT)/pisgah_bow || status=1; \
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/bow_slice.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bow_slice \
+	  > $(SIGNOFF_OUT)/bow_slice.log 2>&1 & partition=$$!; \
+	signoff run signoff/pisgah_bow.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pisgah_bow \
+	  > $(SIGNOFF_OUT)/pisgah_bow.log 2>&1 & top=$$!; \
+	wait $$partition || status=1; wait $$top || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/bow_slice.log $(SIGNOFF_OUT)/pisgah_bow.log; \
 	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -118,5 +118,10 @@ CTS_HOLD_LOAD_MASTERS := fakeregfile_64x64 fakeregfile_128x64
 # repairs setup with more margin than the partition's.
 ECO_SETUP_MARGIN := 15
 
+# ECO MISSES
+# The top goes on to its final stage when the ECO's last round leaves a miss, so that the release is built
+# from the best routed database and sign-off reports what is left.
+FLOW_ECO_MISSES := continue
+
 # THREADS
 FLOW_THREADS ?= 4
