@@ -24,3 +24,6 @@ bow_slice-second-pass,6a63289,bow_slice,final,0.0271,0.0,0.0090,0.0,0,3045.5,SIG
 pisgah_bow-second-pass,6a63289,pisgah_bow,final,-0.0371,0.0,0.0032,0.0,0,2615.7,sign-off with the SDC of 8043b06; misses: one cross-band setup path; VSS drop 2.09%; clk_ser leaf slew; cfg_wdata slew
 pisgah_bow-closure-trial-1,504d3f6,pisgah_bow,cts,-0.0170,-0.0297,0.0086,,,,trial of the closure flow at an earlier state of its scripts (repeater plan on partition-pin nets only; load hold estimating after every cell); setup misses on scan_out[15] and scan_out[14]; runs/closure-flow.rst
 pisgah_bow-closure-trial-2,504d3f6,pisgah_bow,groute,0.0020,0.0,0.0108,0.0,,,new grid at the register-file columns; 281 planned repeaters on 145 nets; 43 clk_ser leaves; load hold estimating after every cell; chain ends scan_out[14] -36.0 ps after the tree, repaired at global route; runs/closure-flow.rst
+bow_slice-closing,8422833,bow_slice,final,0.0297,0.0,0.0081,0.0,0,3097.0,RTL of 90d9aec; outline held at 48.816 x 97.632 um (63.4% at placement); chains towards their pins; SIGNOFF PASS; runs/closing-run.rst
+pisgah_bow-closing-attempt-1,618498b,pisgah_bow,final,-0.0911,,0.0021,0.0,0,2696.4,sign-off FAIL: loops through scan_out[4..7] from the repeater plan; ECO timed without parasitics; scan_out[15] -91.1 ps; runs/closing-run.rst
+pisgah_bow-closing-incremental-trial,e69a6ff,pisgah_bow,eco,,,,,,,ECO_REROUTE=incremental on attempt 2's routed database: detailed route stopped after 564 s with DRT-0206; full reroute kept; runs/closing-run.rst
