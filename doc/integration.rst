@@ -86,39 +86,33 @@ extracted parasitics, measured by the project's clock figures (``make measure``)
    * - ``clk_core`` (top registers)
      - 888 ps
      - 2,191
-     - 297.9 ps (275.1 to 323.5)
-     - 175.6 ps (158.1 to 197.3)
-     - 48.4 ps, 39.1 ps
-   * - ``clk_core`` (partition registers, top and partition figures added)
-     - 888 ps
-     - 4 x 440
-     - latest 315.2 ps
-     - latest 193.0 ps
-     - 48.4 ps, 39.1 ps
+     - 296.8 ps (274.9 to 325.3)
+     - 175.5 ps (158.7 to 195.7)
+     - 54.7 ps, 49.3 ps
    * - ``clk_core`` (flat across the hierarchy)
      - 888 ps
-     - every ``clk_core`` register
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - every top and partition ``clk_core`` register
+     - latest 334.5 ps at a partition register
+     - latest 212.9 ps
+     - 59.5 ps, 54.2 ps (at most 100)
    * - ``clk_slc0`` to ``clk_slc3`` (slice input registers)
      - 888 ps
      - 152 each
-     - 305.0 to 306.6 ps (303.1 to 309.5)
-     - 178.7 to 179.8 ps (177.2 to 182.6)
-     - 26.2 ps, 8.7 ps at most
-   * - ``clk_slc0`` to ``clk_slc3`` (partition registers)
+     - 156.9 to 158.3 ps (154.5 to 161.4)
+     - 88.5 to 89.1 ps (86.4 to 91.7)
+     - see the next row
+   * - ``clk_slc0`` to ``clk_slc3`` (flat, to the partition registers)
      - 888 ps
-     - 3,478 each
-     - latest 340.4 ps
-     - latest 191.8 ps
-     - 36.6 ps, 14.3 ps at most
+     - 152 + 3,589 each
+     - latest 340.5 to 342.1 ps
+     - latest 190.8 to 191.6 ps
+     - 184.5 to 186.2 ps, 103.3 to 104.6 ps (at most 80: open)
    * - ``clk_ser``
      - 833 ps
      - 719
-     - 219.1 ps (188.4 to 247.5)
-     - 134.9 ps (107.8 to 158.8)
-     - 59.1 ps, 51.0 ps
+     - 210.0 ps (188.0 to 237.2)
+     - 129.0 ps (108.3 to 151.8)
+     - 49.2 ps, 43.5 ps
    * - ``clk_test``
      - 5,000 ps
      - every register, through the muxes
@@ -126,8 +120,12 @@ extracted parasitics, measured by the project's clock figures (``make measure``)
      - not measured
      - not measured
 
-Inside each partition ``clk_core`` takes 112.9 ps at SS (105.7 to 118.2) and ``clk_slc`` 227.4 ps (216.8 to
-237.8). The top's tree reaches each partition's clock pins that much earlier than its own registers.
+Inside each partition ``clk_core`` takes 111.2 ps at SS (105.1 to 116.0) and ``clk_slc`` 219.9 ps (202.8 to
+237.2). The top's ``clk_core`` tree reaches each partition's clock pin that much earlier than its own registers.
+Its ``clk_slcN`` trees do not: the partition pin sits near the root, and the 152 slice input registers are
+clocked about 180 ps before the partition's registers at SS. That is the open ``clk_slcN`` skew item; it costs
+hold buffers on the slice data and gives the same amount of setup slack on it. Figures are from the closing
+databases (runs bow_slice-closing and pisgah_bow-closing, ``make own-checks``).
 
 Port budgets
 ------------
@@ -218,7 +216,7 @@ mode is not part of the sign-off.
 Each chain stays in one clock tree, so shift crosses no tree and needs no lockup latch. The kit's scan
 flip-flops have an inverting output, so a chain's output is its input after its length in ``clk_test`` cycles,
 inverted when the chain holds an odd number of inversions. The lengths are from the scan shift simulation on
-the final netlists (``make sims``), which shifted every chain without error. It counts 19,128 scan flip-flops,
+the closing runs' final netlists (``make sims``), which shifted every chain without error. It counts 19,572 scan flip-flops,
 all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-flops and 56 clock gates).
 
 .. list-table::
@@ -237,18 +235,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 1
      - slice 0 input registers, then partition 0, chain 1
      - ``clk_test_slc0``
-     - 1,311
-     - inverted
+     - 1,348
+     - as shifted in
    * - 2
      - partition 0, chain 2
      - ``clk_test_slc0``
-     - 1,159
-     - inverted
+     - 1,196
+     - as shifted in
    * - 3
      - partition 0, chain 3
      - ``clk_test_slc0``
-     - 1,157
-     - inverted
+     - 1,194
+     - as shifted in
    * - 4
      - partition 1, chain 0
      - ``clk_test_core``
@@ -257,18 +255,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 5
      - slice 1 input registers, then partition 1, chain 1
      - ``clk_test_slc1``
-     - 1,311
-     - inverted
+     - 1,348
+     - as shifted in
    * - 6
      - partition 1, chain 2
      - ``clk_test_slc1``
-     - 1,159
-     - inverted
+     - 1,196
+     - as shifted in
    * - 7
      - partition 1, chain 3
      - ``clk_test_slc1``
-     - 1,157
-     - inverted
+     - 1,194
+     - as shifted in
    * - 8
      - partition 2, chain 0
      - ``clk_test_core``
@@ -277,18 +275,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 9
      - slice 2 input registers, then partition 2, chain 1
      - ``clk_test_slc2``
-     - 1,311
-     - inverted
+     - 1,348
+     - as shifted in
    * - 10
      - partition 2, chain 2
      - ``clk_test_slc2``
-     - 1,159
-     - inverted
+     - 1,196
+     - as shifted in
    * - 11
      - partition 2, chain 3
      - ``clk_test_slc2``
-     - 1,157
-     - inverted
+     - 1,194
+     - as shifted in
    * - 12
      - partition 3, chain 0
      - ``clk_test_core``
@@ -297,18 +295,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 13
      - slice 3 input registers, then partition 3, chain 1
      - ``clk_test_slc3``
-     - 1,311
-     - inverted
+     - 1,348
+     - as shifted in
    * - 14
      - partition 3, chain 2
      - ``clk_test_slc3``
-     - 1,159
-     - inverted
+     - 1,196
+     - as shifted in
    * - 15
      - partition 3, chain 3
      - ``clk_test_slc3``
-     - 1,157
-     - inverted
+     - 1,194
+     - as shifted in
    * - 16
      - top, configuration to lane 1
      - ``clk_test_core``
@@ -351,14 +349,14 @@ each FIFO macro.
      - power at TT (sign-off)
    * - ``bow_slice``
      - 1%
-     - 0.354%
-     - 0.312%
-     - 9.18 mW on the partition bench
+     - 0.365%
+     - 0.524%
+     - 9.34 mW on the partition bench
    * - ``pisgah_bow``
      - 2%
-     - 1.296% at ``u_deskew2.u_ram_lo``
-     - 2.087% at ``u_fifo3`` (miss)
-     - 155.2 mW on the top workload, 140.8 mW of it the blocks as their Liberty and the macro figures state
+     - 0.826% at ``output3599``
+     - 0.618% at ``u_deskew0.u_ram_lo``
+     - 154.9 mW on the top workload, 140.8 mW of it the blocks as their Liberty and the macro figures state
 
 Register files
 --------------
@@ -374,10 +372,13 @@ cells.
 Skew schedule
 -------------
 
-Offsets are held within 15 ps of their targets. The placed design gave both named groups enough setup slack
-(+171.7 ps on the read pointer into ``raddr_in`` and +313.7 ps on the read data into the encoder registers), so
-both targets are 0 ps and no hold margin was spent by design. The achieved figures are those of the second
-pass.
+Offsets are held within 15 ps of their targets. The targets come from the routed top with propagated clocks
+and its extraction (``make measure-skew-candidates`` on the closing database): the worst setup slack at SS and
+hold slack at FF on the paths that each candidate group captures and launches. Every setup figure is positive,
+and every hold figure is small, so an offset would spend hold margin that no setup path needs; every target is
+0 ps and no setup slack is gained or hold margin spent by design. The one group in the schedule file is
+measured by the project's clock script (``make measure``), which fails on an offset more than 15 ps from its
+target.
 
 .. list-table::
    :header-rows: 1
@@ -385,27 +386,69 @@ pass.
    * - group
      - sinks
      - paths served
+     - setup at SS into / out of
+     - hold at FF into / out of
      - target
-     - achieved at SS
-     - achieved at FF
-     - setup slack gained
-     - hold margin spent
+     - achieved at SS, FF
    * - ``deskew_read``
      - ``u_deskew*.u_ram_*.u_macro/rclk``, 8 pins
-     - read-pointer copies into ``raddr_in``, read data into the lane encoders
+     - read pointer into ``raddr_in`` and ``ren_in``, read data into the lane encoders
+     - +136.5 / +224.3 ps
+     - +22.7 / +159.4 ps
      - 0 ps
-     - 16.0 ps (miss), pins 5.3 to 22.7 ps
-     - 9.4 ps, pins -0.4 to 17.7 ps
-     - none scheduled
-     - none scheduled
+     - 5.1 ps (pins -3.3 to 11.4), 4.0 ps (pins -0.2 to 9.3)
+   * - read-pointer copies
+     - ``u_deskew_ctrl.u_pointerN`` registers
+     - write counts into ``ready``, the pointer loop
+     - +72.3 / +104.5 ps
+     - +12.7 / +12.7 ps
+     - 0 ps (not in the schedule file)
+     - balanced with the domain
    * - encoder capture
      - ``u_laneN.word`` registers
      - read data into the lane encoders
-     - 0 ps
-     - not built
-     - not built
-     - none
-     - none
+     - +549.7 / +589.6 ps
+     - +8.6 / +11.1 ps
+     - 0 ps (not in the schedule file)
+     - balanced with the domain
+   * - FIFO write
+     - ``u_fifoN.u_ram.u_macro/wclk``
+     - scrambled blocks into the FIFO macros
+     - +233.6 ps into
+     - +8.1 ps into
+     - 0 ps (not in the schedule file)
+     - balanced with the domain
+
+The second pass's miss on the pointer copies (-37.1 ps) was closed by putting the register files' hold delay on
+their own input branches and by the ECO's timing on its extraction, not by an offset.
+
+Hold buffers
+------------
+
+Measured by the project's own script (``make measure``, ``scripts/layout_figures.py hold_buffers``) on the
+closing databases. A hold buffer is a cell that hold repair inserted after the tree, at global route or in the
+ECO (``hold<N>``, ``eco_hold<N>``), and at the top also the delay cells put on the register files' own input
+branches (``load_hold_<N>``); port buffers, placement repair buffers and clock cells are not counted, and each
+level counts its own standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers
+     - area
+     - share of standard-cell area
+     - limit
+   * - ``bow_slice``
+     - 2,006
+     - 146.2 um2 of 3,097.0 um2
+     - 4.72%
+     - under 8%
+   * - ``pisgah_bow``
+     - 2,202
+     - 197.9 um2 of 2,709.2 um2
+     - 7.30%
+     - under 10%
 
 Hand-off files
 --------------
@@ -425,11 +468,11 @@ contains the partition's. Nothing in these folders is committed.
    * - ``<level>.gds``
      - layout, the kit's cells merged in (the top with the partition's GDS)
      - ``make final``, the platform's DEF to GDS script
-     - second pass, 6a63289
+     - bow_slice-closing (flow 8422833), pisgah_bow-closing (flow e69a6ff)
    * - ``<level>.lef``
      - abstract with pins, obstructions on every used layer, and supply straps
      - ``make views``, ``write_abstract_lef`` in the SS session
-     - partition: second pass, top: written by ``make handoff`` from the second-pass database
+     - as the GDS
    * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model per corner, one session a corner, from the routed database and its SPEF with the
        functional SDC less its driving cells
@@ -438,15 +481,15 @@ contains the partition's. Nothing in these folders is committed.
    * - ``<level>.v``
      - final netlist, the partitions as instances of ``bow_slice`` at the top
      - ``make final``, ``write_verilog``
-     - second pass, 6a63289
+     - as the GDS
    * - ``<level>.rcx_patterns.spef``
      - parasitics of the final layout
      - ``make final``, ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
-     - second pass, 6a63289
+     - as the GDS
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - constraints of both modes as committed
      - ``constraints/``
-     - the hand-off commit (the top's layout was signed off with the SDC of 8043b06)
+     - the hand-off commit
 
 The ASAP7 kit has one set of extraction rules (``rcx_patterns.rules``) and no corner variants, and sign-off
 also extracts every corner with that one set. Each level therefore has one SPEF, named after the rule set, and
@@ -455,8 +498,8 @@ it serves SS, TT and FF alike. The slow and fast corners differ in their cells o
 Open misses
 -----------
 
-These stand in ``signoff/pending`` with the figures of the second pass. Each one is still run and printed by
-sign-off.
+The sign-off items stand in ``signoff/pending`` with the closing run's figures, and sign-off still runs and
+prints each one; the own check's miss is listed there too.
 
 .. list-table::
    :header-rows: 1
@@ -465,31 +508,27 @@ sign-off.
      - figure
      - limit
      - cause
-   * - ``pisgah_bow:slack:setup/func/SS``
-     - -37.1 ps, ``u_deskew0.write_count[5]`` to ``u_deskew_ctrl.u_pointer3.ready[0]``
+   * - ``pisgah_bow:slack:output_setup/func/SS``
+     - -31.4 ps on ``scan_out[15]``, -15.0 ps on ``scan_out[14]``, -13.5 ps on ``scan_out[13]`` (functional
+       mode only; shift has over 2 ns)
      - 0 ps
-     - a hold delay cell (HB4xp67, 140 ps) at the counter's output for the near pointer copy also delays the
-       path to the far band, and the ECO's functional session judged setup before its reroute (+106 ps)
-   * - ``flat_timing``
-     - setup -37.1 ps at SS (the path above) and -1.9 ps on ``scan_out[12]``, hold +3.2 ps at FF
-     - 0 ps
-     - the setup miss above, and partition 3's chain end to its scan output
-   * - ``skew_schedule``
-     - ``deskew_read`` 16.0 ps at SS against 0 ps
-     - within 15 ps
-     - the macro leaf buffers copy the nearest register's leaf cell, and the schedule can only move a group
-       later
-   * - ``pisgah_bow:ir:drop/VSS``
-     - 2.09% at ``u_fifo3``
-     - 2%
-     - the register files' supply. The M5 straps over them took it from 2.46%, and M6 straps in their grids
-       cut the deskew macros off VDD and were taken out
+     - partition 3's ``clk_slc`` chains end inside the partition, whose view gives 478.5 ps from ``clk_slc`` to
+       ``scan_out[3]``, and the top's repeater chain to the south pins takes 276 ps; the fix needs a partition
+       rebuild
    * - ``pisgah_bow:clocks:slew/*``
-     - 136.6 ps at TT on 45 pins
+     - 76.3 ps at TT on 17 ``clk_core`` register pins
      - 60 ps
-     - one ``clk_ser`` leaf net (``clknet_leaf_0_ser_clock``) with 20 sinks over 230 um of the FIFO column
-   * - ``pisgah_bow:electrical:slew/*``
-     - 26 pins over 0.32 ns at SS, the worst 0.449 ns
-     - 0.32 ns
-     - the ``cfg_wdata`` nets from the south strip to the four partitions, which the ECO's repair judged on the
-       parasitics before the reroute
+     - tree-builder leaves that span up to 150 um of the narrow lane and FIFO column
+   * - ``clock_figures`` (own check)
+     - ``clk_slcN`` skew 185.2 ps at SS, 104.6 ps at FF, from the slice input registers to the partitions'
+       registers
+     - 80 ps
+     - the top's ``clk_slcN`` trees do not put the partition pins ahead of the slice input registers by the
+       partitions' insertion
+   * - ``flat_timing`` (own check)
+     - hold -6.2 ps at FF in shift mode on 4 endpoints (``u_sliceN/u_config.u_receive.clear_command`` and
+       ``prbs_restart``, partitions 2 and 3); functional setup +17.0 ps, hold +1.2 ps
+     - 0 ps
+     - inside the partitions, which alone read +8.1 ps of hold: in shift mode the top's ``clk_test`` branches
+       reach the partitions' two clock pins at different times, so their paths between ``clk_core`` and
+       ``clk_slc`` registers lose hold; not yet traced to a fix

@@ -323,6 +323,11 @@ alone. The scan chains' hold is repaired in a second session of the shift SDC.
   takes 25 fF, the load of some 40 registers, and the first full pass, which hung the pins directly on register
   leaf nets, read up to 165 ps of clock slew at TT (at most 60 ps). The tree
   builder reads each partition's insertion from its views and balances the partition pins that much earlier.
+  In the closing build it does so for ``clk_core`` (59.5 ps of skew through the hierarchy at SS) but not for
+  ``clk_slcN``: the slice input registers are clocked at 157 ps and the partitions' registers at 341 ps (185 ps
+  of skew against 80). The second pass had those registers at 305 ps; the closing build's tree stage gives the
+  builder the clock muxes' nets (``-clk_nets``), and whether that is the cause has not been traced. The item is
+  open.
   The ``clk_ser`` sinks stand in a column about 18 um wide along the FIFO macros, which the tree builder's
   clustering cut into leaves up to 230 um long. They are grouped by band, in order of height, into leaves of
   at most 20 sinks within 30 um (half-perimeter), each on a BUFx8 leaf buffer, and the builder is given the
@@ -339,18 +344,15 @@ Skew schedule
 
 The schedule's targets come from the routed top with propagated clocks and its extraction: for each group that
 a schedule could move, the worst setup slack at SS and hold slack at FF on the paths that it captures and on
-those that it launches (``make measure-skew-candidates``). On the second pass's routed top, the deskew macros'
-``rclk`` had +109.2 ps of setup into it and +228.6 ps out of it, the read-pointer copies +106.2 ps out of them
-and a miss into them that a misplaced hold cell caused, the encoder capture registers over +500 ps on both
-sides, and the FIFO macros' ``wclk`` +190.8 ps. Hold on both sides of each group is between +3.2 and +24.4 ps
-at FF, which an offset would spend, so every target is 0 ps. Before that, on the placed top with ideal clocks and
-the routed partition's views, the read pointer to the deskew macros' ``raddr_in`` had +171.7 ps of setup
-slack, and the deskew macros' read data to the encoder registers +313.7 ps. Neither group needs an offset,
-and scheduled skew spends hold margin at FF, so both targets are 0 ps. The deskew macros' ``rclk`` pins are
-still listed as a group (``flow/pisgah_bow.skew.csv``), so that their offset from the domain is measured and
-held to its target. The tree stage moves a late pin earlier by a stronger leaf buffer of its own (BUFx8 to
-BUFx12f) and then by feeding that buffer from one level higher in the tree, and an early pin later by
-buffers on its leaf net, until each pin lies within 7.5 ps of its target at SS. The encoder registers are left out of the file, because a group of registers would be
+those that it launches (``make measure-skew-candidates``). On the closing top (run pisgah_bow-closing) the
+deskew macros' ``rclk`` has +136.5 ps of setup into it and +224.3 ps out of it, the read-pointer copies +72.3 and
++104.5 ps, the encoder capture registers +549.7 and +589.6 ps, and the FIFO macros' ``wclk`` +233.6 ps into it.
+Hold on the same groups is +8.1 to +22.7 ps at FF on the capture side, which an offset would spend, so every
+target is 0 ps. The deskew macros' ``rclk`` pins stay listed as a group (``flow/pisgah_bow.skew.csv``), so that
+their offset from the domain is measured and held to its target (5.1 ps at SS, 4.0 ps at FF). The tree stage
+moves a late pin earlier by a stronger leaf buffer of its own (BUFx8 to BUFx12f) and then by feeding that buffer
+from one level higher in the tree, and an early pin later by buffers on its leaf net, until each pin lies within
+7.5 ps of its target at SS. The other groups are left out of the file, because a group of registers would be
 moved by a buffer on each clock pin.
 
 .. list-table::
@@ -358,19 +360,34 @@ moved by a buffer on each clock pin.
 
    * - group
      - sinks
-     - placed slack
+     - setup at SS into / out of
+     - hold at FF into / out of
      - target
-     - achieved
+     - achieved at SS, FF
    * - ``deskew_read``
      - ``u_deskew*.u_ram_*.u_macro/rclk`` against the ``clk_core`` registers
-     - +171.7 ps (``raddr_in``)
+     - +136.5 / +224.3 ps
+     - +22.7 / +159.4 ps
      - 0 ps
-     - see the clock figures of the final run
+     - 5.1 ps, 4.0 ps
+   * - read-pointer copies
+     - ``u_deskew_ctrl.u_pointerN`` registers
+     - +72.3 / +104.5 ps
+     - +12.7 / +12.7 ps
+     - 0 ps, not scheduled
+     - balanced with the domain
    * - encoder capture
      - ``u_laneN.word`` registers
-     - +313.7 ps (read data)
-     - 0 ps
-     - not built
+     - +549.7 / +589.6 ps
+     - +8.6 / +11.1 ps
+     - 0 ps, not scheduled
+     - balanced with the domain
+   * - FIFO write
+     - ``u_fifoN.u_ram.u_macro/wclk``
+     - +233.6 ps into
+     - +8.1 ps into
+     - 0 ps, not scheduled
+     - balanced with the domain
 
 Hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -387,14 +404,17 @@ and on a net that also feeds a far band it delays that path too (a counter bit f
 pointer copy two bands away lost 140 ps).
 
 The ECO on the routed database repairs in a session of the functional SDC first and then of the shift SDC,
-each on the extraction of the database that it reads, routes the result once, and then times the rerouted,
-extracted database in both modes at SS and FF. A miss there starts a second round, and a miss after the last
-round stops the flow before the final stage.
+each on the extraction of the database that it reads (written as SPEF and read into both corners, because the
+extractor alone gives the timer nothing), routes the result once, and then times the rerouted, extracted
+database in both modes at SS and FF. A miss there starts a second round. A miss after the last round stops the
+partition's flow before the final stage; the top goes on with its last round, so that sign-off judges the best
+routed database, and lists the misses in ``reports/eco_misses.txt``.
 
 Nets between the partitions' east pins and the south strip or another band (configuration, resets, scan and
 status) run up to 330 um. The place stage builds each such net as a repeater chain by plan, one BUFx12f in
 every band that the net passes, at the height of its partition pin in that band and just east of the
-partitions' halo, where every band has free rows.
+partitions' halo, where every band has free rows. The plan runs after the port buffers and leaves any net
+that still reaches a port alone, and a chain that a partition pin drives starts with a repeater at that pin.
 
 Power
 -----

@@ -138,3 +138,72 @@ route stopped after 564 s::
 on nets of the new hold cells (``hold5966`` on ``net5961`` among them). The full reroute of the same repair
 took 21 min with 0 violations and stays the default. The incremental mode was tried once, on this database;
 destroying the wires of the nets that the router names and routing again was not tried.
+
+Sign-off and own checks on the closing databases
+------------------------------------------------
+
+``signoff run`` on both levels side by side (the top with ``--record``, which wrote its figures to
+``runs/signoff.csv``)::
+
+    SIGNOFF PASS bow_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN pisgah_bow (not signed off): 26 passed; open: slack, clocks; not applicable: frozen,
+      antenna, rebuilt, levels, faults, record
+
+    pisgah_bow  setup/func/SS          +0.017019 ns  u_config.status_select[9] to u_status.st_data[4]
+                output_setup/func/SS   -0.031379 ns  u_slice3/scan_out[3] to scan_out[15]; 3 of 586 miss
+                hold/func/FF           +0.007513 ns  u_lane1.history[10] to u_lane1.history[29]/SI
+                clocks slew/func/TT    76.269 ps (at most 60), u_lane7.history[28]/CLK; 17 of 3486 pins
+                ir drop/VDD 0.82586 %, drop/VSS 0.61814 % (at most 2)
+                drc 0 violations (34,056 markers in rules that stock blocks break too, not judged)
+
+``make own-checks`` (with the environment fix of 13a76a2, so that each level measured its own database)::
+
+    bow_slice   every layout measurement passed (hold buffers 4.72%, utilization 69.65% routed)
+    pisgah_bow  misses: clock
+                hold_buffers 2202 buffers, 197.9 of 2709.2 um2, 7.30% (under 10%)
+                clk_core_hierarchy_skew 59.5 ps (at most 100), insertion 334.5 ps (at most 600)
+                clk_slc0_skew 167.9 ps over 153 sinks (at most 80), clk_slc0_hierarchy_skew 185.2 ps
+                offset_deskew_read 5.1 ps at SS, 4.0 ps at FF against 0 (within 15)
+                channels 6.05 um
+    SCAN SHIFT PASS (both levels, 20 chains at the top); FOUR STATE PASS (RTL and synthesized, both levels)
+    flat timing  func SS setup +0.0170, func FF hold +0.0012, shift FF hold -0.0062 ns on 4 endpoints
+                 (u_slice2/u_config.u_receive.clear_command -6.19 ps, prbs_restart -2.49 ps, and two in
+                 u_slice3)
+
+The second pass's open items against this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second pass
+     - closing run
+   * - cross-band setup (``u_pointer3.ready[0]``)
+     - -37.1 ps
+     - closed; worst register path +17.0 ps at SS
+   * - VSS drop
+     - 2.09%
+     - 0.618% (VDD 0.826%)
+   * - signal slew at SS
+     - 26 pins, worst 0.449 ns
+     - 0 pins, worst 0.315 ns
+   * - clock slew at TT
+     - 136.6 ps on a ``clk_ser`` leaf
+     - ``clk_ser`` passes; 76.3 ps on 17 ``clk_core`` pins (open)
+   * - skew schedule offset
+     - 16.0 ps at SS
+     - 5.1 ps at SS, 4.0 ps at FF
+   * - ``scan_out`` chain ends
+     - -1.9 ps on ``scan_out[12]`` (flat)
+     - ``scan_out[12]`` passes; -31.4 ps on ``scan_out[15]`` (open, partition rebuild)
+   * - flat timing
+     - setup -37.1 ps, hold +3.2 ps
+     - setup +17.0 ps; hold -6.2 ps in shift mode at FF (open)
+
+New open item from the own clock check, which now measures the top's own database: ``clk_slcN`` skew of
+185.2 ps (at most 80), the slice input registers at 157 ps against the partitions' registers at 341 ps.
+
+What was not run: one ``make signoff`` from a clean checkout at the closing commit. The partition's layout is
+of flow 8422833, before the ECO's timing fix, and a rebuild at the closing commit would run the partition's ECO
+on real parasitics and then the top on the new views. The hand-off folders (``make handoff``) were built from
+these databases in the build folder, not from a clean checkout.

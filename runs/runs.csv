@@ -27,3 +27,4 @@ pisgah_bow-closure-trial-2,504d3f6,pisgah_bow,groute,0.0020,0.0,0.0108,0.0,,,new
 bow_slice-closing,8422833,bow_slice,final,0.0297,0.0,0.0081,0.0,0,3097.0,RTL of 90d9aec; outline held at 48.816 x 97.632 um (63.4% at placement); chains towards their pins; SIGNOFF PASS; runs/closing-run.rst
 pisgah_bow-closing-attempt-1,618498b,pisgah_bow,final,-0.0911,,0.0021,0.0,0,2696.4,sign-off FAIL: loops through scan_out[4..7] from the repeater plan; ECO timed without parasitics; scan_out[15] -91.1 ps; runs/closing-run.rst
 pisgah_bow-closing-incremental-trial,e69a6ff,pisgah_bow,eco,,,,,,,ECO_REROUTE=incremental on attempt 2's routed database: detailed route stopped after 564 s with DRT-0206; full reroute kept; runs/closing-run.rst
+pisgah_bow-closing,e69a6ff,pisgah_bow,final,-0.0314,-0.0597,0.0075,0.0,0,2709.2,SIGNOFF OPEN (26 passed; open: scan_out[13..15] output setup -31.4 ps; clock slew TT 76.3 ps); own checks: clk_slcN skew 185.2 ps, flat shift hold -6.2 ps; runs/closing-run.rst

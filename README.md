@@ -7,50 +7,63 @@ deskews the four slices in eight 64x64 register-file macros, consumes in-band co
 each 64-bit lane block and queues it in one of eight 128x64 rate-match FIFO macros for the PCS transmit units.
 It is built in ASAP7 at a 1.125 GHz core clock.
 
-![routed top](runs/pisgah_bow-route.png)
+![placed and routed top, cells coloured by unit](runs/pisgah_bow-closing-small.png)
 
-**Status: not signed off.** The partition `bow_slice` gives SIGNOFF PASS in both modes (run
-bow_slice-second-pass). The top `pisgah_bow` gives SIGNOFF OPEN: 24 checks pass, and its four open
-checks (slack, IR drop, clock slew, signal slew) stand in `signoff/pending` with their figures and causes. The records are `runs/first-full-pass.rst` and
-`runs/second-pass.rst`, with the sign-off figures in `runs/signoff.csv`. The partition's RTL changed after
-the second pass, at commit 90d9aec, for two failing bench cases (the aligner's candidate vote and the elastic
-buffer's wait after a core reset), so both layouts and their sign-off figures are of the RTL of f211383 until
-the next full build. The partition's SIGNOFF PASS stands for that RTL only.
-The flow now holds a fix at the cause of each open item (`runs/closure-flow.rst`): an ECO that checks its own
-reroute, hold delay on the register files' own input branches, planned repeaters on the long nets at the
-partitions' east edge, `clk_ser` leaves by band, a schedule that moves pins earlier as well as later, and supply
-straps over the register-file columns. None of them has been through a full build and sign-off yet, so every
-figure below is still the second pass's, and the open items stay in `signoff/pending`.
+**Status: not signed off; release 1.0 not declared.** The partition `bow_slice` gives SIGNOFF PASS in both
+modes on its rebuild with the RTL of 90d9aec (run bow_slice-closing, flow 8422833). The top `pisgah_bow` gives
+SIGNOFF OPEN (run pisgah_bow-closing, flow e69a6ff): 26 checks pass, its two open sign-off items stand in
+`signoff/pending`, and two of the project's own checks (clock figures, flat timing) miss. Open, each with its best
+figure:
+
+- setup on partition 3's `clk_slc` scan-chain ends to the south pins, -31.4 ps on `scan_out[15]` (functional
+  mode; the partition's chains 1 to 3 end inside it);
+- clock slew at TT, 76.3 ps on 17 `clk_core` register pins (at most 60), from tree-builder leaves that span up to
+  150 um of the narrow lane and FIFO column;
+- `clk_slcN` skew from the top's 152 slice input registers to the partition's registers, 185.2 ps at SS (at
+  most 80), the own clock check's miss: the top's slice input registers are clocked at 157 ps, the partition's
+  at 341 ps;
+- flat hold across the hierarchy in shift mode at FF, -6.2 ps on 4 endpoints inside partitions 2 and 3
+  (`u_config.u_receive.clear_command` and `prbs_restart`), where the partition alone reads +8.1 ps.
+
+The cross-band setup miss of the second pass, the VSS drop, the signal slew and the skew schedule offset now
+pass. The records are `runs/closing-run.rst` (this build, with both top attempts) and `runs/closure-flow.rst`
+(the flow changes before it). The closing figures come from the builds of both levels and the sign-off runs
+on them, not from one `make signoff` from a clean checkout: the partition was built with the flow of 8422833,
+and the ECO's timing fix that came later (e69a6ff) would change the partition's ECO in a rebuild. A
+`make signoff` at the current commit rebuilds the partition and then the top, and has not run.
 
 ## Targets and results
 
 Sign-off figures are from `signoff run`, and the others from the flow's own reports and the project's own
 checks (`make own-checks`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted parasitics,
 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the top is timed
-on the partition's views, so every top timing figure is an estimate. The run names refer to `runs/runs.csv`
-and the records beside it.
+on the partition's views, so every top timing figure is an estimate. Run names refer to `runs/runs.csv` and
+the records beside it; the partition's figures are of run bow_slice-closing (flow 8422833), the top's of run
+pisgah_bow-closing (flow e69a6ff), both on the RTL of 90d9aec.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks passed | bow_slice-second-pass, 6a63289 |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF OPEN: setup (-37.1 ps on one cross-band path), VSS drop 2.09%, clock slew at TT on one clk_ser leaf, signal slew on the cfg_wdata nets (signoff/pending); 24 checks pass | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
-| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +27.1 ps; top -37.1 ps (u_deskew0.write_count[5] to u_pointer3.ready[0]) | both second-pass runs, 6a63289 |
-| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +9.0 ps; top +3.2 ps | both second-pass runs, 6a63289 |
-| throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload`, 9ce357c |
-| latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic`, f211383 |
-| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 62.0% at placement, 68.5% routed | bow_slice-second-pass, 6a63289 |
-| partition cells | about 20,000 | 16,919 synthesized, 19,407 routed | bow_slice-second-pass, 6a63289 |
-| top's own cells | about 15,000 | 13,429 synthesized, 17,561 routed | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
-| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
-| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
-| SLVT share | <= 32% of cells | 0% at both levels | both second-pass runs, 6a63289 |
-| hold-buffer area | < 8% partition, < 10% top | partition 159.0 um2, 5.22%; top 183.3 um2, 7.01% | both second-pass runs, 6a63289 |
-| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 118.2/12.5 ps, clk_slc 237.8/21.0 ps (SS); top clk_core 323.5/48.4 ps, clk_ser 247.5/59.1 ps, flat clk_slcN insertion at partition registers 314.9 ps at SS, 181.2 ps at FF (the 191.8 ps shown before was a composed FF figure) | both second-pass runs, 6a63289; flat figures `make flat-timing` at eb169ef on the second-pass databases |
-| skew schedule offset | within 15 ps of its target | deskew_read 16.0 ps at SS (miss), 9.4 ps at FF | pisgah_bow-second-pass, 6a63289 (sign-off SDC 8043b06) |
-| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.354% VDD, 0.312% VSS; top 1.30% VDD, 2.09% VSS (miss) | both second-pass runs, 6a63289 |
-| DRC, LVS, routing | no violation beyond a stock block's | partition clean; top clean (register files and partitions taken as their LEF pins inside) | both second-pass runs, 6a63289 |
-| flat timing across the hierarchy | slack >= 0 | setup -37.1 ps at SS on 2 endpoints (miss), hold +3.2 ps; clk_core insertion at partition registers 312.8 ps, clk_core skew through the hierarchy 51.1 ps (SS) | `make flat-timing`, 6a63289; clock figures at eb169ef |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.2%, 97.9% | `signoff run --only coverage`, 6a63289 |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks passed | bow_slice-closing |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF OPEN: 26 checks pass; open: output setup on `scan_out[13..15]`, clock slew at TT (signoff/pending) | pisgah_bow-closing |
+| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +29.7 ps; top +17.0 ps register to register, -31.4 ps on `scan_out[15]` (miss) | both closing runs |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.1 ps; top +7.5 ps | both closing runs |
+| throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check |
+| latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic` |
+| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.7% routed | bow_slice-closing |
+| partition cells | about 20,000 | 17,402 synthesized, 19,686 routed | bow_slice-closing |
+| top's own cells | about 15,000 | 13,429 synthesized, 18,136 routed | pisgah_bow-closing |
+| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-closing |
+| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-closing |
+| SLVT share | <= 32% of cells | 0% at both levels | both closing runs |
+| hold-buffer area | < 8% partition, < 10% top | partition 146.2 um2, 4.72%; top 197.9 um2, 7.30% | both closing runs |
+| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 116.0/11.0 ps, clk_slc 237.2/34.4 ps; top clk_core 325.3/54.7 ps, clk_ser 237.2/49.2 ps; flat clk_core 334.5 ps at partition registers, 59.5 ps through the hierarchy; flat clk_slcN 342.1 ps at partition registers, skew 185.2 ps (miss) | both closing runs, `make own-checks` |
+| clock slew at TT | <= 60 ps | partition 26.1 ps; top 76.3 ps on 17 pins (miss) | both closing runs |
+| skew schedule offset | within 15 ps of its target | deskew_read 5.1 ps at SS, 4.0 ps at FF (target 0) | pisgah_bow-closing |
+| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.365% VDD, 0.524% VSS; top 0.826% VDD, 0.618% VSS | both closing runs |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | both closing runs |
+| flat timing across the hierarchy | slack >= 0 | setup +17.0 ps at SS (functional), hold +1.2 ps at FF functional, -6.2 ps at FF in shift mode on 4 endpoints (miss); clk_core skew 67.2 ps through the hierarchy | `make own-checks` on the closing databases |
+| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` on the closing databases |
+| coverage | 90% of lines and branches | partition 100%, 100%; top 98.26%, 97.21% | both closing runs |
 
 ## Layout of the repository
 
@@ -85,8 +98,10 @@ scripts on their bad inputs, and `signoff run --early` on both levels. `make mod
 `make test-bench-cases` the benches' bad inputs, both outside CI.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the partition first), runs `signoff run` on
-each and the project's own checks (`make own-checks`: layout and clock figures, scan shift, four-state reset,
-flat timing). It takes about three hours, the partition on 8 threads and the top on 4. `make handoff` then
+both side by side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both) and
+the project's own checks (`make own-checks`: layout and clock figures, scan shift, four-state reset, flat
+timing). The builds take about 1.2 hours for the partition on 8 threads and 1.5 hours for the top on 4, and the
+sign-off runs about 20 minutes. `make handoff` then
 gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs under `build/<level>/handoff`
 (doc/integration.rst lists them).
 
