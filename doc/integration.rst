@@ -524,7 +524,8 @@ prints each one; the own check's miss is listed there too.
        registers
      - 80 ps
      - the top's ``clk_slcN`` trees do not put the partition pins ahead of the slice input registers by the
-       partitions' insertion
+       partitions' insertion: the tree stage's latency balancing found no timing path to those registers
+       (CTS-0179) once the builder was given the clock muxes' nets
    * - ``flat_timing`` (own check)
      - hold -6.2 ps at FF in shift mode on 4 endpoints (``u_sliceN/u_config.u_receive.clear_command`` and
        ``prbs_restart``, partitions 2 and 3); functional setup +17.0 ps, hold +1.2 ps

@@ -326,8 +326,8 @@ alone. The scan chains' hold is repaired in a second session of the shift SDC.
   In the closing build it does so for ``clk_core`` (59.5 ps of skew through the hierarchy at SS) but not for
   ``clk_slcN``: the slice input registers are clocked at 157 ps and the partitions' registers at 341 ps (185 ps
   of skew against 80). The second pass had those registers at 305 ps; the closing build's tree stage gives the
-  builder the clock muxes' nets (``-clk_nets``), and whether that is the cause has not been traced. The item is
-  open.
+  builder the clock muxes' nets (``-clk_nets``), and its latency balancing then found no timing path to the
+  slice input registers' clock pins (CTS-0179 on each of them, 0 delay buffers inserted). The item is open.
   The ``clk_ser`` sinks stand in a column about 18 um wide along the FIFO macros, which the tree builder's
   clustering cut into leaves up to 230 um long. They are grouped by band, in order of height, into leaves of
   at most 20 sinks within 30 um (half-perimeter), each on a BUFx8 leaf buffer, and the builder is given the

@@ -202,6 +202,20 @@ The second pass's open items against this run:
 
 New open item from the own clock check, which now measures the top's own database: ``clk_slcN`` skew of
 185.2 ps (at most 80), the slice input registers at 157 ps against the partitions' registers at 341 ps.
+The tree stage's log shows why::
+
+    [INFO CTS-0011]  Clock net "slice_clock\[3\]" for macros has 1 sinks.
+    [INFO CTS-0011]  Clock net "slice_clock\[3\]_regs" for registers has 152 sinks.
+    [INFO CTS-0033] Balancing latency for clock
+    [WARNING CTS-0179] No paths found for pin u_slc3_input.word\[9\]$_DFF_P_/CLK.
+    ...
+    [INFO CTS-0036]  inserted 0 delay buffers
+
+The builder is given the clock muxes' nets (``-clk_nets``, since 504d3f6 for the ``clk_ser`` leaves), no clock
+of the SDC starts on those nets, and the balancing that would delay the register branch against the
+partition pin finds no path. The second pass, built without ``-clk_nets``, had the registers at 305 ps. The
+next tree stage should pass ``-clk_nets`` only where its own leaves need it, or balance the register branch
+by script; not done in this run.
 
 What was not run: one ``make signoff`` from a clean checkout at the closing commit. The partition's layout is
 of flow 8422833, before the ECO's timing fix, and a rebuild at the closing commit would run the partition's ECO

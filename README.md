@@ -21,7 +21,8 @@ figure:
   150 um of the narrow lane and FIFO column;
 - `clk_slcN` skew from the top's 152 slice input registers to the partition's registers, 185.2 ps at SS (at
   most 80), the own clock check's miss: the top's slice input registers are clocked at 157 ps, the partition's
-  at 341 ps;
+  at 341 ps, because the tree stage's latency balancing found no timing path to those registers (CTS-0179)
+  once the builder was given the clock muxes' nets;
 - flat hold across the hierarchy in shift mode at FF, -6.2 ps on 4 endpoints inside partitions 2 and 3
   (`u_config.u_receive.clear_command` and `prbs_restart`), where the partition alone reads +8.1 ps.
 
