@@ -54,15 +54,16 @@ set_output_delay {*}$core_clock -min 0 [get_ports sts_*]
 
 # SCAN PORTS
 # Scan data carries nothing in functional operation. The top gives its scan ports 200 ps outside, and its
-# wire between the south pins and the farthest partition takes up to 250 ps more. Each bit is timed against
+# repeated wire between the south pins and the farthest partition takes up to 300 ps more (276 ps to the
+# fourth partition in the closing top, run pisgah_bow-closing). Each bit is timed against
 # the clock of its chain: the stitching puts clk_core on chain 0 and clk_slc on chains 1 to 3.
-set_input_delay {*}$core_clock -max 450 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core_clock -max 450 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$slice_clock -max 450 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$slice_clock -max 500 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$slice_clock -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$slice_clock -max 450 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$slice_clock -max 500 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$slice_clock -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 
 # RESETS

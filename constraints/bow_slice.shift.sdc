@@ -32,16 +32,16 @@ set test_clock [at_mean_arrival clk_test]
 set test_core_clock [at_mean_arrival clk_test_core]
 
 # SCAN PORTS
-# The tester's share is 1500 ps at the top's south pins, and the top adds up to 250 ps of repeated wire
+# The tester's share is 1500 ps at the top's south pins, and the top adds up to 300 ps of repeated wire
 # to the farthest partition.
 # Chain 0 runs on the clk_core tree and chains 1 to 3 on the clk_slc tree.
-set_input_delay {*}$test_core_clock -max 1750 [get_ports {scan_in[0]}]
+set_input_delay {*}$test_core_clock -max 1800 [get_ports {scan_in[0]}]
 set_input_delay {*}$test_core_clock -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$test_core_clock -max 1750 [get_ports {scan_out[0]}]
+set_output_delay {*}$test_core_clock -max 1800 [get_ports {scan_out[0]}]
 set_output_delay {*}$test_core_clock -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$test_clock -max 1750 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$test_clock -max 1800 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$test_clock -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$test_clock -max 1750 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$test_clock -max 1800 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$test_clock -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 
 # FUNCTIONAL PORTS

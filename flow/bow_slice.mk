@@ -32,6 +32,9 @@ SCAN_BITS := 0 1 2 3
 SCAN_BIT_DOMAINS := 0=clk_core 1=clk_slc 2=clk_slc 3=clk_slc
 SCAN_SYNC_FIRST := *.meta*
 SCAN_CLOCK_PINS := CLK A A1
+# The scan ports sit in the south-east corner: each chain takes a column of its domain's flops and runs out
+# along its west half and back along its east half, so that it ends at the south edge near its scan output.
+SCAN_ORDER := loop
 
 # POWER GRID
 PDN_PIN_LAYER := M6

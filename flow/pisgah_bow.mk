@@ -59,6 +59,8 @@ SCAN_BITS := 16 17 18 19
 SCAN_BIT_DOMAINS := 16=clk_core 17=clk_core 18=clk_core 19=clk_ser
 SCAN_SYNC_FIRST := *.meta*
 SCAN_CLOCK_PINS := CLK A A1
+# One boustrophedon over the die, cut into the chains.
+SCAN_ORDER := snake
 # The slice input registers lead into each partition's first clk_slc chain, so that no chain leaves
 # its clock domain.
 SCAN_LEAD_IN := clk_slc0=u_slice0/scan_in[1] clk_slc1=u_slice1/scan_in[1] clk_slc2=u_slice2/scan_in[1] \

@@ -99,7 +99,7 @@ FLAT_SKEW_SCHEDULE ?= flow/pisgah_bow.skew.csv
 
 flat-timing: $(filter $(SIMS_OUT)/%,$(FLAT_NETLISTS)) $(FLAT_SPEF_FILES) $(KIT_LIBS_SS) $(KIT_LIBS_FF)
 	$(PYTHON) scripts/flat_timing.py --netlists $(FLAT_NETLISTS) $(FLAT_SPEF) $(FLAT_LIBS) \
-	  --clock-map func "clk_slc=clk_slc{index}" --skew-schedule $(FLAT_SKEW_SCHEDULE) \
+	  --clock-map func "clk_slc=clk_slc{index}" --clock-map shift "clk_test=clk_test_slc{index}" --skew-schedule $(FLAT_SKEW_SCHEDULE) \
 	  --jobs $(SIMS_JOBS) --timeout $(SIMS_TIMEOUT) --out $(SIMS_OUT)/flat_timing/$(SIMS_STAGE)
 
 # ALL OF THEM

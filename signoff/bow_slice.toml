@@ -45,22 +45,22 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 1.75]
+input_ns = [0.0, 1.8]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 1.75]
+output_ns = [0.0, 1.8]
 
 [[timing.port]]
 name = "*"

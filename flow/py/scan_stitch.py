@@ -81,6 +81,36 @@ def snake(items, location, width, height):
     return ordered
 
 
+def loop(items, location, x_range, height):
+    """Out along the west half of a column and back along its east half, so that the order starts and ends at
+    the column's south edge, the end at its south-east corner."""
+    if len(items) < 4:
+        return sorted(items, key=lambda item: (location[item][1], location[item][0]))
+    middle = sorted(location[item][0] for item in items)[len(items) // 2]
+    west = [item for item in items if location[item][0] < middle]
+    east = [item for item in items if location[item][0] >= middle]
+    ordered = []
+    for half, northward, width in ((west, True, middle - x_range[0]), (east, False, x_range[1] - middle)):
+        strips = max(1, round(math.sqrt(len(half) / 2.0 * height / max(width, 1))))
+        strip_height = height / strips
+        indices = range(strips) if northward else range(strips - 1, -1, -1)
+        for count, index in enumerate(indices):
+            strip = [item for item in half if min(int(location[item][1] / strip_height), strips - 1) == index]
+            # The last strip of the east half runs eastwards, so that the order ends in the south-east.
+            eastward = (strips - 1 - count) % 2 == 0
+            strip.sort(key=lambda item: location[item][0], reverse=not eastward)
+            ordered.extend(strip)
+    return ordered
+
+
+def columns(items, location, count):
+    """Items in count columns of equal size, west to east."""
+    ranked = sorted(items, key=lambda item: location[item][0])
+    size = len(ranked) / count
+    parts = [ranked[round(index * size):round((index + 1) * size)] for index in range(count)]
+    return parts
+
+
 def share(counts, chains):
     """Chains for each domain in proportion to its flops, at least one each (largest remainder)."""
     total = sum(counts.values())
@@ -170,8 +200,20 @@ def main():
         flowdb.fail(f"{len(counts)} clock domains for {len(bits)} chains")
     given = share(counts, len(bits))
 
+    # snake: one boustrophedon over the die, cut into the domain's chains. loop: the domain's flops in one column
+    # a chain, each chain out along the west half of its column and back along the east half, so that every
+    # chain ends at the south edge, where a level with its scan ports in the south-east corner has them.
+    order = flowdb.settings("SCAN_ORDER", "snake")
+    if order not in ("snake", "loop"):
+        flowdb.fail(f"SCAN_ORDER {order} is neither snake nor loop")
     chains = []
     for source in sorted(counts):
+        if order == "loop":
+            for part in columns(items_by_domain[source], location, given[source]):
+                xs = [location[item][0] for item in part]
+                ordered = loop(part, location, (min(xs), max(xs)), die.dy() / dbu)
+                chains.append((source, [[item] + ([follower[item]] if item in follower else []) for item in ordered]))
+            continue
         ordered = snake(items_by_domain[source], location, die.dx() / dbu, die.dy() / dbu)
         expanded = []
         for item in ordered:
