@@ -101,6 +101,8 @@ FINAL_GDS_ALLOW_EMPTY := fake.*
 # CLOCK TREE
 # The clk_ser sinks stand in a narrow column along the FIFO macros, which the builder's clustering cut into
 # leaves of up to 230 um. They are grouped into leaves of the tree's leaf cell by band before the tree.
+# After the tree, clk_core leaves longer than the cluster diameter are split, and each slice clock's register
+# branch is delayed to the partition's insertion (flow/scripts/cts_pisgah_bow.tcl).
 CTS_OWN_LEAF_NETS := ser_clock
 CTS_LEAF_BUFFER := BUFx8_ASAP7_75t_L
 # Useful skew on the groups that the specification names, built after the tree (flow/pisgah_bow.skew.csv).

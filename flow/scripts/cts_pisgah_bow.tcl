@@ -147,7 +147,100 @@ if {$cts_step eq "before"} {
     }
   }
   puts "nets for the tree builder: $::cts_clock_nets"
-} else {
+} elseif {$cts_step eq "after"} {
+  # LONG LEAVES SPLIT
+  # The builder's clk_core leaves in the long, narrow column of lanes and FIFOs span up to 150 um, and their
+  # edges break the clock slew limit.
+  # Every leaf net whose sinks span more than CTS_CLUSTER_DIAMETER (half-perimeter) is cut, in order of
+  # height, into groups of at most CTS_CLUSTER_SIZE sinks within that span. The first group stays on the
+  # leaf buffer, moved to its centre; each other group gets a buffer of the same cell, fed from the same
+  # net, at its centre, so that every group keeps the tree's depth and cells.
+  set dbu [$block getDbUnitsPerMicron]
+  set diameter [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+  set split_leaves 0
+  set split_new 0
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne $::env(KIT_CLOCK_PIN) || [[[$iterm getInst] getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $y $x $iterm]
+    }
+    if {$leaf && [llength $sinks] > 1} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  foreach entry $leaves {
+    lassign $entry net driver sinks
+    set xs [lmap item $sinks {lindex $item 1}]
+    set ys [lmap item $sinks {lindex $item 0}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $diameter} continue
+    set groups {}
+    set group {}
+    foreach item [lsort -real -index 0 $sinks] {
+      lassign $item y x iterm
+      if {[llength $group]} {
+        set gxs [concat [lmap kept $group {lindex $kept 1}] $x]
+        set gys [concat [lmap kept $group {lindex $kept 0}] $y]
+        set gspan [expr {[tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::min {*}$gxs] + \
+          [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::min {*}$gys]}]
+        if {[llength $group] >= $::env(CTS_CLUSTER_SIZE) || $gspan > $diameter} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $item
+    }
+    lappend groups $group
+    set leaf_inst [$driver getInst]
+    set parent [[$leaf_inst findITerm A] getNet]
+    set master [$leaf_inst getMaster]
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 0]}]
+      }
+      set cx [expr {int($sum_x / [llength $group])}]
+      set cy [expr {int($sum_y / [llength $group])}]
+      if {[incr index] == 1} {
+        $leaf_inst setLocation $cx $cy
+        $leaf_inst setPlacementStatus PLACED
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master clkleaf_split_buffer_$split_new]
+      set new_net [odb::dbNet_create $block clkleaf_split_$split_new]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $new_net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr split_new
+    }
+    puts [format "leaf %s: %d sinks over %.0f um cut into %d" [$net getName] [llength $sinks] \
+      [expr {$span / double($dbu)}] [llength $groups]]
+    incr split_leaves
+  }
+  puts "long leaves split: $split_leaves, buffers added: $split_new"
+
   foreach entry $::macro_clock_pins {
     lassign $entry name pin registers
     set inst [$block findInst $name]
@@ -185,5 +278,79 @@ if {$cts_step eq "before"} {
     $buffer setPlacementStatus PLACED
     puts [format "%s/%s on its own %s from %s, %.1f um from its register" $name $pin [$master getName] \
       [[$input getNet] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  # SLICE CLOCK BALANCE
+  # Given the clock muxes' nets, the builder's latency balancing finds no timing path (CTS-0179), so the
+  # slice input registers were clocked 185 ps ahead of the partitions' registers. Each slice clock's
+  # register branch is delayed here by buffers of the root cell ahead of its first buffer, until the
+  # registers' mean arrival lies within 7.5 ps of the partition pin's arrival plus the insertion that the
+  # partition's slow view gives for clk_slc (max_clock_tree_path). The tree stage reads the SDC again with
+  # propagated clocks once this step is done.
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set insertion ""
+  foreach lib $::env(FLOW_EXTRA_LIBS_SS) {
+    set handle [open $lib r]
+    set text [read $handle]
+    close $handle
+    set start [string first {pin("clk_slc")} $text]
+    if {$start < 0} continue
+    set start [string first max_clock_tree_path $text $start]
+    if {$start >= 0 && [regexp -start $start {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text match value]} {
+      set insertion $value
+    }
+  }
+  if {$insertion eq ""} {
+    error "slice clock balance: no max_clock_tree_path for clk_slc in $::env(FLOW_EXTRA_LIBS_SS)"
+  }
+  set delay_master $::env(CTS_ROOT_BUFFER)
+  set delay_index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bow_slice"} continue
+    set partition [$inst getName]
+    set clock_pin [$inst findITerm clk_slc]
+    set branch_net [$clock_pin getNet]
+    set clock [get_name [lindex [get_property [get_pins $partition/clk_slc] clocks] 0]]
+    set registers {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set owner [$block findInst [get_full_name [$pin instance]]]
+      if {$owner ne "NULL" && [[$owner getMaster] isBlock]} continue
+      if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
+      lappend registers [get_full_name $pin]
+    }
+    # The register branch leaves the clock mux's net beside the partition's branch.
+    set mux_net $branch_net
+    while {[set driver [$mux_net getFirstOutput]] ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set mux_net [[[$driver getInst] findITerm A] getNet]
+    }
+    set register_root ""
+    foreach iterm [$mux_net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+      if {[string match *regs* [[[[$iterm getInst] findITerm Y] getNet] getName]]} {
+        set register_root $iterm
+      }
+    }
+    if {$register_root eq ""} {
+      error "slice clock balance: no register branch on [$mux_net getName]"
+    }
+    set target [expr {[get_property [get_pins $partition/clk_slc] arrival_max_rise] + $insertion}]
+    set added 0
+    for {set step 0} {$step < 30} {incr step} {
+      set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]] \
+        / double([llength $registers])}]
+      if {$mean >= $target - 7.5} break
+      lassign [$register_root getAvgXY] found x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins [[$register_root getInst] getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slice_delay_$delay_index -net_name slice_delay_net_$delay_index
+      incr delay_index
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "slice clock balance %s: registers at %.1f ps against %.1f ps (pin %.1f + %.1f), %d buffers" \
+      $clock $mean $target [expr {$target - $insertion}] $insertion $added]
   }
 }
