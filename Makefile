@@ -189,13 +189,15 @@ ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/lo
 $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
 
 ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
+# A round that changes no cell goes on from its routed input: the ECO sessions write their database after the
+# extraction, which drops the router's patches (thousands of Min_Area misses at sign-off).
 # A level may go on past an ECO that leaves misses (FLOW_ECO_MISSES = continue), so that its layout reaches
 # sign-off, which then reports each miss; the misses are listed in reports/eco_misses.txt.
 FLOW_ECO_MISSES ?= stop
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	input=$(BUILD)/6_2_route.odb; passed=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  rm -f $(ECO_CHANGES); \
+	  rm -f $(ECO_CHANGES); round_input=$$input; \
 	  for mode in $(ECO_MODES); do \
 	    ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(BUILD)/6_3_eco_$${round}_$$mode.odb ECO_CHANGES=$(ECO_CHANGES) \
 	      FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_$${round}_$$mode.log $(OR_TCL) flow/scripts/eco.tcl; \
@@ -210,6 +212,8 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	    DROUTE_INPUT=$(BUILD)/6_3_eco_$${round}_groute.odb DROUTE_OUTPUT=$(BUILD)/6_3_eco_$${round}_route.odb \
 	      DROUTE_TAG=eco_route_$$round $(RUN) $(LOGS)/6_3_eco_$${round}_route.log $(OR_TCL) flow/scripts/detail_route.tcl; \
 	    input=$(BUILD)/6_3_eco_$${round}_route.odb; \
+	  else \
+	    input=$$round_input; \
 	  fi; \
 	  failed=0; \
 	  for mode in $(ECO_MODES); do \
