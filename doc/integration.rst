@@ -169,8 +169,9 @@ arrival as a reference after it. A chip flow without those procedures must repla
 same clock and read the block through its Liberty views, which already carry the insertion.
 
 The partition's own budgets stand inside the top and matter only for flat analysis: ``sl_data`` 400 ps,
-``eb_*`` 120 ps max and -45 ps min into 10 fF, ``cfg_*`` 470 ps, ``sts_*`` 600 ps, and the scan ports 450 ps
-in functional mode and 1,750 ps in shift (``constraints/bow_slice.*.sdc``).
+``eb_*`` 120 ps max and -45 ps min into 10 fF, ``cfg_*`` 470 ps, ``sts_*`` 600 ps, and the scan ports 500 ps
+in functional mode and 1,800 ps in shift (``constraints/bow_slice.*.sdc``). The scan budgets leave 300 ps for
+the top's repeated wire to the farthest partition, where the closing top took 276 ps.
 
 Resets
 ------

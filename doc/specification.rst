@@ -321,17 +321,19 @@ alone. The scan chains' hold is repaired in a second session of the shift SDC.
   own, of the same cell and fed from the same net as the leaf buffer of the nearest register of the same
   clock. A macro clock pin
   takes 25 fF, the load of some 40 registers, and the first full pass, which hung the pins directly on register
-  leaf nets, read up to 165 ps of clock slew at TT (at most 60 ps). The tree
-  builder reads each partition's insertion from its views and balances the partition pins that much earlier.
-  In the closing build it does so for ``clk_core`` (59.5 ps of skew through the hierarchy at SS) but not for
-  ``clk_slcN``: the slice input registers are clocked at 157 ps and the partitions' registers at 341 ps (185 ps
-  of skew against 80). The second pass had those registers at 305 ps; the closing build's tree stage gives the
-  builder the clock muxes' nets (``-clk_nets``), and its latency balancing then found no timing path to the
-  slice input registers' clock pins (CTS-0179 on each of them, 0 delay buffers inserted). The item is open.
+  leaf nets, read up to 165 ps of clock slew at TT (at most 60 ps).
   The ``clk_ser`` sinks stand in a column about 18 um wide along the FIFO macros, which the tree builder's
   clustering cut into leaves up to 230 um long. They are grouped by band, in order of height, into leaves of
   at most 20 sinks within 30 um (half-perimeter), each on a BUFx8 leaf buffer, and the builder is given the
   clock muxes' nets only, so that it builds the tree above these leaves.
+  Given those nets, the builder's latency balancing finds no timing path (CTS-0179), and the closing build
+  clocked the slice input registers at 157 ps against 341 ps for the partitions' registers (185 ps of skew
+  against 80). After the tree, each slice clock's register branch therefore gets buffers of the root cell
+  ahead of its first buffer, until the registers' mean arrival lies within 7.5 ps of the partition pin's
+  arrival plus the ``max_clock_tree_path`` that the partition's slow view gives for ``clk_slc`` (199 ps).
+  That took 8 buffers a slice. The builder's ``clk_core`` leaves in the same column also spanned up to 150 um
+  and broke the clock slew limit, so every leaf whose sinks span more than 30 um is cut, in order of height,
+  into groups within that span, each on a copy of its leaf buffer fed from the same net.
   ``clk_test`` gets a port buffer by script, and ``test_mode`` one repair of its net with its case lifted,
   because the port buffering and repair skip a port under case analysis.
 - Test mode: the scan clock passes every mux into that clock's tree, and the shift SDC names each branch at
@@ -433,7 +435,10 @@ Test
 Scan replaces every functional flip-flop. A chain stays in one clock domain, so shift has no path between trees
 and needs no lockup latch. Clock gates take ``scan_en`` on their test enable. Each partition has four chains and
 the top four of its own, with the partitions' chains brought to the top's ``scan_in`` and ``scan_out`` bits 0 to
-15. Chains are stitched by location after placement by the project's own OpenDB script.
+15. Chains are stitched by location after placement by the project's own OpenDB script. In the partition,
+whose scan ports sit in the south-east corner, each chain takes one column of its domain's flops and runs north
+along the column's west half and back south along its east half, so that it ends at the south edge within about
+30 um of its scan output. The top's chains follow one boustrophedon over the die.
 
 RTL freeze and outlines
 -----------------------
