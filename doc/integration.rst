@@ -86,33 +86,33 @@ extracted parasitics, measured by the project's clock figures (``make measure``)
    * - ``clk_core`` (top registers)
      - 888 ps
      - 2,191
-     - 296.8 ps (274.9 to 325.3)
-     - 175.5 ps (158.7 to 195.7)
-     - 54.7 ps, 49.3 ps
-   * - ``clk_core`` (flat across the hierarchy)
+     - 307.4 ps (276.8 to 357.4)
+     - 181.6 ps (158.8 to 213.4)
+     - 80.6 ps, 63.1 ps (at most 60: open)
+   * - ``clk_core`` (through the hierarchy)
      - 888 ps
      - every top and partition ``clk_core`` register
-     - latest 334.5 ps at a partition register
-     - latest 212.9 ps
-     - 59.5 ps, 54.2 ps (at most 100)
+     - latest 347.4 ps at a partition register
+     - latest 226.3 ps
+     - 80.6 ps, 67.5 ps (at most 100)
    * - ``clk_slc0`` to ``clk_slc3`` (slice input registers)
      - 888 ps
      - 152 each
-     - 156.9 to 158.3 ps (154.5 to 161.4)
-     - 88.5 to 89.1 ps (86.4 to 91.7)
-     - see the next row
-   * - ``clk_slc0`` to ``clk_slc3`` (flat, to the partition registers)
+     - 291.8 to 292.6 ps (289.6 to 295.4)
+     - 170.8 to 171.5 ps (168.9 to 173.8)
+     - 40.3 to 41.1 ps, 16.9 to 17.4 ps
+   * - ``clk_slc0`` to ``clk_slc3`` (through the hierarchy, to the partition registers)
      - 888 ps
      - 152 + 3,589 each
-     - latest 340.5 to 342.1 ps
-     - latest 190.8 to 191.6 ps
-     - 184.5 to 186.2 ps, 103.3 to 104.6 ps (at most 80: open)
+     - latest 340.6 to 341.0 ps
+     - latest 194.2 to 194.4 ps
+     - 50.2 to 51.0 ps, 24.8 to 25.3 ps (at most 80)
    * - ``clk_ser``
      - 833 ps
      - 719
-     - 210.0 ps (188.0 to 237.2)
-     - 129.0 ps (108.3 to 151.8)
-     - 49.2 ps, 43.5 ps
+     - 212.3 ps (191.4 to 239.1)
+     - 130.5 ps (111.7 to 155.0)
+     - 47.7 ps, 43.3 ps
    * - ``clk_test``
      - 5,000 ps
      - every register, through the muxes
@@ -120,12 +120,15 @@ extracted parasitics, measured by the project's clock figures (``make measure``)
      - not measured
      - not measured
 
-Inside each partition ``clk_core`` takes 111.2 ps at SS (105.1 to 116.0) and ``clk_slc`` 219.9 ps (202.8 to
-237.2). The top's ``clk_core`` tree reaches each partition's clock pin that much earlier than its own registers.
-Its ``clk_slcN`` trees do not: the partition pin sits near the root, and the 152 slice input registers are
-clocked about 180 ps before the partition's registers at SS. That is the open ``clk_slcN`` skew item; it costs
-hold buffers on the slice data and gives the same amount of setup slack on it. Figures are from the closing
-databases (runs bow_slice-closing and pisgah_bow-closing, ``make own-checks``).
+Inside each partition ``clk_core`` takes 110.2 ps at SS (103.8 to 114.7) and ``clk_slc`` 227.1 ps (217.1 to
+237.0). The top's trees reach each partition's clock pins that much earlier than its own registers: the
+``clk_core`` tree because its register branch, with 2,191 sinks, is the deeper one, and each ``clk_slcN`` tree
+by the delay buffers that the tree stage puts ahead of the slice input registers' branch (8 a slice), since
+the builder's latency balancing finds no timing path when it is given the clock muxes' nets (CTS-0179). The figures through the hierarchy add
+the partition's own insertion to the arrival at its pin. One timing graph of the top with the four partition
+netlists (``make flat-timing``) reads ``clk_core`` at 355.3 ps at the latest partition register and 81.2 ps of
+skew at SS, and ``clk_slcN`` at 315.0 to 315.5 ps. Figures are from the release run's databases (runs
+bow_slice-release and pisgah_bow-release, ``make own-checks``).
 
 Port budgets
 ------------
@@ -217,7 +220,7 @@ mode is not part of the sign-off.
 Each chain stays in one clock tree, so shift crosses no tree and needs no lockup latch. The kit's scan
 flip-flops have an inverting output, so a chain's output is its input after its length in ``clk_test`` cycles,
 inverted when the chain holds an odd number of inversions. The lengths are from the scan shift simulation on
-the closing runs' final netlists (``make sims``), which shifted every chain without error. It counts 19,572 scan flip-flops,
+the release run's final netlists (``make sims``), which shifted every chain without error. It counts 19,572 scan flip-flops,
 all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-flops and 56 clock gates).
 
 .. list-table::
@@ -236,18 +239,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 1
      - slice 0 input registers, then partition 0, chain 1
      - ``clk_test_slc0``
-     - 1,348
-     - as shifted in
+     - 1,345
+     - inverted
    * - 2
      - partition 0, chain 2
      - ``clk_test_slc0``
-     - 1,196
+     - 1,194
      - as shifted in
    * - 3
      - partition 0, chain 3
      - ``clk_test_slc0``
-     - 1,194
-     - as shifted in
+     - 1,199
+     - inverted
    * - 4
      - partition 1, chain 0
      - ``clk_test_core``
@@ -256,18 +259,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 5
      - slice 1 input registers, then partition 1, chain 1
      - ``clk_test_slc1``
-     - 1,348
-     - as shifted in
+     - 1,345
+     - inverted
    * - 6
      - partition 1, chain 2
      - ``clk_test_slc1``
-     - 1,196
+     - 1,194
      - as shifted in
    * - 7
      - partition 1, chain 3
      - ``clk_test_slc1``
-     - 1,194
-     - as shifted in
+     - 1,199
+     - inverted
    * - 8
      - partition 2, chain 0
      - ``clk_test_core``
@@ -276,18 +279,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 9
      - slice 2 input registers, then partition 2, chain 1
      - ``clk_test_slc2``
-     - 1,348
-     - as shifted in
+     - 1,345
+     - inverted
    * - 10
      - partition 2, chain 2
      - ``clk_test_slc2``
-     - 1,196
+     - 1,194
      - as shifted in
    * - 11
      - partition 2, chain 3
      - ``clk_test_slc2``
-     - 1,194
-     - as shifted in
+     - 1,199
+     - inverted
    * - 12
      - partition 3, chain 0
      - ``clk_test_core``
@@ -296,18 +299,18 @@ all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-
    * - 13
      - slice 3 input registers, then partition 3, chain 1
      - ``clk_test_slc3``
-     - 1,348
-     - as shifted in
+     - 1,345
+     - inverted
    * - 14
      - partition 3, chain 2
      - ``clk_test_slc3``
-     - 1,196
+     - 1,194
      - as shifted in
    * - 15
      - partition 3, chain 3
      - ``clk_test_slc3``
-     - 1,194
-     - as shifted in
+     - 1,199
+     - inverted
    * - 16
      - top, configuration to lane 1
      - ``clk_test_core``
@@ -350,14 +353,14 @@ each FIFO macro.
      - power at TT (sign-off)
    * - ``bow_slice``
      - 1%
-     - 0.365%
-     - 0.524%
-     - 9.34 mW on the partition bench
+     - 0.329%
+     - 0.326%
+     - 9.39 mW on the partition bench
    * - ``pisgah_bow``
      - 2%
-     - 0.826% at ``output3599``
+     - 0.740% at ``u_deskew0.u_ram_lo``
      - 0.618% at ``u_deskew0.u_ram_lo``
-     - 154.9 mW on the top workload, 140.8 mW of it the blocks as their Liberty and the macro figures state
+     - 155.2 mW on the top workload, 140.8 mW of it the blocks as their Liberty and the macro figures state
 
 Register files
 --------------
@@ -374,7 +377,7 @@ Skew schedule
 -------------
 
 Offsets are held within 15 ps of their targets. The targets come from the routed top with propagated clocks
-and its extraction (``make measure-skew-candidates`` on the closing database): the worst setup slack at SS and
+and its extraction (``make measure-skew-candidates`` on the release run's database): the worst setup slack at SS and
 hold slack at FF on the paths that each candidate group captures and launches. Every setup figure is positive,
 and every hold figure is small, so an offset would spend hold margin that no setup path needs; every target is
 0 ps and no setup slack is gained or hold margin spent by design. The one group in the schedule file is
@@ -394,29 +397,29 @@ target.
    * - ``deskew_read``
      - ``u_deskew*.u_ram_*.u_macro/rclk``, 8 pins
      - read pointer into ``raddr_in`` and ``ren_in``, read data into the lane encoders
-     - +136.5 / +224.3 ps
-     - +22.7 / +159.4 ps
+     - +182.5 / +230.8 ps
+     - +19.6 / +160.4 ps
      - 0 ps
-     - 5.1 ps (pins -3.3 to 11.4), 4.0 ps (pins -0.2 to 9.3)
+     - 15.8 ps (pins -1.5 to 50.0), 7.8 ps (pins -4.5 to 26.5): open at SS
    * - read-pointer copies
      - ``u_deskew_ctrl.u_pointerN`` registers
      - write counts into ``ready``, the pointer loop
-     - +72.3 / +104.5 ps
-     - +12.7 / +12.7 ps
+     - +73.5 / +172.2 ps
+     - +14.3 / +14.3 ps
      - 0 ps (not in the schedule file)
      - balanced with the domain
    * - encoder capture
      - ``u_laneN.word`` registers
      - read data into the lane encoders
-     - +549.7 / +589.6 ps
-     - +8.6 / +11.1 ps
+     - +506.6 / +589.9 ps
+     - +10.3 / +8.6 ps
      - 0 ps (not in the schedule file)
      - balanced with the domain
    * - FIFO write
      - ``u_fifoN.u_ram.u_macro/wclk``
      - scrambled blocks into the FIFO macros
-     - +233.6 ps into
-     - +8.1 ps into
+     - +307.1 ps into
+     - +7.3 ps into
      - 0 ps (not in the schedule file)
      - balanced with the domain
 
@@ -427,7 +430,7 @@ Hold buffers
 ------------
 
 Measured by the project's own script (``make measure``, ``scripts/layout_figures.py hold_buffers``) on the
-closing databases. A hold buffer is a cell that hold repair inserted after the tree, at global route or in the
+release run's databases. A hold buffer is a cell that hold repair inserted after the tree, at global route or in the
 ECO (``hold<N>``, ``eco_hold<N>``), and at the top also the delay cells put on the register files' own input
 branches (``load_hold_<N>``); port buffers, placement repair buffers and clock cells are not counted, and each
 level counts its own standard cells only.
@@ -441,14 +444,14 @@ level counts its own standard cells only.
      - share of standard-cell area
      - limit
    * - ``bow_slice``
-     - 2,006
-     - 146.2 um2 of 3,097.0 um2
-     - 4.72%
+     - 2,077
+     - 151.4 um2 of 3,100.6 um2
+     - 4.88%
      - under 8%
    * - ``pisgah_bow``
-     - 2,202
-     - 197.9 um2 of 2,709.2 um2
-     - 7.30%
+     - 1,645
+     - 144.8 um2 of 2,670.7 um2
+     - 5.42%
      - under 10%
 
 Hand-off files
@@ -457,7 +460,8 @@ Hand-off files
 ``make handoff`` gathers both levels, the partition first, and ``make handoff LEVEL=...`` one level. Each level's
 folder is ``build/<level>/handoff/``, and it holds the files below with a ``SHA256SUMS`` list. The top's folder
 describes the block. The partition's folder is needed only for flat analysis, because the top's GDS already
-contains the partition's. Nothing in these folders is committed.
+contains the partition's. Nothing in these folders is committed. The release run's ``make signoff`` built both
+folders from its clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +473,7 @@ contains the partition's. Nothing in these folders is committed.
    * - ``<level>.gds``
      - layout, the kit's cells merged in (the top with the partition's GDS)
      - ``make final``, the platform's DEF to GDS script
-     - bow_slice-closing (flow 8422833), pisgah_bow-closing (flow e69a6ff)
+     - bow_slice-release and pisgah_bow-release (3eb78b5)
    * - ``<level>.lef``
      - abstract with pins, obstructions on every used layer, and supply straps
      - ``make views``, ``write_abstract_lef`` in the SS session
@@ -499,8 +503,8 @@ it serves SS, TT and FF alike. The slow and fast corners differ in their cells o
 Open misses
 -----------
 
-The sign-off items stand in ``signoff/pending`` with the closing run's figures, and sign-off still runs and
-prints each one; the own check's miss is listed there too.
+Both levels give SIGNOFF PASS in the release run. The one open item is the project's own clock check at the
+top, listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -509,28 +513,11 @@ prints each one; the own check's miss is listed there too.
      - figure
      - limit
      - cause
-   * - ``pisgah_bow:slack:output_setup/func/SS``
-     - -31.4 ps on ``scan_out[15]``, -15.0 ps on ``scan_out[14]``, -13.5 ps on ``scan_out[13]`` (functional
-       mode only; shift has over 2 ns)
-     - 0 ps
-     - partition 3's ``clk_slc`` chains end inside the partition, whose view gives 478.5 ps from ``clk_slc`` to
-       ``scan_out[3]``, and the top's repeater chain to the south pins takes 276 ps; the fix needs a partition
-       rebuild
-   * - ``pisgah_bow:clocks:slew/*``
-     - 76.3 ps at TT on 17 ``clk_core`` register pins
-     - 60 ps
-     - tree-builder leaves that span up to 150 um of the narrow lane and FIFO column
    * - ``clock_figures`` (own check)
-     - ``clk_slcN`` skew 185.2 ps at SS, 104.6 ps at FF, from the slice input registers to the partitions'
-       registers
-     - 80 ps
-     - the top's ``clk_slcN`` trees do not put the partition pins ahead of the slice input registers by the
-       partitions' insertion: the tree stage's latency balancing found no timing path to those registers
-       (CTS-0179) once the builder was given the clock muxes' nets
-   * - ``flat_timing`` (own check)
-     - hold -6.2 ps at FF in shift mode on 4 endpoints (``u_sliceN/u_config.u_receive.clear_command`` and
-       ``prbs_restart``, partitions 2 and 3); functional setup +17.0 ps, hold +1.2 ps
-     - 0 ps
-     - inside the partitions, which alone read +8.1 ps of hold: in shift mode the top's ``clk_test`` branches
-       reach the partitions' two clock pins at different times, so their paths between ``clk_core`` and
-       ``clk_slc`` registers lose hold; not yet traced to a fix
+     - ``clk_core`` skew 80.6 ps at SS and 63.1 ps at FF, insertion 357.4 ps at SS, ``deskew_read`` offset
+       15.8 ps at SS
+     - 60 ps, 350 ps, within 15 ps of 0
+     - two ``u_deskew3`` ``rclk`` pins arrive 50 ps late: the tree stage's skew schedule fed their leaves from
+       one level higher and added two buffers each on placement estimates. Without them the registers spread
+       over about 61 ps, from level-3 tree nets that span long stretches of the lane and FIFO column
+       (``runs/release-run.rst``)

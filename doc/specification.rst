@@ -346,16 +346,19 @@ Skew schedule
 
 The schedule's targets come from the routed top with propagated clocks and its extraction: for each group that
 a schedule could move, the worst setup slack at SS and hold slack at FF on the paths that it captures and on
-those that it launches (``make measure-skew-candidates``). On the closing top (run pisgah_bow-closing) the
-deskew macros' ``rclk`` has +136.5 ps of setup into it and +224.3 ps out of it, the read-pointer copies +72.3 and
-+104.5 ps, the encoder capture registers +549.7 and +589.6 ps, and the FIFO macros' ``wclk`` +233.6 ps into it.
-Hold on the same groups is +8.1 to +22.7 ps at FF on the capture side, which an offset would spend, so every
+those that it launches (``make measure-skew-candidates``). On the release top (run pisgah_bow-release) the
+deskew macros' ``rclk`` has +182.5 ps of setup into it and +230.8 ps out of it, the read-pointer copies +73.5 and
++172.2 ps, the encoder capture registers +506.6 and +589.9 ps, and the FIFO macros' ``wclk`` +307.1 ps into it.
+Hold on the same groups is +7.3 to +19.6 ps at FF on the capture side, which an offset would spend, so every
 target is 0 ps. The deskew macros' ``rclk`` pins stay listed as a group (``flow/pisgah_bow.skew.csv``), so that
-their offset from the domain is measured and held to its target (5.1 ps at SS, 4.0 ps at FF). The tree stage
+their offset from the domain is measured and held to its target (15.8 ps at SS, which misses, and 7.8 ps at FF
+in the release run). The tree stage
 moves a late pin earlier by a stronger leaf buffer of its own (BUFx8 to BUFx12f) and then by feeding that buffer
 from one level higher in the tree, and an early pin later by buffers on its leaf net, until each pin lies within
 7.5 ps of its target at SS. The other groups are left out of the file, because a group of registers would be
-moved by a buffer on each clock pin.
+moved by a buffer on each clock pin. The moves are judged on placement estimates, and in the release run they
+left the two ``u_deskew3`` pins 50 ps late after routing (``runs/release-run.rst``); no later stage corrects
+them yet.
 
 .. list-table::
    :header-rows: 1

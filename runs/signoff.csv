@@ -1,29 +1,29 @@
 name,figure,value
 bow_slice,bench_latency_cycles,8
-bow_slice,cell_area_um2,3097
+bow_slice,cell_area_um2,3100.6
 bow_slice,core_area_um2,4446.78
 bow_slice,die_area_um2,4766
 bow_slice,excepted_endpoints,3152
 bow_slice,exceptions,24
-bow_slice,hold_slack_ns,0.008111
+bow_slice,hold_slack_ns,0.008902
 bow_slice,max_delays_ns,3.832
 bow_slice,period_ns,0.888
-bow_slice,power_mw,9.34297
-bow_slice,setup_slack_ns,0.029691
+bow_slice,power_mw,9.38898
+bow_slice,setup_slack_ns,0.018006
 bow_slice,synth_cells,17402
 bow_slice,timed_endpoints,16454
-bow_slice,wire_length_um,78924.4
+bow_slice,wire_length_um,78773.2
 pisgah_bow,bench_throughput_gbps,575.51
-pisgah_bow,cell_area_um2,2709.18
+pisgah_bow,cell_area_um2,2670.69
 pisgah_bow,core_area_um2,44834.4
 pisgah_bow,die_area_um2,45991.9
 pisgah_bow,excepted_endpoints,5806
 pisgah_bow,exceptions,17
-pisgah_bow,hold_slack_ns,0.007513
+pisgah_bow,hold_slack_ns,0.007274
 pisgah_bow,max_delays_ns,3.777
 pisgah_bow,period_ns,0.888
-pisgah_bow,power_mw,154.897
-pisgah_bow,setup_slack_ns,-0.031379
+pisgah_bow,power_mw,155.193
+pisgah_bow,setup_slack_ns,0.022108
 pisgah_bow,synth_cells,13429
 pisgah_bow,timed_endpoints,19018
-pisgah_bow,wire_length_um,169651
+pisgah_bow,wire_length_um,168836

@@ -7,31 +7,25 @@ deskews the four slices in eight 64x64 register-file macros, consumes in-band co
 each 64-bit lane block and queues it in one of eight 128x64 rate-match FIFO macros for the PCS transmit units.
 It is built in ASAP7 at a 1.125 GHz core clock.
 
-![placed and routed top, cells coloured by unit](runs/pisgah_bow-closing-small.png)
+![placed and routed top, cells coloured by unit](runs/pisgah_bow-release-small.png)
 
-**Status: not signed off; release 1.0 not declared.** The partition `bow_slice` gives SIGNOFF PASS in both
-modes on its rebuild with the RTL of 90d9aec (run bow_slice-closing, flow 8422833). The top `pisgah_bow` gives
-SIGNOFF OPEN (run pisgah_bow-closing, flow e69a6ff): 26 checks pass, its two open sign-off items stand in
-`signoff/pending`, and two of the project's own checks (clock figures, flat timing) miss. Open, each with its best
-figure:
+**Status: release 1.0 at commit 3eb78b5 (runs bow_slice-release and pisgah_bow-release), both levels SIGNOFF
+PASS in both modes; one of the project's own checks misses.** `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout gives SIGNOFF PASS for the partition `bow_slice` (27 checks passed) and for the top `pisgah_bow` (28
+checks passed), each with its figures recorded in `runs/signoff.csv`. `make own-checks` passes at the partition and
+in every simulation (scan shift through all 20 chains, four-state reset, flat timing across the hierarchy), and
+misses at the top's clock figures. Open, with its best figure:
 
-- setup on partition 3's `clk_slc` scan-chain ends to the south pins, -31.4 ps on `scan_out[15]` (functional
-  mode; the partition's chains 1 to 3 end inside it);
-- clock slew at TT, 76.3 ps on 17 `clk_core` register pins (at most 60), from tree-builder leaves that span up to
-  150 um of the narrow lane and FIFO column;
-- `clk_slcN` skew from the top's 152 slice input registers to the partition's registers, 185.2 ps at SS (at
-  most 80), the own clock check's miss: the top's slice input registers are clocked at 157 ps, the partition's
-  at 341 ps, because the tree stage's latency balancing found no timing path to those registers (CTS-0179)
-  once the builder was given the clock muxes' nets;
-- flat hold across the hierarchy in shift mode at FF, -6.2 ps on 4 endpoints inside partitions 2 and 3
-  (`u_config.u_receive.clear_command` and `prbs_restart`), where the partition alone reads +8.1 ps.
+- the top's `clk_core` skew, 80.6 ps at SS and 63.1 ps at FF (at most 60), with its insertion at 357.4 ps (at
+  most 350) and the `deskew_read` offset at 15.8 ps (within 15 of 0). Two `u_deskew3` `rclk` pins arrive 50 ps
+  late, after the tree stage's skew schedule moved their leaves up a level and added two buffers each on
+  placement estimates; without them the registers spread over about 61 ps, from level-3 tree nets that span long
+  stretches of the lane and FIFO column. The closing run's tree had 54.7 ps of skew but broke the clock slew
+  limit; the split leaves of this run keep the slew at 33.0 ps (`runs/release-run.rst`, `signoff/pending`).
 
-The cross-band setup miss of the second pass, the VSS drop, the signal slew and the skew schedule offset now
-pass. The records are `runs/closing-run.rst` (this build, with both top attempts) and `runs/closure-flow.rst`
-(the flow changes before it). The closing figures come from the builds of both levels and the sign-off runs
-on them, not from one `make signoff` from a clean checkout: the partition was built with the flow of 8422833,
-and the ECO's timing fix that came later (e69a6ff) would change the partition's ECO in a rebuild. A
-`make signoff` at the current commit rebuilds the partition and then the top, and has not run.
+The closing runs' open items now pass: output setup on `scan_out[15]` (+64.2 ps at its worst bit), clock slew at
+TT (33.0 ps), the `clk_slcN` skew to the partitions' registers (51.0 ps at worst) and flat shift hold (+7.3 ps).
+The records are `runs/release-run.rst` (this release), `runs/closing-run.rst` and `runs/closure-flow.rst`.
 
 ## Targets and results
 
@@ -39,32 +33,33 @@ Sign-off figures are from `signoff run`, and the others from the flow's own repo
 checks (`make own-checks`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted parasitics,
 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the top is timed
 on the partition's views, so every top timing figure is an estimate. Run names refer to `runs/runs.csv` and
-the records beside it; the partition's figures are of run bow_slice-closing (flow 8422833), the top's of run
-pisgah_bow-closing (flow e69a6ff), both on the RTL of 90d9aec.
+the records beside it. Every figure is of the release run, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout (runs bow_slice-release and pisgah_bow-release, RTL of 90d9aec). The run started at f99056a and took
+the pending list of 3eb78b5, which changes nothing else, before its sign-off step.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks passed | bow_slice-closing |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF OPEN: 26 checks pass; open: output setup on `scan_out[13..15]`, clock slew at TT (signoff/pending) | pisgah_bow-closing |
-| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +29.7 ps; top +17.0 ps register to register, -31.4 ps on `scan_out[15]` (miss) | both closing runs |
-| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.1 ps; top +7.5 ps | both closing runs |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks passed | bow_slice-release |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed | pisgah_bow-release |
+| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +18.0 ps; top +22.1 ps register to register, +64.2 ps at the scan outputs | both release runs |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.9 ps; top +7.3 ps | both release runs |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check |
 | latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic` |
-| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.7% routed | bow_slice-closing |
-| partition cells | about 20,000 | 17,402 synthesized, 19,686 routed | bow_slice-closing |
-| top's own cells | about 15,000 | 13,429 synthesized, 18,136 routed | pisgah_bow-closing |
-| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-closing |
-| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-closing |
-| SLVT share | <= 32% of cells | 0% at both levels | both closing runs |
-| hold-buffer area | < 8% partition, < 10% top | partition 146.2 um2, 4.72%; top 197.9 um2, 7.30% | both closing runs |
-| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 116.0/11.0 ps, clk_slc 237.2/34.4 ps; top clk_core 325.3/54.7 ps, clk_ser 237.2/49.2 ps; flat clk_core 334.5 ps at partition registers, 59.5 ps through the hierarchy; flat clk_slcN 342.1 ps at partition registers, skew 185.2 ps (miss) | both closing runs, `make own-checks` |
-| clock slew at TT | <= 60 ps | partition 26.1 ps; top 76.3 ps on 17 pins (miss) | both closing runs |
-| skew schedule offset | within 15 ps of its target | deskew_read 5.1 ps at SS, 4.0 ps at FF (target 0) | pisgah_bow-closing |
-| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.365% VDD, 0.524% VSS; top 0.826% VDD, 0.618% VSS | both closing runs |
-| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | both closing runs |
-| flat timing across the hierarchy | slack >= 0 | setup +17.0 ps at SS (functional), hold +1.2 ps at FF functional, -6.2 ps at FF in shift mode on 4 endpoints (miss); clk_core skew 67.2 ps through the hierarchy | `make own-checks` on the closing databases |
-| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` on the closing databases |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.26%, 97.21% | both closing runs |
+| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.7% routed | bow_slice-release |
+| partition cells | about 20,000 | 17,402 synthesized, 19,752 routed | bow_slice-release |
+| top's own cells | about 15,000 | 13,429 synthesized, 17,665 routed | pisgah_bow-release |
+| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-release |
+| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release |
+| SLVT share | <= 32% of cells | 0% at both levels | both release runs |
+| hold-buffer area | < 8% partition, < 10% top | partition 151.4 um2, 4.88%; top 144.8 um2, 5.42% | both release runs |
+| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 114.7/10.9 ps, clk_slc 237.0/19.9 ps; top clk_core 357.4/80.6 ps (miss), clk_ser 239.1/47.7 ps, clk_slcN 295.4/41.1 ps at worst; through the hierarchy clk_core 347.4/80.6 ps, clk_slcN 341.0/51.0 ps at worst; flat clk_core 355.3 ps at partition registers, 81.2 ps of skew | both release runs, `make own-checks` |
+| clock slew at TT | <= 60 ps | partition 26.6 ps; top 33.0 ps | both release runs |
+| skew schedule offset | within 15 ps of its target | deskew_read 15.8 ps at SS (miss), 7.8 ps at FF (target 0) | pisgah_bow-release |
+| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.329% VDD, 0.326% VSS; top 0.740% VDD, 0.618% VSS | both release runs |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | both release runs |
+| flat timing across the hierarchy | slack >= 0 | setup +18.0 ps at SS, hold +7.3 ps at FF in both modes | `make own-checks` in the release run |
+| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` in the release run |
+| coverage | 90% of lines and branches | partition 100%, 100%; top 98.26%, 97.21% | both release runs |
 
 ## Layout of the repository
 
@@ -101,8 +96,8 @@ scripts on their bad inputs, and `signoff run --early` on both levels. `make mod
 `make signoff` rebuilds both levels from a clean checkout to GDS (the partition first), runs `signoff run` on
 both side by side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both) and
 the project's own checks (`make own-checks`: layout and clock figures, scan shift, four-state reset, flat
-timing). The builds take about 1.2 hours for the partition on 8 threads and 1.5 hours for the top on 4, and the
-sign-off runs about 20 minutes. `make handoff` then
+timing). In the release run the builds took 33 minutes for the partition on 8 threads and 66 minutes for the top
+on 4, and the two sign-off runs 25 minutes side by side. `make handoff` then
 gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs under `build/<level>/handoff`
 (doc/integration.rst lists them).
 
