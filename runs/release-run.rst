@@ -100,6 +100,14 @@ side)::
     SCAN SHIFT PASS (20 chains at the top); FOUR STATE PASS; FLAT TIMING PASS (setup +18.0 ps at SS, hold
     +7.3 ps at FF in both modes)
 
+``make signoff`` therefore ended with exit status 1, from the own clock check alone.
+
+``signoff run --release`` on both levels of the same build folder afterwards (each with its own output folder,
+side by side, 20 and 28 minutes)::
+
+    SIGNOFF PASS bow_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pisgah_bow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Layout pictures: ``runs/pisgah_bow-release.png`` and ``runs/bow_slice-release.png``. The hand-off folders were
 built by the same run.
 

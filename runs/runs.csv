@@ -30,5 +30,5 @@ pisgah_bow-closing-incremental-trial,e69a6ff,pisgah_bow,eco,,,,,,,ECO_REROUTE=in
 pisgah_bow-closing,e69a6ff,pisgah_bow,final,-0.0314,-0.0597,0.0075,0.0,0,2709.2,SIGNOFF OPEN (26 passed; open: scan_out[13..15] output setup -31.4 ps; clock slew TT 76.3 ps); own checks: clk_slcN skew 185.2 ps, flat shift hold -6.2 ps; runs/closing-run.rst
 bow_slice-eco-patches,719776b,bow_slice,final,0.0180,0.0,0.0089,0.0,,3100.6,sign-off FAIL in routing (7653 Min_Area markers on M2) and lvs (5 wires missing from the GDS): the ECO round changed no cell and the stage took the database written after extraction; fixed in 52a11e1; runs/release-run.rst
 pisgah_bow-release-preview,f99056a,pisgah_bow,final,0.0221,0.0,0.0073,0.0,0,2670.7,working build folder; same netlists and sign-off figures as the release run; two pending rows no longer failed; runs/release-run.rst
-bow_slice-release,3eb78b5,bow_slice,final,0.0180,0.0,0.0089,0.0,0,3100.6,make signoff from a clean checkout (built at f99056a); SIGNOFF PASS (27 passed); chains end at the south edge; runs/release-run.rst
-pisgah_bow-release,3eb78b5,pisgah_bow,final,0.0221,0.0,0.0073,0.0,0,2670.7,make signoff from a clean checkout (built at f99056a); SIGNOFF PASS (28 passed); own clock check misses clk_core skew 80.6 ps and insertion 357.4 ps and deskew_read offset 15.8 ps; runs/release-run.rst
+bow_slice-release,3eb78b5,bow_slice,final,0.0180,0.0,0.0089,0.0,0,3100.6,make signoff from a clean checkout (built at f99056a); SIGNOFF PASS (27 passed; --release 28 passed); chains end at the south edge; runs/release-run.rst
+pisgah_bow-release,3eb78b5,pisgah_bow,final,0.0221,0.0,0.0073,0.0,0,2670.7,make signoff from a clean checkout (built at f99056a); SIGNOFF PASS (28 passed; --release 29 passed); own clock check misses clk_core skew 80.6 ps and insertion 357.4 ps and deskew_read offset 15.8 ps; runs/release-run.rst

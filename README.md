@@ -12,7 +12,8 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 **Status: release 1.0 at commit 3eb78b5 (runs bow_slice-release and pisgah_bow-release), both levels SIGNOFF
 PASS in both modes; one of the project's own checks misses.** `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout gives SIGNOFF PASS for the partition `bow_slice` (27 checks passed) and for the top `pisgah_bow` (28
-checks passed), each with its figures recorded in `runs/signoff.csv`. `make own-checks` passes at the partition and
+checks passed), each with its figures recorded in `runs/signoff.csv`, and `signoff run --release` on the same
+databases gives SIGNOFF PASS for both (28 and 29 checks passed, the record check included). `make own-checks` passes at the partition and
 in every simulation (scan shift through all 20 chains, four-state reset, flat timing across the hierarchy), and
 misses at the top's clock figures. Open, with its best figure:
 
