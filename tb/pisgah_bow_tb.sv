@@ -1046,6 +1046,60 @@ module pisgah_bow_tb;
     end
   end
 
+  // CORE RESET RELEASE
+  // The FIFOs' write side keeps its flush request until it sees the read side held, and STATUS bit 5 shows that
+  // answer. Every core reset in every run must outlast the answer, so the first status word after the release
+  // has bit 5 set. The domain leaves reset on the fourth clk_core edge after the pin rises, or on the first
+  // clk_test edge in test mode, where the synchronizer is passed by.
+  int core_release_edges = -1;
+
+  function automatic void core_release_edge();
+    if (rst_core_n !== 1'b1) begin
+      core_release_edges = 0;
+    end else if (core_release_edges >= 0) begin
+      core_release_edges++;
+    end
+  endfunction
+
+  function automatic void core_release_check();
+    if (core_release_edges != (test_mode ? 1 : 4)) begin
+      return;
+    end
+    core_release_edges = -1;
+    if (st_data[5] !== 1'b1) begin
+      fail($sformatf("core reset ended before the FIFOs' read side answered its flush: first status word 0x%08x",
+                     st_data));
+    end
+    if (st_data[4] !== 1'b0 || st_aligned !== 1'b0 || st_error !== 1'b0) begin
+      fail($sformatf("first cycle after the core reset: status word 0x%08x, st_aligned %b, st_error %b", st_data,
+                     st_aligned, st_error));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!test_mode) begin
+      core_release_edge();
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (!test_mode) begin
+      core_release_check();
+    end
+  end
+
+  always @(posedge clk_test) begin
+    if (test_mode) begin
+      core_release_edge();
+    end
+  end
+
+  always @(negedge clk_test) begin
+    if (test_mode) begin
+      core_release_check();
+    end
+  end
+
   // LANE MONITOR
   longint ser_cycles = 0;
   bit ser_reset_seen = 1'b0;
