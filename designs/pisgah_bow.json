@@ -92,7 +92,8 @@
       "+test=core_reset +offset=5 +seed=5 +verilator+rand+reset+2",
       "+test=deskew",
       "+test=test_mode",
-      "+test=realign_phase"
+      "+test=realign_phase",
+      "+test=core_reset_phase"
     ]
   },
   "spec": "doc/specification.rst",

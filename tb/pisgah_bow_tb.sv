@@ -1501,6 +1501,7 @@ module pisgah_bow_tb;
   localparam int A_WAIT_PINS = 27;
   localparam int A_LONGEST = 28;
   localparam int A_SER_STOP = 29;
+  localparam int A_CORE_SWEEP = 30;
 
   // pins as A_PINS and A_WAIT_PINS take them, {st_error, st_aligned, st_lock}
   localparam int PIN_ALIGNED = 'h10;
@@ -1518,6 +1519,7 @@ module pisgah_bow_tb;
   real action_x [MAX_ACTIONS];
   string action_text [MAX_ACTIONS];
   real watchdog_ns = 0.0;
+  real watchdog_extra_ns = 0.0;            // simulated time in which no stimulus word is sent
 
   function automatic void act_at(int f, int w, int delay, int kind, int a = 0, int b = 0, real x = 0.0,
                                  string text = "");
@@ -1647,6 +1649,122 @@ module pisgah_bow_tb;
       previous = scrambler_pairs[i][63:0];
     end
   endfunction
+
+  // CORE RESET SWEEP
+  // clk_ser runs exactly 16 cycles to 15 of clk_core, so a clk_core edge m cycles on meets clk_ser at phase
+  // m mod 15 of 15, and a 10 ns reset is twelve clk_ser cycles. Alone trial t starts 28 t core cycles and
+  // t mod 8 eighths of a cycle after the first: 28 is prime to 15, so the 120 trials take every pair of clk_core
+  // phase (in eighths) and clk_ser phase (in fifteenths) once. The serial and paired trials keep stepping both
+  // phases on a longer slot.
+  localparam int SWEEP_ALONE = 120;
+  localparam int SWEEP_SERIAL = 16;
+  localparam int SWEEP_PAIRS = 8;
+  localparam int ALONE_SLOT_CYCLES = 28;   // a handshake settles in about 20 cycles
+  localparam int LONG_SLOT_CYCLES = 76;
+  localparam real SWEEP_CORE_NS = 10.0;    // the specified minimum
+  localparam real SWEEP_SER_NS = 10.0;
+
+  // serial reset start against the core reset's, and the second core reset's start after the first one's end
+  real serial_offset [SWEEP_SERIAL] = '{-13.0, -12.0, -11.0, -10.5, -10.0, -7.5, -5.0, -2.5, 0.0, 2.5, 5.0, 10.0,
+                                         11.5, 13.0, 15.0, 20.0};
+  real second_gap [SWEEP_PAIRS] = '{0.5, 2.0, 3.0, 4.5, 6.0, 8.0, 11.0, 15.0};
+
+  int sweep_resets = 0;
+
+  // times are kept to the picosecond
+  task automatic wait_until(real at, string what);
+    if (at < $realtime - 0.001) begin
+      fail($sformatf("core reset sweep: %s starts before the one ahead of it has ended", what));
+    end else if (at > $realtime) begin
+      #(at - $realtime);
+    end
+  endtask
+
+  // A trial needs the FIFOs resumed from the one before, or its release check would pass on the earlier answer.
+  task automatic await_rest(real at);
+    wait_until(at, "a trial");
+    if (st_data[5] !== 1'b0) begin
+      fail($sformatf("core reset sweep: status word 0x%08x shows the serial side still held from the trial before",
+                     st_data));
+    end
+  endtask
+
+  // the far ends are reset with the core and send segment g from its release
+  task automatic pulse_core(real at, int g);
+    wait_until(at, "a core reset");
+    rst_core_n = 1'b0;
+    for (int s = 0; s < slice_count; s++) begin
+      far_on[s] = 1'b0;
+    end
+    #(SWEEP_CORE_NS);
+    rst_core_n = 1'b1;
+    far_ends_start(g);
+    sweep_resets++;
+  endtask
+
+  task automatic pulse_serial(real at);
+    wait_until(at, "a serial reset");
+    rst_ser_n = 1'b0;
+    #(SWEEP_SER_NS);
+    rst_ser_n = 1'b1;
+  endtask
+
+  function automatic real sweep_start(real first, int cycles, int t);
+    return first + (real'(cycles) + real'(t % 8) / 8.0) * core_period;
+  endfunction
+
+  task automatic core_sweep(int g, real period);
+    real first;
+    real start;
+    int later;
+    ser_period = period;
+    sweep_resets = 0;
+    core_reset_blocks = 0;
+    core_reset_watch = 1'b1;
+    @(posedge clk_core);
+
+    // clear of every clock edge, so that each release is seen on a known edge
+    first = $realtime + 0.03;
+    for (int t = 0; t < SWEEP_ALONE; t++) begin
+      start = sweep_start(first, ALONE_SLOT_CYCLES * t, t);
+      if (t > 0) begin
+        await_rest(start);
+      end
+      pulse_core(start, g);
+    end
+
+    later = ALONE_SLOT_CYCLES * SWEEP_ALONE + LONG_SLOT_CYCLES;
+    for (int n = 0; n < SWEEP_SERIAL; n++) begin
+      start = sweep_start(first, later + LONG_SLOT_CYCLES * n, n);
+      await_rest(start + ((serial_offset[n] < 0.0) ? serial_offset[n] : 0.0));
+      fork
+        pulse_core(start, g);
+        pulse_serial(start + serial_offset[n]);
+      join
+    end
+
+    later = later + LONG_SLOT_CYCLES * SWEEP_SERIAL;
+    for (int n = 0; n < SWEEP_PAIRS; n++) begin
+      start = sweep_start(first, later + LONG_SLOT_CYCLES * n, n);
+      await_rest(start);
+      pulse_core(start, g);
+      pulse_core(start + SWEEP_CORE_NS + second_gap[n], g);
+    end
+    #(200.0);
+    ser_period = 0.8333333;
+
+    // only the words in flight at the first reset, in mid-traffic, may still leave
+    core_reset_watch = 1'b0;
+    note($sformatf("%0d core resets with clk_ser at %0.3f ns, %0d data blocks on lane 0 after the first",
+                   sweep_resets, period, core_reset_blocks));
+    if (core_reset_blocks > RESET_BLOCKS) begin
+      fail($sformatf("%0d data blocks on lane 0 after the first core reset of the sweep, more than the %0d in flight",
+                     core_reset_blocks, RESET_BLOCKS));
+    end
+    watch_status_mask = 32'hFFFF_FC00;
+    watch_status_value = 32'h0;
+    lanes_restart(segment_forwarded[g]);
+  endtask
 
   // RUNNER
   longint mark_cycle = 0;
@@ -1864,6 +1982,7 @@ module pisgah_bow_tb;
         ser_stopped = (a != 0);
         note(a != 0 ? "clk_ser stops" : "clk_ser runs again");
       end
+      A_CORE_SWEEP: core_sweep(a, x);
       default: fail("unknown action");
     endcase
   endtask
@@ -2471,6 +2590,47 @@ module pisgah_bow_tb;
     act_after_frame(f_second + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
+  // the core reset sweep, the first trial in mid-traffic and the rest while the link trains again
+  function automatic void plan_core_reset_phase();
+    int f_hit, f_first;
+    real period;
+
+    period = 0.8333333;
+    if ($value$plusargs("ser_ns=%f", period)) begin
+    end
+    set_lags(5, 0, 12, 3);
+    set_slice_clock(0, 100.0, 0.31);
+    set_slice_clock(1, -250.0, 0.12);
+    set_slice_clock(2, 300.0, 0.57);
+    set_slice_clock(3, -100.0, 0.74);
+    random_wire_lags();
+    void'(plan_bring_up());
+    f_hit = add_data(2);
+
+    add_segment();
+    void'(add_data(BRING_UP_FRAMES));
+    f_first = add_config();
+    // bring-up may count lock losses and a deskew error, but no configuration or lane error
+    void'(cfg_read(f_first, ERROR_FLAGS, 32'h0));
+    read_mask[read_count - 1] = 32'h0E;
+    void'(cfg_check(f_first, DESKEW_ERRORS, R_AT_MOST, 32'h1));
+    void'(cfg_read(f_first, LANE_DROPPED, 32'h0));
+    void'(cfg_read(f_first, CONFIG_DROPPED, 32'h0));
+    void'(cfg_read(f_first, TOP_STATUS, STATUS_RUNNING));
+    cfg_reads_done(f_first);
+    void'(add_data(2));
+
+    act_at(f_hit, 10, 0, A_RUNNING, 0);
+    act(0, A_CLEAN, 0);
+    act(0, A_HUNT, 0, 0);
+    act(0, A_CORE_SWEEP, 1, 0, period);
+    act(0, A_LINK_UP, 9000);
+    act_at(f_first, 0, 0, A_WATCH_STATUS, 0, 0);
+    act_after_frame(f_first + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
+    watchdog_extra_ns = real'(ALONE_SLOT_CYCLES * SWEEP_ALONE + LONG_SLOT_CYCLES * (1 + SWEEP_SERIAL + SWEEP_PAIRS))
+                        * core_period + 400.0;
+  endfunction
+
   // skew of 24 words, a rate-match hold under a slow clk_ser, a lead above 24 words, a realignment, and the
   // occupancy limit reached alone with clk_ser stopped
   function automatic void plan_deskew();
@@ -2741,6 +2901,7 @@ module pisgah_bow_tb;
       "ser_reset": plan_ser_reset();
       "slice_reset": plan_slice_reset();
       "core_reset": plan_core_reset();
+      "core_reset_phase": plan_core_reset_phase();
       "deskew": plan_deskew();
       "test_mode": plan_test_mode();
       "realign_phase": plan_realign_phase();
@@ -2757,6 +2918,7 @@ module pisgah_bow_tb;
         watchdog_ns = 2000.0 + real'(stream_length[s]) * (test_mode ? test_period : slice_period[s]);
       end
     end
+    watchdog_ns = watchdog_ns + watchdog_extra_ns;
     planned = 1'b1;
   end
 
