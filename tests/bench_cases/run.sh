@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Each tests/cases/{top,slice}_*.sed breaks one RTL file, and the bench run that it names must then fail.
+# Each tests/cases/{top,slice}_*.sed breaks one RTL or bench file, and the bench run that it names must then fail.
 # Line 1 names the file, line 2 the run's plusargs, both after '# '. The benches are built without RTL
 # assertions, so that a case is caught by the bench's own checks.
 set -uo pipefail
