@@ -1125,6 +1125,8 @@ module pisgah_bow_tb;
   int resume_mark [8];
   int resume_start [8];
   int resume_gap [8];
+  int lane_gaps [8];                       // further gaps that a hunting lane may take, each at a frame marker
+  bit lane_seen [MAX_FWD];                 // expected words that lane 0 has carried
   int watch_index = -1;
   real watch_time = 0.0;
 
@@ -1170,6 +1172,15 @@ module pisgah_bow_tb;
     return -1;
   endfunction
 
+  function automatic void mark_seen(int k, int first, int last);
+    if (k != 0) begin
+      return;
+    end
+    for (int i = first; i <= last; i++) begin
+      lane_seen[i] = 1'b1;
+    end
+  endfunction
+
   // Pending blocks resume the expected stream after a gap. Leading blocks that still carry on the old stream,
   // such as the marker of a frame whose other words were dropped, are taken before the gap.
   function automatic void lane_resolve(int k);
@@ -1184,6 +1195,7 @@ module pisgah_bow_tb;
     if (found < 0 && hunt_continue[k]) begin
       while (first < count - 1 && found < 0
              && ((expected_block(lane_pointer[k], k) ^ pending_data[k][first]) & pending_mask[k][first]) == 64'h0) begin
+        mark_seen(k, lane_pointer[k], lane_pointer[k]);
         first++;
         lane_pointer[k]++;
         found = pending_match(k, first, count, lane_pointer[k]);
@@ -1199,6 +1211,7 @@ module pisgah_bow_tb;
       return;
     end
     start = found - (count - first) + 1;
+    mark_seen(k, start, found);
     if (start == lane_pointer[k] && (hunt_continue[k] || hunt_final[k])) begin
       lane_pointer[k] = found + 1;
       if (hunt_final[k]) begin
@@ -1218,7 +1231,11 @@ module pisgah_bow_tb;
     resume_start[k] = start;
     resume_gap[k] = start - lane_pointer[k];
     lane_pointer[k] = found + 1;
-    lane_state[k] = SYNC;
+    if (lane_gaps[k] > 0) begin
+      lane_gaps[k]--;
+    end else begin
+      lane_state[k] = SYNC;
+    end
   endfunction
 
   function automatic void lane_data(int k, logic [63:0] line);
@@ -1244,6 +1261,9 @@ module pisgah_bow_tb;
       end
       if (k == 0 && lane_pointer[k] == watch_index) begin
         watch_time = $realtime;
+      end
+      if (lane_state[k] == SYNC) begin
+        mark_seen(k, lane_pointer[k], lane_pointer[k]);
       end
       lane_pointer[k]++;
       return;
@@ -1502,6 +1522,11 @@ module pisgah_bow_tb;
   localparam int A_LONGEST = 28;
   localparam int A_SER_STOP = 29;
   localparam int A_CORE_SWEEP = 30;
+  localparam int A_SER_BURST = 31;
+  localparam int A_WAIT_STATUS = 32;
+  localparam int A_LANE_GAPS = 33;
+  localparam int A_LANES_REACH = 34;
+  localparam int A_FRAME_SEEN = 35;
 
   // pins as A_PINS and A_WAIT_PINS take them, {st_error, st_aligned, st_lock}
   localparam int PIN_ALIGNED = 'h10;
@@ -1785,6 +1810,10 @@ module pisgah_bow_tb;
     real start_time;
     longint start_blocks;
     real gbps;
+    int blocks;
+    int target;
+    int seen;
+    bit prefix;
     a = action_a[i];
     b = action_b[i];
     x = action_x[i];
@@ -1983,6 +2012,80 @@ module pisgah_bow_tb;
         note(a != 0 ? "clk_ser stops" : "clk_ser runs again");
       end
       A_CORE_SWEEP: core_sweep(a, x);
+      A_SER_BURST: begin
+        // clk_ser runs until lane 0 has loaded the given number of data blocks, then stops again
+        blocks = 0;
+        waited = 0;
+        ser_stopped = 1'b0;
+        while (blocks < a && waited < 200) begin
+          @(posedge clk_ser);
+          #(0.05);
+          waited++;
+          if (ln_hdr[0] == 2'b01) begin
+            blocks++;
+          end
+        end
+        ser_stopped = 1'b1;
+        note($sformatf("clk_ser runs for %0d cycles and sends %0d data blocks", waited, blocks));
+        if (blocks != a) begin
+          fail($sformatf("clk_ser sent %0d data blocks in %0d cycles, not %0d", blocks, waited, a));
+        end
+      end
+      A_WAIT_STATUS: begin
+        waited = 0;
+        while (waited < a && st_data !== 32'(b)) begin
+          core_tick();
+          waited++;
+        end
+        if (st_data !== 32'(b)) begin
+          fail($sformatf("%s: st_data 0x%08x after %0d core cycles, expected 0x%0x", action_text[i], st_data, a, b));
+        end else begin
+          note($sformatf("st_data shows 0x%0x %0d core cycles after the wait for %s began", b, waited,
+                         action_text[i]));
+        end
+      end
+      A_LANE_GAPS: begin
+        for (int k = 0; k < lane_count; k++) begin
+          lane_gaps[k] = a;
+        end
+      end
+      A_LANES_REACH: begin
+        // every lane carries the middle of frame a within b core cycles, and the lanes agree on their gaps
+        target = frame_forwarded[a] + frame_words / 2;
+        waited = 0;
+        while (waited < b && lane_pointer[0] <= target) begin
+          core_tick();
+          waited++;
+        end
+        if (lane_pointer[0] <= target) begin
+          fail($sformatf("lane 0 reached word %0d, not frame %0d at word %0d, within %0d core cycles after %s",
+                         lane_pointer[0], a, target, b, action_text[i]));
+        end else begin
+          note($sformatf("lanes reach frame %0d %0d core cycles after %s", a, waited, action_text[i]));
+        end
+        repeat (16) core_tick();
+        lanes_settle(action_text[i], 1'b1);
+        for (int k = 0; k < lane_count; k++) begin
+          lane_gaps[k] = 0;
+        end
+      end
+      A_FRAME_SEEN: begin
+        // lane 0 carried words 0 to b - 1 of frame a and no other word of it
+        target = frame_forwarded[a];
+        seen = 0;
+        prefix = 1'b1;
+        for (int w = 0; w < frame_words; w++) begin
+          seen += lane_seen[target + w] ? 1 : 0;
+          if (lane_seen[target + w] != (w < b)) begin
+            prefix = 1'b0;
+          end
+        end
+        note($sformatf("lane 0 carried %0d words of frame %0d, %s", seen, a, action_text[i]));
+        if (!prefix) begin
+          fail($sformatf("lane 0 carried %0d words of frame %0d, expected its first %0d words, %s", seen, a, b,
+                         action_text[i]));
+        end
+      end
       default: fail("unknown action");
     endcase
   endtask
@@ -2631,12 +2734,19 @@ module pisgah_bow_tb;
                         * core_period + 400.0;
   endfunction
 
+  // OCCUPANCY TRIALS
+  // With clk_ser stopped the full FIFOs hold the deskew read, and after a realignment the read takes one word of
+  // the new frame for each data block that clk_ser is then let to send. The frame's last word leaves the rest of
+  // its 64 words unread, and the lanes show afterwards how many words the read took.
+  localparam int TRIAL_LEAD = 12;          // words by which slice 0 leads the other slices
+  localparam int TRIAL_GAP = 96;           // skip words after each trial frame
+
   // skew of 24 words, a rate-match hold under a slow clk_ser, a lead above 24 words, a realignment, and the
-  // occupancy limit reached alone with clk_ser stopped
+  // occupancy limit alone at 49 and 48 unread words with clk_ser stopped
   function automatic void plan_deskew();
     int f;
     int r;
-    int f_equal, f_slow, f_lag, f_fix, f_realign, f_check, f_lead, f_stop;
+    int f_equal, f_slow, f_lag, f_fix, f_realign, f_check, f_select, f_lead, f_drain, f_above, f_limit, f_next;
     int skew;
 
     skew = 24;
@@ -2701,25 +2811,36 @@ module pisgah_bow_tb;
 
     // clk_ser at 1 GHz for 950 ns, so that more words wait than the 128-word FIFOs hold
     f_slow = add_data(20);
-    f = add_config();
-    read_reference[cfg_check(f, DESKEW_ERRORS, R_SAME, 32'h0)] = r;
-    void'(cfg_read(f, LANE_DROPPED, 32'h0));
-    void'(cfg_read(f, ERROR_FLAGS, 32'h0));
-    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
-    cfg_reads_done(f);
-    cfg_write(f, TOP_CONTROL, 32'h2);
+    f_select = add_config();
+    read_reference[cfg_check(f_select, DESKEW_ERRORS, R_SAME, 32'h0)] = r;
+    void'(cfg_read(f_select, LANE_DROPPED, 32'h0));
+    void'(cfg_read(f_select, ERROR_FLAGS, 32'h0));
+    void'(cfg_read(f_select, TOP_STATUS, STATUS_RUNNING));
+    cfg_reads_done(f_select);
+    cfg_write(f_select, TOP_CONTROL, 32'h2);
+    cfg_write(f_select, STATUS_SELECT, DESKEW_ERRORS);
     void'(add_data(1));
 
-    // Slices 1 to 3 fall 24 words behind slice 0, and clk_ser stops until the occupancy error, so that slice 0
-    // reaches 49 unread words with no lead above 28 words. One deskew error must be counted.
+    // Slices 1 to 3 fall 12 words behind slice 0. The lanes drain in a gap and clk_ser stops there, so the read
+    // fills the FIFOs within two frames and holds, and slice 0 runs past 48 unread words in the third frame.
+    // Every later trial frame starts after a realignment and is followed by a gap in which its count is seen.
     f_lead = add_data(1);
     for (int s = 1; s < slice_count; s++) begin
-      extra_skips[f_lead][s] = 24;
+      extra_skips[f_lead][s] = TRIAL_LEAD;
     end
     void'(add_data(2));
-    f_stop = add_data(4);
+    f_drain = add_data(3);
+    f_above = add_data(1);
+    f_limit = add_data(1);
+    f_next = add_data(3);
+    for (int s = 0; s < slice_count; s++) begin
+      extra_skips[f_drain][s] = TRIAL_GAP;
+      extra_skips[f_above][s] = TRIAL_GAP;
+      extra_skips[f_limit][s] = TRIAL_GAP;
+      extra_skips[f_next][s] = TRIAL_GAP;
+    end
     f = add_config();
-    void'(cfg_read(f, DESKEW_ERRORS, 32'd1));
+    void'(cfg_read(f, DESKEW_ERRORS, 32'd3));
     void'(cfg_read(f, ERROR_FLAGS, 32'h1));
     void'(cfg_read(f, LANE_DROPPED, 32'h0));
     void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
@@ -2744,16 +2865,42 @@ module pisgah_bow_tb;
     // slow serial clock
     act_at(f_slow, 0, 0, A_SLOW_SER, 136, 950, 1.0);
 
-    // occupancy limit alone
-    act_at(f_stop, 10, 0, A_RUNNING, 0);
+    // first occupancy error, with DESKEW_ERRORS on st_data
+    act_after_frame(f_select, A_WATCH_STATUS, -1, 0);
+    act_at(f_drain - 1, 63, 40, A_RUNNING, 0);
     act(0, A_CLEAN, 0);
     act(0, A_HUNT, 1, 0);
+    act(0, A_LANE_GAPS, 2);
     act(0, A_SER_STOP, 1);
-    act(0, A_WAIT_PINS, 400, PIN_ERROR | PIN_ERROR << 8, 0.0, "occupancy error with clk_ser stopped");
+    act(0, A_WATCH_STATUS, 0, 0);
+    act(0, A_WAIT_STATUS, 400, 1, 0.0, "the first occupancy error");
+
+    // 49 unread words at the end of f_above must count at once and realign
+    act(0, A_SER_BURST, 15);
+    act_at(f_above, 63, 40, A_STATUS, -1, 2, 0.0, "DESKEW_ERRORS with 49 unread words");
+    act(0, A_PINS, PIN_ALIGNED | 'hF, 'hF, 0.0, "realignment after 49 unread words");
+
+    // 48 unread words after f_limit must hold through its gap without a count or a realignment, and the next
+    // marker makes 49
+    act(0, A_SER_BURST, 16);
+    act(0, A_WATCH_STATUS, -1, 2);
+    act_at(f_limit, 63, 0, A_RUNNING, 1);
+    act(70, A_RUNNING, 0);
+    act(0, A_WATCH_STATUS, 0, 0);
+    act(0, A_WAIT_STATUS, 60, 3, 0.0, "the marker after 48 unread words");
     act(0, A_SER_STOP, 0);
-    act(0, A_RESUMED, 3000, 0, 0.0, "the occupancy error");
+    act(0, A_WATCH_STATUS, -1, 3);
+
+    // The lanes carry what the read took before each realignment, and resume at f_next + 1. Slices 1 to 3 start
+    // on the marker of f_next, which slice 0 has already passed, so that start times out once without a count.
+    act(0, A_LANES_REACH, f_next + 1, 3000, 0.0, "the occupancy trials");
     act(0, A_RUNNING, 1);
-    act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
+    act(0, A_FRAME_SEEN, f_above, 15, 0.0, "which left 49 unread");
+    act(0, A_FRAME_SEEN, f_limit, 16, 0.0, "which left 48 unread");
+    act(0, A_FRAME_SEEN, f_next, 0, 0.0, "dropped by the realignment");
+    act_at(f, 0, 0, A_WATCH_STATUS, 0, 0);
+    act_after_frame(f + 2, A_FRAME_SEEN, f_next + 1, 64, 0.0, "after the occupancy trials");
+    act(0, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
 
   // CONTROL.realign in every payload word of a configuration frame, first with every slice's words reaching the
@@ -2888,6 +3035,7 @@ module pisgah_bow_tb;
       resume_mark[k] = 0;
       resume_start[k] = -1;
       resume_gap[k] = 0;
+      lane_gaps[k] = 0;
     end
     for (int f = 0; f < MAX_FRAMES; f++) begin
       frame_reads[f] = 0;
