@@ -129,8 +129,8 @@ partition's ``clk_core`` pin is driven by a BUFx8 of its own beside it, and the 
 trimmed on the routed extraction into a 46 ps window (specification, "Clock trim on the routed top"). The
 figures through the hierarchy add the partition's own insertion to the arrival at its pin. One timing graph of
 the top with the four partition netlists (``make flat-timing``) reads ``clk_core`` at 353.2 ps at the latest
-partition register and 54.7 ps of skew at SS, and ``clk_slcN`` at 315.0 to 315.5 ps. Figures are from the partition
-of the release run (bow_slice-release) and the top of run pisgah_bow-trim-closing (``make own-checks``).
+partition register and 54.7 ps of skew at SS, and ``clk_slcN`` at 315.0 to 315.5 ps. Figures are from release 1.1
+(runs bow_slice-release-1.1 and pisgah_bow-release-1.1, ``make own-checks``).
 
 Port budgets
 ------------
@@ -222,7 +222,7 @@ mode is not part of the sign-off.
 Each chain stays in one clock tree, so shift crosses no tree and needs no lockup latch. The kit's scan
 flip-flops have an inverting output, so a chain's output is its input after its length in ``clk_test`` cycles,
 inverted when the chain holds an odd number of inversions. The lengths are from the scan shift simulation on
-the release run's final netlists (``make sims``), which shifted every chain without error. It counts 19,572 scan flip-flops,
+the final netlists of release 1.1 (``make sims``), which shifted every chain without error. It counts 19,572 scan flip-flops,
 all in chains, and 86 sequential cells outside them (30 reset synchronizer flip-flops and 56 clock gates).
 
 .. list-table::
@@ -343,7 +343,7 @@ register files are joined from M5 straps at 1.08 um over their M4 rails. The sta
 rail is shared as 1% inside a partition and 2% in the top's grid, because the drops of the two levels add. Both
 figures are taken with ideal supplies on the M7 pins, so the chip grid's own drop to the block's straps is
 outside them and must be kept by the chip. The register files count 2 mW for each deskew macro and 3 mW for
-each FIFO macro.
+each FIFO macro. The figures are from the sign-off of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -379,14 +379,13 @@ Skew schedule
 -------------
 
 Offsets are held within 15 ps of their targets. The targets come from the routed top with propagated clocks
-and its extraction (``make measure-skew-candidates`` on the release run's database): the worst setup slack at SS and
-hold slack at FF on the paths that each candidate group captures and launches. Every setup figure is positive,
-and every hold figure is small, so an offset would spend hold margin that no setup path needs; every target is
-0 ps and no setup slack is gained or hold margin spent by design. The one group in the schedule file is
-measured by the project's clock script (``make measure``), which fails on an offset more than 15 ps from its
-target; its achieved offsets below are of run pisgah_bow-trim-closing, after the clock trim. On that run's
-database the same candidates read +93.6 to +587.6 ps of setup at SS and +1.4 to +151.0 ps of hold at FF
-(``runs/excerpts/trim-closing-clocks.txt``), so the targets stand.
+and its extraction (``make measure-skew-candidates`` on the database of release 1.1, run pisgah_bow-release-1.1):
+the worst setup slack at SS and hold slack at FF on the paths that each candidate group captures and launches.
+Every setup figure is positive, and every hold figure is small, so an offset would spend hold margin that no
+setup path needs. Every target is therefore 0 ps, and no setup slack is gained or hold margin spent by design.
+The one group in the schedule file is measured by the project's clock script (``make measure``), which fails on
+an offset more than 15 ps from its target. All figures below are of release 1.1
+(``runs/excerpts/release-1.1-clocks.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -401,29 +400,29 @@ database the same candidates read +93.6 to +587.6 ps of setup at SS and +1.4 to 
    * - ``deskew_read``
      - ``u_deskew*.u_ram_*.u_macro/rclk``, 8 pins
      - read pointer into ``raddr_in`` and ``ren_in``, read data into the lane encoders
-     - +182.5 / +230.8 ps
-     - +19.6 / +160.4 ps
+     - +136.9 / +228.9 ps
+     - +25.7 / +151.0 ps
      - 0 ps
      - -0.9 ps (pins -11.8 to 4.2), -0.6 ps (pins -7.6 to 4.8)
    * - read-pointer copies
      - ``u_deskew_ctrl.u_pointerN`` registers
      - write counts into ``ready``, the pointer loop
-     - +73.5 / +172.2 ps
-     - +14.3 / +14.3 ps
+     - +93.6 / +136.9 ps
+     - +15.7 / +15.7 ps
      - 0 ps (not in the schedule file)
      - balanced with the domain
    * - encoder capture
      - ``u_laneN.word`` registers
      - read data into the lane encoders
-     - +506.6 / +589.9 ps
-     - +10.3 / +8.6 ps
+     - +548.1 / +587.6 ps
+     - +6.0 / +1.4 ps
      - 0 ps (not in the schedule file)
      - balanced with the domain
    * - FIFO write
      - ``u_fifoN.u_ram.u_macro/wclk``
      - scrambled blocks into the FIFO macros
-     - +307.1 ps into
-     - +7.3 ps into
+     - +281.6 ps into
+     - +10.4 ps into
      - 0 ps (not in the schedule file)
      - balanced with the domain
 
@@ -434,7 +433,7 @@ Hold buffers
 ------------
 
 Measured by the project's own script (``make measure``, ``scripts/layout_figures.py hold_buffers``) on the
-release run's partition (bow_slice-release) and the top of run pisgah_bow-trim-closing. A hold buffer is a cell that hold repair inserted after the tree, at global route or in the
+databases of release 1.1 (runs bow_slice-release-1.1 and pisgah_bow-release-1.1). A hold buffer is a cell that hold repair inserted after the tree, at global route or in the
 ECO (``hold<N>``, ``eco_hold<N>``), and at the top also the delay cells put on the register files' own input
 branches (``load_hold_<N>``); port buffers, placement repair buffers and clock cells are not counted, and each
 level counts its own standard cells only.
@@ -464,9 +463,8 @@ Hand-off files
 ``make handoff`` gathers both levels, the partition first, and ``make handoff LEVEL=...`` one level. Each level's
 folder is ``build/<level>/handoff/``, and it holds the files below with a ``SHA256SUMS`` list. The top's folder
 describes the block. The partition's folder is needed only for flat analysis, because the top's GDS already
-contains the partition's. Nothing in these folders is committed. The partition's folder comes from the release
-run's clean checkout, and the top's from run pisgah_bow-trim-closing, which built the top from its tree stage on
-in a working build.
+contains the partition's. Nothing in these folders is committed. Both folders come from the clean checkout of
+release 1.1 (``make signoff`` builds them with each level's flow).
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +476,7 @@ in a working build.
    * - ``<level>.gds``
      - layout, the kit's cells merged in (the top with the partition's GDS)
      - ``make final``, the platform's DEF to GDS script
-     - bow_slice-release (3eb78b5) and pisgah_bow-trim-closing (9949b60)
+     - bow_slice-release-1.1 and pisgah_bow-release-1.1 (ec637f2)
    * - ``<level>.lef``
      - abstract with pins, obstructions on every used layer, and supply straps
      - ``make views``, ``write_abstract_lef`` in the SS session
@@ -508,8 +506,7 @@ it serves SS, TT and FF alike. The slow and fast corners differ in their cells o
 Open misses
 -----------
 
-Both levels give SIGNOFF PASS, and every one of the project's own checks passes, on the partition of the release
-run and the top of run pisgah_bow-trim-closing; ``signoff/pending`` is empty. The release run's one open item,
-the top's ``clk_core`` skew of 80.6 ps, closed with the clock trim and the partition pins' buffers
-(``runs/clock-trim-run.rst``). Not run at 9949b60: ``make signoff`` from a clean checkout, and
-``signoff run --release`` on its databases. The thinnest margin is the top's hold, +1.4 ps at FF in both modes.
+None. Release 1.1 gives SIGNOFF PASS at both levels in both modes from a clean checkout, ``signoff run
+--release`` passes at both levels, and every one of the project's own checks passes; ``signoff/pending`` is
+empty. The thinnest margin is the top's hold, +1.4 ps at FF in both modes, and +1.0 ps in the flat timing of the
+top with the four partition netlists. The weaknesses that we know of are listed in the verification notes.

@@ -350,7 +350,7 @@ Clock trim on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree stage builds, balances and schedules the tree on placement estimates, which the routed and extracted
-top missed by up to 50 ps: in the release run the two ``u_deskew3`` ``rclk`` pins, whose leaves the schedule had
+top missed by up to 50 ps: in release 1.0 the two ``u_deskew3`` ``rclk`` pins, whose leaves the schedule had
 fed from one level higher and then delayed by a BUFx2 each, arrived at 353.5 and 357.4 ps, and the level-3
 nets of the lane and FIFO column spread the registers over about 61 ps. Each ECO round therefore ends with a
 third session (``flow/scripts/eco_clock.tcl``), after the functional and shift repairs and on the round's own
@@ -381,19 +381,19 @@ Skew schedule
 
 The schedule's targets come from the routed top with propagated clocks and its extraction: for each group that
 a schedule could move, the worst setup slack at SS and hold slack at FF on the paths that it captures and on
-those that it launches (``make measure-skew-candidates``). On the release top (run pisgah_bow-release) the
-deskew macros' ``rclk`` has +182.5 ps of setup into it and +230.8 ps out of it, the read-pointer copies +73.5 and
-+172.2 ps, the encoder capture registers +506.6 and +589.9 ps, and the FIFO macros' ``wclk`` +307.1 ps into it.
-Hold on the same groups is +7.3 to +19.6 ps at FF on the capture side, which an offset would spend, so every
-target is 0 ps. The deskew macros' ``rclk`` pins stay listed as a group (``flow/pisgah_bow.skew.csv``), so that
+those that it launches (``make measure-skew-candidates``). On the top of release 1.1 (run pisgah_bow-release-1.1)
+the deskew macros' ``rclk`` has +136.9 ps of setup into it and +228.9 ps out of it, the read-pointer copies
++93.6 and +136.9 ps, the encoder capture registers +548.1 and +587.6 ps, and the FIFO macros' ``wclk``
++281.6 ps into it. Hold on the same groups is +1.4 to +25.7 ps at FF, apart from +151.0 ps out of the deskew macros, and an
+offset would spend it, so every target is 0 ps. The deskew macros' ``rclk`` pins stay listed as a group (``flow/pisgah_bow.skew.csv``), so that
 their offset from the domain is measured and held to its target (15.8 ps at SS, which missed, and 7.8 ps at FF
-in the release run; -0.9 ps and -0.6 ps in run pisgah_bow-trim-closing, after the clock trim). The tree stage
+in release 1.0; -0.9 ps and -0.6 ps in release 1.1, after the clock trim). The tree stage
 moves a late pin earlier by a stronger leaf buffer of its own (BUFx8 to BUFx12f) and then by feeding that buffer
 from one level higher in the tree, and an early pin later by buffers on its leaf net, until each pin lies within
 7.5 ps of its target at SS. The other groups are left out of the file, because a group of registers would be
-moved by a buffer on each clock pin. The moves are judged on placement estimates, and in the release run they
-left the two ``u_deskew3`` pins 50 ps late after routing (``runs/release-run.rst``); the clock trim on the routed
-top corrects them.
+moved by a buffer on each clock pin. The moves are judged on placement estimates, and in release 1.0 they left
+the two ``u_deskew3`` pins 50 ps late after routing (``runs/release-run.rst``). The clock trim on the routed top
+corrects them.
 
 .. list-table::
    :header-rows: 1
@@ -406,26 +406,26 @@ top corrects them.
      - achieved at SS, FF
    * - ``deskew_read``
      - ``u_deskew*.u_ram_*.u_macro/rclk`` against the ``clk_core`` registers
-     - +136.5 / +224.3 ps
-     - +22.7 / +159.4 ps
+     - +136.9 / +228.9 ps
+     - +25.7 / +151.0 ps
      - 0 ps
-     - -0.9 ps, -0.6 ps (pisgah_bow-trim-closing)
+     - -0.9 ps, -0.6 ps (pisgah_bow-release-1.1)
    * - read-pointer copies
      - ``u_deskew_ctrl.u_pointerN`` registers
-     - +72.3 / +104.5 ps
-     - +12.7 / +12.7 ps
+     - +93.6 / +136.9 ps
+     - +15.7 / +15.7 ps
      - 0 ps, not scheduled
      - balanced with the domain
    * - encoder capture
      - ``u_laneN.word`` registers
-     - +549.7 / +589.6 ps
-     - +8.6 / +11.1 ps
+     - +548.1 / +587.6 ps
+     - +6.0 / +1.4 ps
      - 0 ps, not scheduled
      - balanced with the domain
    * - FIFO write
      - ``u_fifoN.u_ram.u_macro/wclk``
-     - +233.6 ps into
-     - +8.1 ps into
+     - +281.6 ps into
+     - +10.4 ps into
      - 0 ps, not scheduled
      - balanced with the domain
 

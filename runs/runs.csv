@@ -34,3 +34,5 @@ bow_slice-release,3eb78b5,bow_slice,final,0.0180,0.0,0.0089,0.0,0,3100.6,make si
 pisgah_bow-release,3eb78b5,pisgah_bow,final,0.0221,0.0,0.0073,0.0,0,2670.7,make signoff from a clean checkout (built at f99056a); SIGNOFF PASS (28 passed; --release 29 passed); own clock check misses clk_core skew 80.6 ps and insertion 357.4 ps and deskew_read offset 15.8 ps; runs/release-run.rst
 pisgah_bow-clock-trim,cd1bf06,pisgah_bow,final,0.0054,0.0,0.0047,0.0,0,2686.0,make signoff in the working build (partition stages up to date); clock trim on the release route; SIGNOFF PASS (29 passed); own clock figures pass (clk_core skew 35.9/35.9 ps at SS/FF; insertion 342.4 ps); flat timing misses setup by 2.1 ps (u_slice3 sts_busy to u_status.st_data[9]); runs/clock-trim-run.rst
 pisgah_bow-trim-closing,9949b60,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,top from its tree stage in a working build on the release partition (not a clean checkout); partition clk_core pins buffered and clock trim; SIGNOFF PASS (29 passed); make own-checks pass (clk_core skew 53.5/44.7 ps; insertion 342.8 ps; flat setup +14.8 ps and hold +1.0 ps); runs/clock-trim-run.rst
+bow_slice-release-1.1,ec637f2,bow_slice,final,0.0180,0.0,0.0089,0.0,0,3100.6,make signoff from a clean checkout; 6_final.odb byte-equal to bow_slice-release; signoff run --release SIGNOFF PASS (28 passed); make signoff SIGNOFF PASS (28 passed); runs/release-1.1-run.rst
+pisgah_bow-release-1.1,ec637f2,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,make signoff from a clean checkout; databases byte-equal to pisgah_bow-trim-closing; signoff run --release and make signoff SIGNOFF PASS (29 passed each); make own-checks pass; runs/release-1.1-run.rst

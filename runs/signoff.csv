@@ -14,16 +14,16 @@ bow_slice,synth_cells,17402
 bow_slice,timed_endpoints,16454
 bow_slice,wire_length_um,78773.2
 pisgah_bow,bench_throughput_gbps,575.51
-pisgah_bow,cell_area_um2,2670.69
+pisgah_bow,cell_area_um2,2686.73
 pisgah_bow,core_area_um2,44834.4
 pisgah_bow,die_area_um2,45991.9
 pisgah_bow,excepted_endpoints,5806
 pisgah_bow,exceptions,17
-pisgah_bow,hold_slack_ns,0.007274
+pisgah_bow,hold_slack_ns,0.001389
 pisgah_bow,max_delays_ns,3.777
 pisgah_bow,period_ns,0.888
-pisgah_bow,power_mw,155.193
-pisgah_bow,setup_slack_ns,0.022108
+pisgah_bow,power_mw,155.748
+pisgah_bow,setup_slack_ns,0.014816
 pisgah_bow,synth_cells,13429
 pisgah_bow,timed_endpoints,19018
-pisgah_bow,wire_length_um,168836
+pisgah_bow,wire_length_um,169090

@@ -9,21 +9,24 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 
 ![placed and routed top, cells coloured by unit](runs/pisgah_bow-trim-closing-small.png)
 
-**Status: both levels give SIGNOFF PASS in both modes, and every one of the project's own checks passes, on
-the top of commit 9949b60 (run pisgah_bow-trim-closing) with the partition of release 1.0.** That run built the
-top from its tree stage on, in a working build folder, and is not a clean checkout: release 1.0 (commit 3eb78b5,
-runs bow_slice-release and pisgah_bow-release) is the last `make signoff` from a clean checkout, and its top
-missed the project's own clock check. `signoff run` on the new top gives SIGNOFF PASS (29 checks passed), and
-`make own-checks` passes at both levels and in every simulation (layout and clock figures, scan shift through all
-20 chains, four-state reset, flat timing across the hierarchy). `signoff/pending` is empty. Open: a
-`make signoff` from a clean checkout at 9949b60, and `signoff run --release` on its databases, have not been run.
+**Status: release 1.1 is signed off.** `make signoff` from a clean checkout of commit ec637f2 (runs
+bow_slice-release-1.1 and pisgah_bow-release-1.1) gives SIGNOFF PASS at both levels in both modes (28 and 29
+checks passed), `signoff run --release` on the same databases passes at both levels, and `make own-checks`
+passes at both levels and in every simulation (layout and clock figures, scan shift through all 20 chains,
+four-state reset, flat timing across the hierarchy). `signoff/pending` is empty. The record is
+`runs/release-1.1-run.rst`.
 
-The release's open item was the top's `clk_core` skew, 80.6 ps at SS (at most 60) with 357.4 ps of insertion
-(at most 350), from a tree that the tree stage builds and schedules on placement estimates. Two changes close it
-(`runs/clock-trim-run.rst`): each ECO round now trims the `clk_core` leaves on its own extraction, and each
-partition's `clk_core` pin hangs on a buffer of its own, so that the nets to the partitions route on the clock
-layers. The top's `clk_core` skew is now 53.5 ps at SS and 44.7 ps at FF, its insertion 342.8 ps. The top's hold
-slack is +1.4 ps at FF, its thinnest margin.
+Release 1.0 (commit 3eb78b5) missed the project's own check of the top's `clk_core` tree: 80.6 ps of skew at SS
+(at most 60) and 357.4 ps of insertion (at most 350), from a tree that the tree stage builds and schedules on
+placement estimates. Release 1.1 closes it with two changes (`runs/clock-trim-run.rst`): each ECO round trims
+the `clk_core` leaves on its own extraction, and each partition's `clk_core` pin hangs on a buffer of its own.
+The top's `clk_core` skew is now 53.5 ps at SS and 44.7 ps at FF, its insertion 342.8 ps. The top's hold slack
+is +1.4 ps at FF, its thinnest margin.
+
+Commits after ec637f2 change the top testbench and the documents only: the bench checks every core reset's
+release against the FIFOs' flush answer, sweeps core resets over every clock phase (`core_reset_phase`), and
+holds the deskew occupancy at 48 and 49 unread words. The new bench passes `signoff run --only bench,gatesim`
+on the release databases, and coverage and mutants in CI (doc/verification.rst).
 
 ## Targets and results
 
@@ -31,34 +34,34 @@ Sign-off figures are from `signoff run`, and the others from the flow's own repo
 checks (`make own-checks`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted parasitics,
 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the top is timed
 on the partition's views, so every top timing figure is an estimate. Run names refer to `runs/runs.csv` and
-the records beside it. Partition figures are of the release run (bow_slice-release, `make signoff` from a clean
-checkout at f99056a, RTL of 90d9aec), whose database the later runs kept byte for byte; top figures are of run
-pisgah_bow-trim-closing (commit 9949b60, the top from its tree stage on in a working build), with its own
-`signoff run` and `make own-checks`.
+the records beside it. Every figure below is of release 1.1, `make signoff` from a clean checkout of commit
+ec637f2 (runs bow_slice-release-1.1 and pisgah_bow-release-1.1), with its `signoff run` and `make own-checks`,
+unless the row names another run. The partition's database is byte-equal to release 1.0's (bow_slice-release),
+and the top's to that of run pisgah_bow-trim-closing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 27 checks passed (28 in the working build at cd1bf06, which compares the record) | bow_slice-release |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed | pisgah_bow-trim-closing |
-| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +18.0 ps; top +14.8 ps register to register, +80.3 ps at the scan outputs | bow_slice-release, pisgah_bow-trim-closing |
-| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.9 ps; top +1.4 ps | bow_slice-release, pisgah_bow-trim-closing |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed; `--release` passes | bow_slice-release-1.1 |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed; `--release` passes | pisgah_bow-release-1.1 |
+| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +18.0 ps; top +14.8 ps register to register, +80.3 ps at the scan outputs | release 1.1 |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.9 ps; top +1.4 ps | release 1.1 |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check |
 | latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic` |
-| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.7% routed | bow_slice-release |
-| partition cells | about 20,000 | 17,402 synthesized, 19,752 routed | bow_slice-release |
-| top's own cells | about 15,000 | 13,429 synthesized, 17,808 routed | pisgah_bow-trim-closing |
-| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-release |
-| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release |
-| SLVT share | <= 32% of cells | 0% at both levels | bow_slice-release, pisgah_bow-trim-closing |
-| hold-buffer area | < 8% partition, < 10% top | partition 151.4 um2, 4.88%; top 143.6 um2, 5.34% | bow_slice-release, pisgah_bow-trim-closing |
-| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 114.7/10.9 ps, clk_slc 237.0/19.9 ps; top clk_core 342.8/53.5 ps (44.7 ps at FF), clk_ser 243.4/51.1 ps, clk_slcN 295.4/40.9 ps at worst; through the hierarchy clk_core 364.2/58.0 ps, clk_slcN 341.0/50.8 ps at worst; flat clk_core 353.2 ps at partition registers, 54.7 ps of skew | bow_slice-release, pisgah_bow-trim-closing, `make own-checks` |
-| clock slew at TT | <= 60 ps | partition 26.6 ps; top 33.7 ps | bow_slice-release, pisgah_bow-trim-closing |
-| skew schedule offset | within 15 ps of its target | deskew_read -0.9 ps at SS, -0.6 ps at FF (target 0) | pisgah_bow-trim-closing |
-| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.329% VDD, 0.326% VSS; top 0.740% VDD, 0.618% VSS | bow_slice-release, pisgah_bow-trim-closing |
-| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | bow_slice-release, pisgah_bow-trim-closing |
-| flat timing across the hierarchy | slack >= 0 | setup +14.8 ps at SS, hold +1.0 ps at FF in both modes | `make own-checks` in pisgah_bow-trim-closing |
-| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` in pisgah_bow-trim-closing |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.26%, 97.21% | bow_slice-release, pisgah_bow-trim-closing |
+| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.7% routed | bow_slice-release-1.1 |
+| partition cells | about 20,000 | 17,402 synthesized, 19,752 routed | bow_slice-release-1.1 |
+| top's own cells | about 15,000 | 13,429 synthesized, 17,808 routed | pisgah_bow-release-1.1 |
+| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-release-1.1 |
+| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release-1.1 |
+| SLVT share | <= 32% of cells | 0% at both levels | release 1.1 |
+| hold-buffer area | < 8% partition, < 10% top | partition 151.4 um2, 4.88%; top 143.6 um2, 5.34% | release 1.1 |
+| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 114.7/10.9 ps, clk_slc 237.0/19.9 ps; top clk_core 342.8/53.5 ps (44.7 ps at FF), clk_ser 243.4/51.1 ps, clk_slcN 295.4/40.9 ps at worst; through the hierarchy clk_core 364.2/58.0 ps, clk_slcN 341.0/50.8 ps at worst; flat clk_core 353.2 ps at partition registers, 54.7 ps of skew | release 1.1 (`make own-checks`) |
+| clock slew at TT | <= 60 ps | partition 26.6 ps; top 33.7 ps | release 1.1 |
+| skew schedule offset | within 15 ps of its target | deskew_read -0.9 ps at SS, -0.6 ps at FF (target 0) | pisgah_bow-release-1.1 |
+| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.329% VDD, 0.326% VSS; top 0.740% VDD, 0.618% VSS | release 1.1 |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | release 1.1 |
+| flat timing across the hierarchy | slack >= 0 | setup +14.8 ps at SS, hold +1.0 ps at FF in both modes | `make own-checks` in release 1.1 |
+| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` in release 1.1 |
+| coverage | 90% of lines and branches | partition 100%, 100%; top 98.26%, 97.21% | release 1.1 |
 
 ## Layout of the repository
 
@@ -93,10 +96,10 @@ scripts on their bad inputs, and `signoff run --early` on both levels. `make mod
 `make test-bench-cases` the benches' bad inputs, both outside CI.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the partition first), runs `signoff run` on
-both side by side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both) and
-the project's own checks (`make own-checks`: layout and clock figures, scan shift, four-state reset, flat
-timing). In the release run the builds took 33 minutes for the partition on 8 threads and 66 minutes for the top
-on 4, and the two sign-off runs 25 minutes side by side. `make handoff` then
+both side by side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both,
+and sign-off refuses the two together) and the project's own checks (`make own-checks`: layout and clock
+figures, scan shift, four-state reset, flat timing). In release 1.1 the builds took 24 minutes for the partition
+on 8 threads and 52 minutes for the top on 4. `make handoff` then
 gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs under `build/<level>/handoff`
 (doc/integration.rst lists them).
 
