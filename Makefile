@@ -5,7 +5,10 @@ SHELL := /bin/bash
 .EXPORT_ALL_VARIABLES:
 
 LEVEL ?= bow_slice
-BUILD := build/$(LEVEL)
+# A functional ECO of a level (FUNC_ECO=eco1) builds in a folder of its own from the patched copy of the sources.
+FUNC_ECO ?=
+VARIANT := $(LEVEL)$(if $(FUNC_ECO),_$(FUNC_ECO))
+BUILD := build/$(VARIANT)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 PYTHON ?= python3
@@ -18,11 +21,14 @@ $(error flow/$(LEVEL).mk is missing: LEVEL names a design with its own settings)
 endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
+ifneq ($(FUNC_ECO),)
+include flow/$(VARIANT).mk
+endif
 # Each level pins its thread count, because the router's result depends on it.
 FLOW_THREADS ?= 6
 
 # DESIGN
-DESIGN_JSON := designs/$(LEVEL).json
+DESIGN_JSON := designs/$(VARIANT).json
 DESIGN_TOP := $(shell $(PYTHON) flow/py/design_json.py top $(DESIGN_JSON))
 RTL_FILES := $(shell $(PYTHON) flow/py/design_json.py files $(DESIGN_JSON))
 ifeq ($(DESIGN_TOP),)
@@ -168,12 +174,15 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/6_1_groute.stamp
 
 groute: $(BUILD)/6_1_groute.odb
 
+# A functional ECO takes its routed database from its own stage (flow/func_eco.mk).
+ifeq ($(FUNC_ECO_START),)
 DROUTE_FILES = $(BUILD)/6_1_groute.odb flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(eval $(call stamp_rule,6_2_route,$(BUILD)/6_1_groute.odb,ROUTE_ KIT_ FLOW_THREADS,$(DROUTE_FILES)))
 
 $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 	$(RUN) $(LOGS)/6_2_route.log $(OR_TCL) flow/scripts/detail_route.tcl
 	mv $(BUILD)/6_2_route.tmp.odb $@
+endif
 
 route: $(BUILD)/6_2_route.odb
 
@@ -185,10 +194,13 @@ route: $(BUILD)/6_2_route.odb
 # ECO_ROUNDS rounds leave a miss.
 # A level with the mode clock in ECO_MODES trims its clock's leaves on each round's extracted parasitics after
 # the repairs (flow/scripts/eco_clock.tcl); the round's check times the functional and shift modes.
+# A level that a functional ECO leaves as it is keeps its released database instead (flow/func_eco_top.mk).
+ifeq ($(FUNC_ECO_KEEP),)
 CLOCK_TRIM_FILES = $(if $(filter clock,$(ECO_MODES)),flow/scripts/eco_clock.tcl $(CTS_SKEW_SCHEDULE) $(ECO_CLOCK_PARTITION_REPORT))
 ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
   flow/scripts/eco_check.tcl flow/scripts/load_hold.tcl flow/scripts/global_route.tcl flow/scripts/detail_route.tcl \
-  flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl$(if $(CLOCK_TRIM_FILES), $(CLOCK_TRIM_FILES))
+  flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl$(if $(CLOCK_TRIM_FILES), $(CLOCK_TRIM_FILES))$(if \
+  $(FUNC_ECO_REPAIR), $(FUNC_ECO_REPAIR) $(FUNC_ECO_EXTRACT) $(FUNC_ECO_START))
 $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF) $(ECO_CLOCK_PARTITION_REPORT),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
 
 # The partition's clock figures at SS, for the trim's partition pins. A partition whose own clock figures miss
@@ -196,6 +208,7 @@ $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF) $(ECO_CLO
 ifneq ($(ECO_CLOCK_PARTITION_REPORT),)
 $(ECO_CLOCK_PARTITION_REPORT): build/bow_slice/6_final.odb
 	rm -f $@
+	@echo "make measure-clock LEVEL=bow_slice MEASURE_CORNERS=SS"; \
 	$(SUBMAKE) measure-clock LEVEL=bow_slice MEASURE_CORNERS=SS || test -s $@
 endif
 
@@ -210,7 +223,9 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  rm -f $(ECO_CHANGES); round_input=$$input; \
 	  for mode in $(ECO_MODES); do \
-	    script=flow/scripts/eco.tcl; if [[ $$mode = clock ]]; then script=flow/scripts/eco_clock.tcl; fi; \
+	    script=$(or $(FUNC_ECO_REPAIR),flow/scripts/eco.tcl); if [[ $$mode = clock ]]; then script=flow/scripts/eco_clock.tcl; fi; \
+	    $(if $(FUNC_ECO_EXTRACT),ECO_MODE=$$mode ECO_INPUT=$$input \
+	      $(RUN) $(LOGS)/6_3_eco_$${round}_$${mode}_extract.log $(OR_TCL) $(FUNC_ECO_EXTRACT);) \
 	    ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(BUILD)/6_3_eco_$${round}_$$mode.odb ECO_CHANGES=$(ECO_CHANGES) \
 	      FLOW_CORNERS="$(REPAIR_CORNERS)" $(RUN) $(LOGS)/6_3_eco_$${round}_$$mode.log $(OR_TCL) $$script; \
 	    input=$(BUILD)/6_3_eco_$${round}_$$mode.odb; \
@@ -246,16 +261,20 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	fi; \
 	cp $$input $(BUILD)/6_3_eco.tmp.odb
 	mv $(BUILD)/6_3_eco.tmp.odb $@
+endif
 
 eco: $(BUILD)/6_3_eco.odb
 
 # FILL
+# A functional ECO puts back the released fillers instead (flow/func_eco.mk).
+ifeq ($(FUNC_ECO_START),)
 FILL_FILES = $(BUILD)/6_3_eco.odb flow/scripts/load.tcl flow/scripts/fill.tcl flow/scripts/supply_connect.tcl
 $(eval $(call stamp_rule,6_4_fill,$(BUILD)/6_3_eco.odb,KIT_,$(FILL_FILES)))
 
 $(BUILD)/6_4_fill.odb: $(BUILD)/6_4_fill.stamp
 	$(RUN) $(LOGS)/6_4_fill.log $(OR_TCL) flow/scripts/fill.tcl
 	mv $(BUILD)/6_4_fill.tmp.odb $@
+endif
 
 fill: $(BUILD)/6_4_fill.odb
 
@@ -344,12 +363,16 @@ handoff-level: final views
 	cd $(HANDOFF) && sha256sum -- * > SHA256SUMS
 	@ls -l $(HANDOFF)
 
-# Asked for alone, with no LEVEL given, the hand-off covers both levels, the partition first, because the top's
-# GDS and views are built from the partition's.
+# Asked for alone, with no LEVEL given, the hand-off covers both levels of the current release (the functional
+# ECO that SIGNOFF_ECO names, unless it is empty), the partition first, because the top's GDS and views are built
+# from the partition's.
 ifeq ($(origin LEVEL)$(MAKECMDGOALS),filehandoff)
+HANDOFF_ECO = $(if $(FUNC_ECO),$(FUNC_ECO),$(SIGNOFF_ECO))
 handoff:
-	$(SUBMAKE) handoff-level LEVEL=bow_slice
-	$(SUBMAKE) handoff-level LEVEL=pisgah_bow
+	@echo "make handoff-level LEVEL=bow_slice$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))"; \
+	$(SUBMAKE) handoff-level LEVEL=bow_slice$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))
+	@echo "make handoff-level LEVEL=pisgah_bow$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))"; \
+	$(SUBMAKE) handoff-level LEVEL=pisgah_bow$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))
 else
 handoff: handoff-level
 endif
@@ -359,22 +382,34 @@ endif
 flow all: final views handoff image
 
 # SIGN-OFF
-# Every level from committed files to GDS, the partition first, then the sign-off command on both levels side
-# by side (each log under build/signoff) and the project's own scripts at both levels.
+# Every level from committed files to GDS, the partition first, then each level's functional ECO on its
+# released database, the sign-off command on the ECO's configurations side by side (each log under
+# build/signoff) and the project's own scripts on the ECO's databases. SIGNOFF_ECO= signs off the release
+# alone. Sub-makes are announced by one short line each, because their environment options would bury the log.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_ECO ?= eco1
+SIGNOFF_SUFFIX = $(if $(SIGNOFF_ECO),_$(SIGNOFF_ECO))
 # Flags for both sign-off runs, such as --record after a change that moves the recorded figures, or --release.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(SUBMAKE) flow LEVEL=bow_slice
-	$(SUBMAKE) flow LEVEL=pisgah_bow
-	status=0; mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/bow_slice.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bow_slice \
-	  > $(SIGNOFF_OUT)/bow_slice.log 2>&1 & partition=$$!; \
-	signoff run signoff/pisgah_bow.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pisgah_bow \
-	  > $(SIGNOFF_OUT)/pisgah_bow.log 2>&1 & top=$$!; \
-	wait $$partition || status=1; wait $$top || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/bow_slice.log $(SIGNOFF_OUT)/pisgah_bow.log; \
-	$(SUBMAKE) own-checks || status=1; \
+	@echo "make flow LEVEL=bow_slice"; $(SUBMAKE) flow LEVEL=bow_slice
+	@echo "make flow LEVEL=pisgah_bow"; $(SUBMAKE) flow LEVEL=pisgah_bow
+	@if [[ -n "$(SIGNOFF_ECO)" ]]; then \
+	  echo "make eco-source"; $(SUBMAKE) eco-source; \
+	  echo "make flow LEVEL=bow_slice FUNC_ECO=$(SIGNOFF_ECO)"; $(SUBMAKE) flow LEVEL=bow_slice FUNC_ECO=$(SIGNOFF_ECO); \
+	  echo "make flow LEVEL=pisgah_bow FUNC_ECO=$(SIGNOFF_ECO)"; $(SUBMAKE) flow LEVEL=pisgah_bow FUNC_ECO=$(SIGNOFF_ECO); \
+	fi
+	@status=0; pids=""; mkdir -p $(SIGNOFF_OUT); \
+	for level in bow_slice pisgah_bow; do \
+	  name=$$level$(SIGNOFF_SUFFIX); \
+	  echo "signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name"; \
+	  signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name \
+	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 1 $(SIGNOFF_OUT)/bow_slice$(SIGNOFF_SUFFIX).log $(SIGNOFF_OUT)/pisgah_bow$(SIGNOFF_SUFFIX).log; \
+	echo "make own-checks$(if $(SIGNOFF_ECO), FUNC_ECO=$(SIGNOFF_ECO))"; \
+	$(SUBMAKE) own-checks$(if $(SIGNOFF_ECO), FUNC_ECO=$(SIGNOFF_ECO)) || status=1; \
 	exit $$status
 .PHONY: signoff
 
@@ -423,6 +458,14 @@ test-bench-cases:
 	bash tests/bench_cases/run.sh
 .PHONY: test-bench-cases
 
+# The functional ECO's bench cases must fail on the released RTL, in the runs that eco/NAME.release-fails lists.
+test-eco-cases: eco-source
+	bash tests/eco_cases/run.sh $(or $(FUNC_ECO),$(SIGNOFF_ECO))
+.PHONY: test-eco-cases
+
+# FUNCTIONAL ECO
+include flow/func_eco.mk flow/func_eco_top.mk
+
 # REFERENCE MODEL AND PROTOCOL MODELS
 vectors:
 	$(PYTHON) model/gen_vectors.py
@@ -435,10 +478,10 @@ include scripts/measure.mk scripts/sims.mk
 
 # The project's own checks on the final databases of both levels, the partition first.
 own-checks:
-	status=0; \
-	$(SUBMAKE) measure LEVEL=bow_slice || status=1; \
-	$(SUBMAKE) measure LEVEL=pisgah_bow || status=1; \
-	$(SUBMAKE) sims || status=1; \
+	@status=0; \
+	echo "make measure LEVEL=bow_slice"; $(SUBMAKE) measure LEVEL=bow_slice || status=1; \
+	echo "make measure LEVEL=pisgah_bow"; $(SUBMAKE) measure LEVEL=pisgah_bow || status=1; \
+	echo "make sims"; $(SUBMAKE) sims || status=1; \
 	exit $$status
 .PHONY: own-checks
 

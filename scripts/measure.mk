@@ -11,7 +11,7 @@ MEASURE_CORNERS = SS FF
 MEASURE_HOLD_PREFIXES = hold eco_hold load_hold
 MEASURE_PARTITIONS = bow_slice
 MEASURE_PARTITION_CLOCKS = clk_core clk_slc
-MEASURE_PARTITION_REPORTS = build/bow_slice/reports
+MEASURE_PARTITION_REPORTS = build/bow_slice$(if $(FUNC_ECO),_$(FUNC_ECO))/reports
 LAYOUT_CASE_OUT = build/layout_cases
 
 # The skew schedule belongs to the top. A level with a schedule file set must have it.
@@ -66,3 +66,13 @@ measure-skew-candidates: measure-database $(KIT_LIBS_SS) $(KIT_LIBS_FF)
 	  FLOW_CORNER=$$corner $(RUN) $(MEASURE_OUT)/skew_candidates_$$corner.log $(OR_TCL) scripts/skew_candidates.tcl; \
 	done
 .PHONY: measure-skew-candidates
+
+# PATHS ACROSS THE PARTITION PINS
+# Setup and hold slack through every partition pin at the top, in both modes at SS and FF, to compare the top
+# around an ECO'd partition with the release (scripts/partition_pin_slack.py).
+measure-partition-pins: measure-database $(KIT_LIBS_SS) $(KIT_LIBS_FF)
+	for mode in func shift; do for corner in SS FF; do \
+	  PIN_SLACK_MODE=$$mode FLOW_CORNER=$$corner $(RUN) $(MEASURE_OUT)/partition_pin_slack_$${mode}_$$corner.log \
+	    $(OR_TCL) scripts/partition_pin_slack.tcl; \
+	done; done
+.PHONY: measure-partition-pins

@@ -2,8 +2,13 @@
 # The levels' databases are read from SIMS_BUILD at SIMS_STAGE. The simulations take netlists written out of
 # them, and flat timing the flow's final netlists and SPEF, or at an earlier stage the written netlists with
 # parasitics estimated from placement.
-SIMS_OUT ?= build/sims
-SIMS_BUILD ?= build
+# A functional ECO (FUNC_ECO) is simulated from a folder that links each level's ECO build under the level's name.
+SIMS_OUT ?= build/$(if $(FUNC_ECO),$(FUNC_ECO)/)sims
+SIMS_BUILD ?= build$(if $(FUNC_ECO),/$(FUNC_ECO)/levels)
+ifneq ($(FUNC_ECO),)
+$(shell mkdir -p build/$(FUNC_ECO)/levels && ln -sfn ../../bow_slice_$(FUNC_ECO) build/$(FUNC_ECO)/levels/bow_slice \
+  && ln -sfn ../../pisgah_bow_$(FUNC_ECO) build/$(FUNC_ECO)/levels/pisgah_bow)
+endif
 SIMS_STAGE ?= 6_final
 SIMS_TIMEOUT ?= 3600
 SIMS_JOBS ?= 1
@@ -46,8 +51,10 @@ scan-shift-pisgah_bow: $(SIMS_MODELS) $(call sims_netlist,pisgah_bow) $(call sim
 	  $(call sims_netlist,pisgah_bow) $(call sims_netlist,bow_slice)
 
 # FOUR-STATE RESET
-SIMS_RTL_bow_slice = $(shell $(PYTHON) flow/py/design_json.py files designs/bow_slice.json)
-SIMS_RTL_pisgah_bow = $(shell $(PYTHON) flow/py/design_json.py files designs/pisgah_bow.json) $(SIMS_MACRO_MODELS)
+SIMS_DESIGN_SUFFIX = $(if $(FUNC_ECO),_$(FUNC_ECO))
+SIMS_RTL_bow_slice = $(shell $(PYTHON) flow/py/design_json.py files designs/bow_slice$(SIMS_DESIGN_SUFFIX).json)
+SIMS_RTL_pisgah_bow = $(shell $(PYTHON) flow/py/design_json.py files designs/pisgah_bow$(SIMS_DESIGN_SUFFIX).json) \
+  $(SIMS_MACRO_MODELS)
 SIMS_SYNTH_bow_slice = $(SIMS_BUILD)/bow_slice/1_synth.v
 SIMS_SYNTH_pisgah_bow = $(SIMS_BUILD)/pisgah_bow/1_synth.v $(SIMS_BUILD)/bow_slice/1_synth.v $(SIMS_MACRO_MODELS)
 

@@ -1,0 +1,16 @@
+# LEVEL KEPT AROUND AN ECO'D PARTITION
+# The top keeps its released routed database, because the partition's ECO changes neither its pins nor its
+# abstract, and the top's own synthesis of the patched copy must equal the released one. Fill, final, views and
+# hand-off then run as for the release, with the ECO'd partition's timing views and GDS. The database holds the
+# partition's master, so an abstract that differs stops the stage.
+ifneq ($(FUNC_ECO_KEEP),)
+FUNC_ECO_KEEP_FILES = $(FUNC_ECO_KEEP) $(FUNC_ECO_KEEP_SYNTH) $(BUILD)/1_synth.v $(FUNC_ECO_RELEASE_LEF) $(PARTITION_LEF)
+$(eval $(call stamp_rule,6_3_eco,$(BUILD)/1_synth.v $(FUNC_ECO_KEEP),FUNC_ECO_,$(FUNC_ECO_KEEP_FILES)))
+
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
+	@cmp -s $(FUNC_ECO_KEEP_SYNTH) $(BUILD)/1_synth.v \
+	  || { echo "6_3_eco: $(BUILD)/1_synth.v differs from the released $(FUNC_ECO_KEEP_SYNTH)"; exit 1; }
+	@cmp -s $(FUNC_ECO_RELEASE_LEF) $(PARTITION_LEF) \
+	  || { echo "6_3_eco: $(PARTITION_LEF) differs from the released $(FUNC_ECO_RELEASE_LEF)"; exit 1; }
+	cp $(FUNC_ECO_KEEP) $@
+endif
