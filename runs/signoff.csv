@@ -27,3 +27,17 @@ pisgah_bow,setup_slack_ns,0.014816
 pisgah_bow,synth_cells,13429
 pisgah_bow,timed_endpoints,19018
 pisgah_bow,wire_length_um,169090
+pisgah_bow_eco1,bench_throughput_gbps,575.51
+pisgah_bow_eco1,cell_area_um2,2686.73
+pisgah_bow_eco1,core_area_um2,44834.4
+pisgah_bow_eco1,die_area_um2,45991.9
+pisgah_bow_eco1,excepted_endpoints,5806
+pisgah_bow_eco1,exceptions,17
+pisgah_bow_eco1,hold_slack_ns,0.001389
+pisgah_bow_eco1,max_delays_ns,3.777
+pisgah_bow_eco1,period_ns,0.888
+pisgah_bow_eco1,power_mw,155.748
+pisgah_bow_eco1,setup_slack_ns,0.014816
+pisgah_bow_eco1,synth_cells,13429
+pisgah_bow_eco1,timed_endpoints,19018
+pisgah_bow_eco1,wire_length_um,169090

@@ -40,6 +40,17 @@ run_step bench_bow_slice signoff run signoff/bow_slice.toml -j 3 --only lock,des
 run_step bench_pisgah_bow signoff run signoff/pisgah_bow.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff_pisgah_bow
 
+# FUNCTIONAL ECO ON THE PATCHED COPY
+run_step eco_source make eco-source
+wait_step eco_source
+if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
+  run_step model_eco1 python3 -m pytest -q build/eco1/src/model
+  run_step bench_bow_slice_eco1 signoff run signoff/bow_slice_eco1.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_bow_slice_eco1
+  run_step bench_pisgah_bow_eco1 signoff run signoff/pisgah_bow_eco1.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_pisgah_bow_eco1
+fi
+
 # FLOW THROUGH GLOBAL PLACEMENT
 run_step flow_checks_bad_inputs make test-flow-checks
 run_step floorplan_checks_bad_inputs make test-floorplan-checks
@@ -77,7 +88,7 @@ for name in "${names[@]}"; do
     tail -n 30 "$LOGS/$name.log" | sed 's/^/    /'
   fi
 done
-for check in flow_bow_slice synth_pisgah_bow; do
+for check in eco_source flow_bow_slice synth_pisgah_bow; do
   if [ "$(cat "$LOGS/$check.rc" 2>/dev/null)" != 0 ]; then
     echo "FAIL the checks that need $check did not run"
     failed=$((failed + 1))
