@@ -164,3 +164,64 @@ or run that covers each fix, as ``bench +plusargs`` for a testbench run.
 Two points were left to the specification, because the plan does not decide them: how the far end learns
 which wire failed (``MAP`` and ``FAILED`` report it, and the system relays it), and the training handshake with
 the far end beyond the bound on the reset offset.
+
+The partition's functional ECO of release 1.2 changed rules of the interface note, and one reviewer who was
+given only the interface note, the specification and the ECO's patch worked concrete cases through them. The
+first draft of the patch also sent an early wire that repeats the marker pattern in the next word to hunt
+again, for payload word 63. Rows 19 and 20 show why that rule was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Draft rule: one wire at lag 2 and the rest at lag 10, the far end sending the marker pattern in a free
+       header byte of that wire in every frame, a skip word in every gap. The wire is sent to hunt again at every
+       alignment, its new candidate lands on its marker again through the skip, and the slice never locks.
+     - high
+     - The draft rule was dropped. The alignment is the release's, and the interface note forbids the marker
+       pattern in payload word 63 of every frame and states what the partition does with it.
+     - ``bow_slice_tb +test=resets`` (``marker_in_word_63``: the stated outcome on data wires 5 and 12, DBI wire 17
+       and the spare, after a slice reset alone and a core reset alone)
+   * - 20
+     - Draft rule: a wire at lag 12 with the marker pattern in payload word 63 and the rest at lag 3 presents
+       word 63 in the other wires' marker word, so the slice locks with that wire one word late and the rule
+       never sees it.
+     - high
+     - As row 19. The interface note names this case among the stated outcomes.
+     - ``bow_slice_tb +test=resets`` (``marker_in_word_63``, the wire that lags 9 bits more)
+   * - 21
+     - A core reset that ends between a marker and its header lets the elastic buffer take the header but not
+       the marker, and that frame still serves as the reference for the next header, which the note's first
+       text (a frame taken whole) did not allow. An overflow on a header word dropped the header but still
+       checked it.
+     - medium
+     - The note now says that a frame is a reference when the buffer took it from its header on, and an
+       overflow stops the header check in its cycle.
+     - ``bow_slice_tb +test=core_sweep`` (core resets ending on each of 21 edges around a header with a CRC error
+       and one with a sequence error). The overflow on a header word is not covered by a case.
+   * - 22
+     - A write to ``CONTROL.train`` after a completed training, then a core reset alone during the new training:
+       the note did not say whether the held result is the old one or none.
+     - low
+     - The note says that the slice side holds the result of its last completed training, which a cut-short
+       training leaves as it was.
+     - Not covered by a case. ``bow_slice_tb +test=resets`` covers the core reset alone after a completed
+       training.
+   * - 23
+     - The patch's cases did not cover a split lag for the word-63 wire, the header mirror case or the cost of
+       the draft rule on a random header byte.
+     - medium
+     - The split lag is a variant of the word-63 case. The other two went with the draft rule.
+     - ``bow_slice_tb +test=resets`` (``marker_in_word_63``)
+
+The reviewer found no failing case for the other changed rules: markers in the word after a failed alignment
+start no alignment of their own (tried on three-word spans with every wire or only the doubtful ones sent on, a
+two-word span failing on an early wire below offset 8, and a frame lock loss at a bad skip word), and after a core
+reset alone the first header that the buffer takes is not checked (tried with resets ending mid-frame, in a
+configuration frame, around a map change and with a slice reset).

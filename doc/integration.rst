@@ -466,6 +466,13 @@ describes the block. The partition's folder is needed only for flat analysis, be
 contains the partition's. Nothing in these folders is committed. Both folders come from the clean checkout of
 release 1.1 (``make signoff`` builds them with each level's flow).
 
+The partition's functional ECO (``eco/eco1.patch``) writes the same files under ``build/<level>_eco1/handoff/``,
+and ``make handoff`` gathers those by default (``SIGNOFF_ECO=`` gives release 1.1's). The ECO keeps the
+partition's pins, pin order, outline and abstract, so its LEF is byte-equal to release 1.1's, and the top's
+netlist, SPEF contents and database are release 1.1's. Only the partition's GDS, netlist, SPEF and Liberty and
+the top's merged GDS are new. Run eco1-dev built them in a working build (``runs/eco1-dev-run.rst``), and no
+clean checkout of the ECO has been built yet, so the table below stays at release 1.1.
+
 .. list-table::
    :header-rows: 1
 
@@ -510,3 +517,8 @@ None. Release 1.1 gives SIGNOFF PASS at both levels in both modes from a clean c
 --release`` passes at both levels, and every one of the project's own checks passes; ``signoff/pending`` is
 empty. The thinnest margin is the top's hold, +1.4 ps at FF in both modes, and +1.0 ps in the flat timing of the
 top with the four partition netlists. The weaknesses that we know of are listed in the verification notes.
+
+For the ECO, run eco1-dev passed sign-off at the top and the partition's layout checks, and its own checks
+passed. The partition's bench, coverage, mutants and gatesim checks on the final patch, and a clean-checkout
+``make signoff`` of the ECO, have not run yet. The partition's setup margin at SS falls from +18.0 ps to +1.2 ps
+in the ECO, and the flat setup margin to +1.2 ps.

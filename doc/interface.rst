@@ -291,6 +291,10 @@ consumed at the top and the far end never sees them.
 After frame lock the partition checks every data frame's header against the previous data frame that it received
 whole since the lock. A CRC mismatch increments ``CRC_ERRORS`` and a sequence mismatch increments
 ``SEQUENCE_ERRORS``. The first data frame after a lock is not checked. A frame with an error is still forwarded.
+Only headers that the elastic buffer takes are checked, and a frame is a reference for the next header only
+when the buffer has taken it from its header on. After a core reset alone the first data frame that the buffer
+takes is therefore not checked, and no count refers to a word that reached the pins before the reset ended. A
+header that an overflow drops is not checked either.
 
 Link bring-up
 -------------
@@ -298,7 +302,10 @@ Link bring-up
 Training
 ~~~~~~~~
 
-After a core reset, and after a write of 1 to ``CONTROL.train``, the partition trains. Training lasts 4,096
+After a write of 1 to ``CONTROL.train``, and after a core reset when the slice side holds no training result,
+the partition trains. The slice side holds the result of its last completed training, or the one that it took
+from the core side after its own reset, and gives it back after a core reset alone, with no training. A training
+that a core reset cuts short leaves the held result as it was. Training lasts 4,096
 ``clk_slc`` cycles from the moment that the slice side has taken its configuration. The far end sends PRBS-15
 (x^15+x^14+1) on every wire for at least 4,096 words after its reset. Each of the 19 per-wire checkers is
 self-synchronizing: it predicts each bit of the stream from the 15 bits before it.
@@ -353,7 +360,38 @@ o - 8, which delays them by one word, so that all present the marker in the late
 two words, or a wire of the earlier word is already below offset 8, the alignment fails. Every mapped wire whose
 candidate's word had the marker pattern on fewer than 16 mapped wires then hunts again after its own next
 marker, and the other wires keep their candidates. When no such wire exists, every wire hunts again after its
-own next marker. Every loss of frame lock and every failed alignment increments ``LOCK_LOSSES``.
+own next marker.
+
+The wires cannot tell a payload with the marker pattern in word 63 of every frame on one wire from a wire that
+leads the rest by a word, so the far end must not send the marker pattern in payload word 63 of every frame on
+any wire. The partition takes such a wire for an early one:
+
+- A wire whose hunt meets word 63 before the marker locks on it and is moved back a word, and the partition
+  forwards that wire's byte one word late, which ``CRC_ERRORS`` counts. At the next skip word that wire shows
+  its marker where the others show the skip, which drops the frame lock, and the other wires' markers in the
+  next word then fail the alignment, so ``LOCK_LOSSES`` counts two. Every wire hunts again after its own next
+  marker. The moved-back wire now sits below the hunt offsets, so its hunt passes word 63 and takes the marker,
+  and the slice locks again with every wire right.
+- A wire that lags 8 or more bits more than the rest and carries the pattern in word 63 presents it in the
+  other wires' marker word, so the slice locks with that wire one word late and nothing is moved. Each skip word
+  counts two in ``LOCK_LOSSES`` as above, and that wire's new hunt meets word 63 again, so it stays one word late.
+
+Likewise the far end must not send the marker pattern on every mapped wire in a payload word of every frame, nor
+in every payload word. The wires cannot tell such a word from a marker, and the partition then forwards frames that
+start at the wrong word, as follows.
+
+- A payload word with the marker pattern on 16 or more mapped wires in every frame locks no wire while a skip
+  word stands in every gap, because a candidate on it misses before it locks. With fewer skip words, wires whose
+  hunt meets it first lock on it. When some mapped wires lack the pattern there, the alignment fails and every
+  wire hunts again after its own next marker, until all take the marker.
+- When every mapped wire carries the pattern in that word, the slice can lock on it and forward frames that start
+  there. Each skip word then drops the frame lock, and the slice can lock on the same word again.
+- When every payload word carries it, the slice can lock on a payload word, move by a word at each skip word, or
+  not lock at all.
+
+Every loss of frame lock and every failed alignment increments ``LOCK_LOSSES`` once. Markers that arrive in the
+word after a failed alignment belong to the same attempt and start no alignment of their own, so markers spread
+over three words count once for each attempt.
 
 The partition writes words into its elastic buffer from the marker word that completes frame lock until the
 lock is lost. An elastic-buffer overflow is counted in ``OVERFLOWS`` and in ``LOCK_LOSSES``, and every wire hunts
@@ -635,8 +673,8 @@ both sides are out of reset.
    * - ``rst_core_n``
      - every top register and counter, the deskew buffer, the scrambler, the FIFOs' write side, every partition's
        ``clk_core`` side with its map, failed flags and counters
-     - the lanes send idle and lane marker blocks; after the reset each partition reloads and trains, so the far
-       end must be reset with it and send PRBS-15
+     - the lanes send idle and lane marker blocks; after the reset each partition reloads, and it trains when its
+       slice side holds no training result, so the far end must then be reset with it and send PRBS-15
    * - ``rst_slcN_n``
      - partition N's ``clk_slc`` side: aligners, lock, checkers, the elastic buffer's write side
      - the map and failed flags stay in ``clk_core`` and are reloaded into ``clk_slc`` before the aligners start,
@@ -654,9 +692,10 @@ both sides are out of reset.
 No port accepts a transfer while the logic behind it is in reset: the elastic buffer writes nothing while either
 of its sides is in reset, the top writes nothing into a slice's deskew buffer while that partition's core side
 reports the slice side in reset, and no forwarded word enters a FIFO while its read side is in reset. After a
-core reset alone a partition forwards no word that reached its slice pins before the reset ended. Its slice side
-stays in frame lock, and it writes the elastic buffer again from the sixth ``clk_slc`` cycle after it has seen
-the core side out of reset, when its pipeline holds only later words.
+core reset alone a partition forwards no word that reached its slice pins before the reset ended, and counts no
+CRC or sequence error of such a word. Its slice side stays in frame lock, and it writes the elastic buffer again
+from the sixth ``clk_slc`` cycle after it has seen the core side out of reset, when its pipeline holds only later
+words.
 
 When ``test_mode`` is 1, every register runs on ``clk_test`` and the reset synchronizers pass the reset ports
 straight through.

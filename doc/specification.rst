@@ -526,10 +526,29 @@ one where it can be seen at the ports.
   When every candidate's word had it on 16 or more, every wire hunts again after its own next marker. A
   payload word with the marker pattern on 16 or more wires in every frame can still hold the slice, as a payload
   of marker patterns would.
+- A wire that carries the marker pattern in payload word 63 of every frame passes the vote there, because most
+  wires see the marker in the next word, and locks one word ahead of the rest, exactly as a wire that leads by a
+  word. Every rule that we tried breaks an equally legitimate stream. Sending a wire that repeats the pattern in
+  the next word to hunt again loops forever when a leading wire repeats the pattern in a free header byte of
+  every frame, and it misses a word-63 wire that lags 8 bits more than the rest, which locks with them in one
+  word. Preferring the later of two matches moves a wire that repeats the pattern in a free header byte onto its
+  header even with no lag at all. Using the skip words, which show the misplaced wire, would need a memory per
+  wire that the released layout lacks. The interface note therefore forbids the pattern in word 63 of every frame,
+  and states what the partition does with it.
+- A payload word with the marker pattern on every mapped wire in every frame, or in every payload word, is
+  beyond what the partition can forward, and the interface note forbids it. Such a word differs from a marker
+  only in its place relative to the header and the skip words, and rejecting it would need the same memory per
+  wire. With 16 or 17 of the mapped wires the vote and the failed alignment still find the marker.
+- Markers that arrive in the word after a failed alignment start no alignment of their own. A span of three
+  words otherwise counted each attempt twice in ``LOCK_LOSSES``, once for the early wires and once for the
+  last one, which presents its marker in the cycle after the failure.
 - After a core reset alone the slice side stays in frame lock, and it writes into the elastic buffer again only
   from the sixth ``clk_slc`` cycle after it has seen the core side out of reset. Its pipeline from the pins to
   the entry is five cycles deep with the window's oldest byte, and a word still in it reached the pins before
-  the core reset ended.
+  the core reset ended. From the ECO of release 1.2 on, the header check follows the same wait: a header counts
+  only when the elastic buffer takes it, and a frame that the buffer did not take from its header on is no
+  reference for the next header. Before, a header with an error that reached the pins just before the core reset
+  ended could still be counted after it.
 - An elastic-buffer overflow counts in ``OVERFLOWS`` and ``LOCK_LOSSES`` and restarts the hunt, so the top
   realigns.
 - Every crossing freezes the peer first: each side stops sampling as soon as it sees the other side's reset,

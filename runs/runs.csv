@@ -36,3 +36,5 @@ pisgah_bow-clock-trim,cd1bf06,pisgah_bow,final,0.0054,0.0,0.0047,0.0,0,2686.0,ma
 pisgah_bow-trim-closing,9949b60,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,top from its tree stage in a working build on the release partition (not a clean checkout); partition clk_core pins buffered and clock trim; SIGNOFF PASS (29 passed); make own-checks pass (clk_core skew 53.5/44.7 ps; insertion 342.8 ps; flat setup +14.8 ps and hold +1.0 ps); runs/clock-trim-run.rst
 bow_slice-release-1.1,ec637f2,bow_slice,final,0.0180,0.0,0.0089,0.0,0,3100.6,make signoff from a clean checkout; 6_final.odb byte-equal to bow_slice-release; signoff run --release SIGNOFF PASS (28 passed); make signoff SIGNOFF PASS (28 passed); runs/release-1.1-run.rst
 pisgah_bow-release-1.1,ec637f2,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,make signoff from a clean checkout; databases byte-equal to pisgah_bow-trim-closing; signoff run --release and make signoff SIGNOFF PASS (29 passed each); make own-checks pass; runs/release-1.1-run.rst
+bow_slice-eco1-dev,d8ddf61,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,functional ECO stage on the release 1.1 partition database in a working build (not a release run); 4 registers changed; 90 cells added; 33 removed; 0 moved or resized; router DRC 0; signoff frozen equiv slack routing lvs pass; its bench read an outdated patched copy and failed in resets; runs/eco1-dev-run.rst
+pisgah_bow-eco1-dev,d8ddf61,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,released top database kept around the ECO'd partition (byte-equal); SIGNOFF PASS (29 passed) with --record; make own-checks FUNC_ECO=eco1 pass (flat setup +1.2 ps; hold +1.0 ps); runs/eco1-dev-run.rst

@@ -23,6 +23,16 @@ the `clk_core` leaves on its own extraction, and each partition's `clk_core` pin
 The top's `clk_core` skew is now 53.5 ps at SS and 44.7 ps at FF, its insertion 342.8 ps. The top's hold slack
 is +1.4 ps at FF, its thinnest margin.
 
+Release 1.2 is in progress: a functional ECO of the partition (`eco/eco1.patch`, `make eco-source`) mends
+two counting faults that four new partition bench cases show on the released RTL (doc/verification.rst, Cases of
+the partition's functional ECO). The ECO is a scripted stage on the partition's released `6_final.odb` (four
+registers' next-state logic rebuilt, 90 cells added and 33 removed in free sites, no released cell moved), and
+the top keeps its released database around the ECO'd partition's views and GDS. In a working build on the
+release 1.1 databases (run eco1-dev, `runs/eco1-dev-run.rst`), `signoff run` on the ECO's configurations
+(`signoff/bow_slice_eco1.toml`, `signoff/pisgah_bow_eco1.toml`) and `make own-checks FUNC_ECO=eco1` are the
+figures of record so far. Release 1.2 is the clean-checkout `make signoff` of this ECO, which has not been run
+yet, so the table below stays at release 1.1.
+
 Commits after ec637f2 change the top testbench and the documents only: the bench checks every core reset's
 release against the FIFOs' flush answer, sweeps core resets over every clock phase (`core_reset_phase`), and
 holds the deskew occupancy at 48 and 49 unread words. The new bench passes `signoff run --only bench,gatesim`
@@ -90,21 +100,28 @@ comes from the OpenROAD flow scripts' platform folder, and nothing of it is copi
     make ci
 
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, the counter saturation
-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the partition's flow through
+test, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both of the ECO's
+configurations (on the patched copy), the partition's flow through
 global placement with the flow's own checks, the floorplan and scan check, the own layout and simulation
 scripts on their bad inputs, and `signoff run --early` on both levels. `make model` runs the Murphi models and
 `make test-bench-cases` the benches' bad inputs, both outside CI.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the partition first), runs `signoff run` on
-both side by side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both,
-and sign-off refuses the two together) and the project's own checks (`make own-checks`: layout and clock
-figures, scan shift, four-state reset, flat timing). In release 1.1 the builds took 24 minutes for the partition
-on 8 threads and 52 minutes for the top on 4. `make handoff` then
-gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs under `build/<level>/handoff`
-(doc/integration.rst lists them).
+`make signoff` rebuilds both levels of release 1.1 from a clean checkout to GDS (the partition first), then the
+functional ECO that `SIGNOFF_ECO` names (default `eco1`: the patched copy, the partition's ECO stage on its
+released database, the top around it), runs `signoff run` on the ECO's configurations of both levels side by
+side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both, and sign-off
+refuses the two together) and the project's own checks on the ECO's databases (`make own-checks FUNC_ECO=eco1`:
+layout and clock figures, scan shift, four-state reset, flat timing). `SIGNOFF_ECO=` signs off release 1.1
+alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL in the runs
+that `eco/eco1.release-fails` lists. In release 1.1 the builds took 24 minutes for the partition
+on 8 threads and 52 minutes for the top on 4, and in run eco1-dev the ECO took 17 minutes for the partition and
+2 for the top. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+SDCs under `build/<level>_eco1/handoff` (`SIGNOFF_ECO=` gives release 1.1's under `build/<level>/handoff`;
+doc/integration.rst lists them).
 
 ## RTL freeze
 
 The RTL of both levels was frozen at commit f211383 and the partition's changed at 90d9aec for two failing
-bench cases (doc/verification.rst). A later RTL change needs a reason from a report, a review
+bench cases (doc/verification.rst). Release 1.1's RTL stays as it is, and the partition's later change is the
+ECO patch `eco/eco1.patch`, for the failing cases that doc/verification.rst lists. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
