@@ -62,7 +62,7 @@ index 70ecbe5..7e57d55 100644
        end
      end
 diff --git a/tb/bow_slice_tb.sv b/tb/bow_slice_tb.sv
-index 5b4fc97..2eee609 100644
+index 5b4fc97..018b6b4 100644
 --- a/tb/bow_slice_tb.sv
 +++ b/tb/bow_slice_tb.sv
 @@ -236,7 +236,7 @@ module bow_slice_tb;
@@ -74,7 +74,7 @@ index 5b4fc97..2eee609 100644
      logic [15:0] value;
      value = crc;
      for (int b = 127; b >= 0; b--) begin
-@@ -249,6 +249,30 @@ module bow_slice_tb;
+@@ -249,6 +249,34 @@ module bow_slice_tb;
      return value;
    endfunction
  
@@ -93,10 +93,14 @@ index 5b4fc97..2eee609 100644
 +    end
 +  endtask
 +
++  // Loop bounds that are variables, so that the simulator keeps these loops rolled at each of their many inlined
++  // call sites instead of copying their bodies.
++  int word_bytes = 16;
++
 +  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [127:0] word);
 +    logic [15:0] value;
 +    value = crc;
-+    for (int i = 15; i >= 0; i--) begin
++    for (int i = word_bytes - 1; i >= 0; i--) begin
 +      value = {value[7:0], 8'h00} ^ crc_table[value[15:8] ^ word[8*i +: 8]];
 +    end
 +    return value;
@@ -105,7 +109,16 @@ index 5b4fc97..2eee609 100644
    // Figures of the set, in the order of the vector files' description.
    localparam int InfoStimWords = 0;
    localparam int InfoForwardedWords = 1;
-@@ -353,10 +377,16 @@ module bow_slice_tb;
+@@ -343,7 +371,7 @@ module bow_slice_tb;
+ 
+   function automatic logic [127:0] restored_word(input logic [151:0] line);
+     logic [127:0] word;
+-    for (int w = 0; w < 16; w++) begin
++    for (int w = 0; w < word_bytes; w++) begin
+       word[8*w +: 8] = line[8*w +: 8] ^ line[8*(w < 8 ? 16 : 17) +: 8];
+     end
+     return word;
+@@ -353,10 +381,16 @@ module bow_slice_tb;
    // there from frame to frame, and gives the scoreboard the words and headers that follow. Only for a set with
    // no stuck wire and no remap, whose forwarded words are the line with DBI undone.
    task automatic fill_payload(input int wire_index, input int word_index, input logic [7:0] value);
@@ -123,7 +136,7 @@ index 5b4fc97..2eee609 100644
          if (forwarded[k][127:0] != restored_word(u_far_end.stim[i])) begin
            fail($sformatf("fill: forwarded word %0d is not stimulus line %0d with DBI undone", k, i));
            return;
-@@ -365,7 +395,54 @@ module bow_slice_tb;
+@@ -365,7 +399,54 @@ module bow_slice_tb;
          forwarded[k][127:0] = restored_word(u_far_end.stim[i]);
        end
      end
@@ -179,7 +192,7 @@ index 5b4fc97..2eee609 100644
    endtask
  
    // RESET TRACKING
-@@ -659,8 +736,68 @@ module bow_slice_tb;
+@@ -659,8 +740,68 @@ module bow_slice_tb;
      end
    end
  
@@ -248,7 +261,7 @@ index 5b4fc97..2eee609 100644
    int     lock_falls;
    logic   previous_lock;
    longint busy_write_edge;     // edge of a write whose transfer is being timed, -1 for none
-@@ -705,7 +842,17 @@ module bow_slice_tb;
+@@ -705,7 +846,17 @@ module bow_slice_tb;
        // forwarded words
        if (eb_valid) begin
          eb_words++;
@@ -266,7 +279,7 @@ index 5b4fc97..2eee609 100644
        end
  
        // error pulses and lock losses
-@@ -718,6 +865,11 @@ module bow_slice_tb;
+@@ -718,6 +869,11 @@ module bow_slice_tb;
          loss_min++;
          loss_max++;
        end
@@ -278,7 +291,7 @@ index 5b4fc97..2eee609 100644
        previous_lock = sts_lock;
  
        // configuration transfer timing
-@@ -1354,6 +1506,59 @@ module bow_slice_tb;
+@@ -1354,6 +1510,59 @@ module bow_slice_tb;
      losses = int'(16'(losses_after[15:0] - losses_before[15:0]));
    endtask
  
@@ -338,7 +351,7 @@ index 5b4fc97..2eee609 100644
    task automatic test_lags();
      int lock_low;
      int losses;
-@@ -1421,6 +1626,18 @@ module bow_slice_tb;
+@@ -1421,6 +1630,18 @@ module bow_slice_tb;
          fail($sformatf("markers over three words: wires %h never left their lock", AllWires & ~unlocked));
        end
      end
@@ -357,7 +370,7 @@ index 5b4fc97..2eee609 100644
      // Every wire hunts again at once, so the wires at lags 8 to 15 lock one word after the rest. The slice must
      // still slip the earlier wires rather than fail its alignment.
      loss_unbounded = 1;
-@@ -1871,6 +2088,152 @@ module bow_slice_tb;
+@@ -1871,6 +2092,152 @@ module bow_slice_tb;
      end
    endtask
  
@@ -510,7 +523,7 @@ index 5b4fc97..2eee609 100644
    // Slice resets swept over the cycles of a configuration transfer and of an elastic-buffer crossing.
    task automatic test_sweeps();
      int wire_a;
-@@ -1919,6 +2282,59 @@ module bow_slice_tb;
+@@ -1919,6 +2286,59 @@ module bow_slice_tb;
        relock(2, 800, $sformatf("slice reset %0d cycles into a crossing", k));
      end
      check_counters("sweeps");
@@ -570,7 +583,7 @@ index 5b4fc97..2eee609 100644
    endtask
  
    task automatic test_config();
-@@ -2077,6 +2493,324 @@ module bow_slice_tb;
+@@ -2077,6 +2497,324 @@ module bow_slice_tb;
      end
    endtask
  
@@ -895,7 +908,7 @@ index 5b4fc97..2eee609 100644
    task automatic test_resets();
      logic [31:0] value;
      u_far_end.spare_source = 3;
-@@ -2250,6 +2984,14 @@ module bow_slice_tb;
+@@ -2250,6 +2988,14 @@ module bow_slice_tb;
      expect_wire_lock(AllWires, "corrupted marker on wire 15");
      check_counters("corrupted marker on wire 15");
  
@@ -910,7 +923,7 @@ index 5b4fc97..2eee609 100644
      // In test mode the reset synchronizers pass the port straight through, so a write that the first edge after
      // the release samples is taken. Test mode changes only while the core side is in reset, and the far end is
      // silent.
-@@ -2336,6 +3078,101 @@ module bow_slice_tb;
+@@ -2336,6 +3082,101 @@ module bow_slice_tb;
        relock(2, 2000, what);
        check_counters(what);
      end
@@ -1012,7 +1025,7 @@ index 5b4fc97..2eee609 100644
    endtask
  
    // MAIN
-@@ -2380,11 +3217,14 @@ module bow_slice_tb;
+@@ -2380,11 +3221,14 @@ module bow_slice_tb;
      resync_at_index = -1;
      far_restart_ps = -1;
      sb_ignored = 0;
@@ -1027,7 +1040,7 @@ index 5b4fc97..2eee609 100644
      previous_lock = 0;
      busy_write_edge = -1;
      busy_edges = 0;
-@@ -2423,6 +3263,19 @@ module bow_slice_tb;
+@@ -2423,6 +3267,19 @@ module bow_slice_tb;
      random_state = 32'h9E37_79B9 ^ seed;
      u_far_end.reset_controls(seed);
  
