@@ -147,6 +147,7 @@ Sign-off and own checks
   ``lvs``, ``grid``, ``ir`` and ``power``. Its ``bench`` failed in the ``resets`` run, because that run read a
   patched copy made before the word-63 case was rewritten for the stated outcome
   (``BENCH FAIL header ... after a marker matches no frame just sent``). The bench, coverage, mutants and
-  gatesim checks of the final patch are the next runs of this ECO.
+  gatesim checks of the final patch are the next runs of this ECO. The run wrote the partition's rows of
+  ``runs/signoff.csv``; its power and latency figures come from the ``basic`` run, which passed.
 - ``make own-checks FUNC_ECO=eco1``: every layout measurement passed at both levels, scan shift through all 20
   chains, four-state reset at both levels, flat timing setup +1.2 ps at SS and hold +1.0 ps at FF.

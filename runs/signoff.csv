@@ -13,6 +13,20 @@ bow_slice,setup_slack_ns,0.018006
 bow_slice,synth_cells,17402
 bow_slice,timed_endpoints,16454
 bow_slice,wire_length_um,78773.2
+bow_slice_eco1,bench_latency_cycles,8
+bow_slice_eco1,cell_area_um2,3106.49
+bow_slice_eco1,core_area_um2,4446.78
+bow_slice_eco1,die_area_um2,4766
+bow_slice_eco1,excepted_endpoints,3152
+bow_slice_eco1,exceptions,24
+bow_slice_eco1,hold_slack_ns,0.008843
+bow_slice_eco1,max_delays_ns,3.832
+bow_slice_eco1,period_ns,0.888
+bow_slice_eco1,power_mw,9.39189
+bow_slice_eco1,setup_slack_ns,0.001192
+bow_slice_eco1,synth_cells,17405
+bow_slice_eco1,timed_endpoints,16454
+bow_slice_eco1,wire_length_um,79471
 pisgah_bow,bench_throughput_gbps,575.51
 pisgah_bow,cell_area_um2,2686.73
 pisgah_bow,core_area_um2,44834.4
