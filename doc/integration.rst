@@ -518,7 +518,7 @@ None. Release 1.1 gives SIGNOFF PASS at both levels in both modes from a clean c
 empty. The thinnest margin is the top's hold, +1.4 ps at FF in both modes, and +1.0 ps in the flat timing of the
 top with the four partition netlists. The weaknesses that we know of are listed in the verification notes.
 
-For the ECO, run eco1-dev passed sign-off at the top and the partition's layout checks, and its own checks
-passed. The partition's bench, coverage, mutants and gatesim checks on the final patch, and a clean-checkout
-``make signoff`` of the ECO, have not run yet. The partition's setup margin at SS falls from +18.0 ps to +1.2 ps
+For the ECO, run eco1-dev passed sign-off at the top, and every check of the partition's configuration passed
+on its databases, though in two runs (the layout checks, then the bench, coverage, mutants and gatesim checks of
+the final patch). Its own checks passed. A clean-checkout ``make signoff`` of the ECO has not run yet. The partition's setup margin at SS falls from +18.0 ps to +1.2 ps
 in the ECO, and the flat setup margin to +1.2 ps.

@@ -147,7 +147,14 @@ Sign-off and own checks
   ``lvs``, ``grid``, ``ir`` and ``power``. Its ``bench`` failed in the ``resets`` run, because that run read a
   patched copy made before the word-63 case was rewritten for the stated outcome
   (``BENCH FAIL header ... after a marker matches no frame just sent``). The bench, coverage, mutants and
-  gatesim checks of the final patch are the next runs of this ECO. The run wrote the partition's rows of
-  ``runs/signoff.csv``; its power and latency figures come from the ``basic`` run, which passed.
+  gatesim checks of the final patch ran next. The run wrote the partition's rows of ``runs/signoff.csv``; its
+  power and latency figures come from the ``basic`` run, which passed.
+- ``signoff run signoff/bow_slice_eco1.toml --record --only lock,design,bench,coverage,mutants,gatesim`` on the
+  final patch and the same databases: all six pass (16 of 16 bench items, 24 of 24 gatesim items, mutants with
+  survivors 12 and 17 as noted by sign-off). Every check of the partition's ECO configuration has therefore
+  passed on these databases, but in two runs, so the partition is not yet signed off: that needs one whole run,
+  which the clean-checkout ``make signoff`` of release 1.2 will make.
+- CI (``.ci/run`` on a clean clone of da11fb9 with an empty home folder): 19 passed, 0 failed, in 11 minutes 21
+  seconds. The partition ECO's bench step took 658 s of it, most of that the bench's compile.
 - ``make own-checks FUNC_ECO=eco1``: every layout measurement passed at both levels, scan shift through all 20
   chains, four-state reset at both levels, flat timing setup +1.2 ps at SS and hold +1.0 ps at FF.
