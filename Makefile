@@ -401,7 +401,7 @@ signoff:
 	fi
 	@status=0; pids=""; mkdir -p $(SIGNOFF_OUT); \
 	for level in bow_slice pisgah_bow; do \
-	  name=$$level$(SIGNOFF_SUFFIX); \
+	  name=$${level}$(SIGNOFF_SUFFIX); \
 	  echo "signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name"; \
 	  signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name \
 	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
