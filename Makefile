@@ -463,6 +463,12 @@ test-eco-cases: eco-source
 	bash tests/eco_cases/run.sh $(or $(FUNC_ECO),$(SIGNOFF_ECO))
 .PHONY: test-eco-cases
 
+# Each ECO configuration must say what its release's says, apart from its [frozen] table and its goals; the
+# script also runs on bad copies, each of which must fail (in CI).
+test-eco-config:
+	bash tests/eco_config/run.sh
+.PHONY: test-eco-config
+
 # FUNCTIONAL ECO
 include flow/func_eco.mk flow/func_eco_top.mk
 

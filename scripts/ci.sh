@@ -41,6 +41,7 @@ run_step bench_pisgah_bow signoff run signoff/pisgah_bow.toml -j 3 --only lock,d
   --out build/ci/signoff_pisgah_bow
 
 # FUNCTIONAL ECO ON THE PATCHED COPY
+run_step eco_config bash tests/eco_config/run.sh
 run_step eco_source make eco-source
 wait_step eco_source
 if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then

@@ -8,6 +8,14 @@ synth = "build/bow_slice_eco1/1_synth.v"
 odb = "build/bow_slice_eco1/6_final.odb"
 gds = "build/bow_slice_eco1/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/bow_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bow_slice.shift.sdc"]
+
 [frozen]
 start = "build/bow_slice/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
