@@ -457,6 +457,12 @@ level counts its own standard cells only.
      - 5.34%
      - under 10%
 
+The partition's functional ECO of release 1.2 added no hold buffer: its count is 2,077 again, 151.4 of
+3,106.5 um2 or 4.87% (run bow_slice-release-1.2). The other figures of this note are release 1.1's where they
+say so. The ECO moved the top's sign-off and clock figures by at most 1.1 ps (output setup at the scan outputs,
++80.3 to +79.2 ps) and the paths through the partition pins by at most 1.6 ps; the release 1.2 figures of both
+levels are in the README.
+
 Hand-off files
 --------------
 
@@ -466,12 +472,12 @@ describes the block. The partition's folder is needed only for flat analysis, be
 contains the partition's. Nothing in these folders is committed. Both folders come from the clean checkout of
 release 1.1 (``make signoff`` builds them with each level's flow).
 
-The partition's functional ECO (``eco/eco1.patch``) writes the same files under ``build/<level>_eco1/handoff/``,
-and ``make handoff`` gathers those by default (``SIGNOFF_ECO=`` gives release 1.1's). The ECO keeps the
-partition's pins, pin order, outline and abstract, so its LEF is byte-equal to release 1.1's, and the top's
-netlist, SPEF contents and database are release 1.1's. Only the partition's GDS, netlist, SPEF and Liberty and
-the top's merged GDS are new. Run eco1-dev built them in a working build (``runs/eco1-dev-run.rst``), and no
-clean checkout of the ECO has been built yet, so the table below stays at release 1.1.
+Release 1.2 is the partition's functional ECO (``eco/eco1.patch``), and its files are under
+``build/<level>_eco1/handoff/``; ``make handoff`` gathers those by default (``SIGNOFF_ECO=`` gives release 1.1's).
+The ECO keeps the partition's pins, pin order, outline and abstract, so its LEF is byte-equal to release 1.1's,
+and the top's netlist, SPEF contents and database are release 1.1's. Only the partition's GDS, netlist, SPEF and
+Liberty and the top's merged GDS are new. The clean clone of release 1.2 built them (``runs/release-1.2-run.rst``),
+and they are the hand-off of record.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +489,8 @@ clean checkout of the ECO has been built yet, so the table below stays at releas
    * - ``<level>.gds``
      - layout, the kit's cells merged in (the top with the partition's GDS)
      - ``make final``, the platform's DEF to GDS script
-     - bow_slice-release-1.1 and pisgah_bow-release-1.1 (ec637f2)
+     - bow_slice-release-1.2 and pisgah_bow-release-1.2 (every stage built at 4bd1ae7, signed off at 5176b66);
+       release 1.1's from bow_slice-release-1.1 and pisgah_bow-release-1.1 (ec637f2)
    * - ``<level>.lef``
      - abstract with pins, obstructions on every used layer, and supply straps
      - ``make views``, ``write_abstract_lef`` in the SS session
@@ -513,12 +520,9 @@ it serves SS, TT and FF alike. The slow and fast corners differ in their cells o
 Open misses
 -----------
 
-None. Release 1.1 gives SIGNOFF PASS at both levels in both modes from a clean checkout, ``signoff run
---release`` passes at both levels, and every one of the project's own checks passes; ``signoff/pending`` is
-empty. The thinnest margin is the top's hold, +1.4 ps at FF in both modes, and +1.0 ps in the flat timing of the
-top with the four partition netlists. The weaknesses that we know of are listed in the verification notes.
-
-For the ECO, run eco1-dev passed sign-off at the top, and every check of the partition's configuration passed
-on its databases, though in two runs (the layout checks, then the bench, coverage, mutants and gatesim checks of
-the final patch). Its own checks passed. A clean-checkout ``make signoff`` of the ECO has not run yet. The partition's setup margin at SS falls from +18.0 ps to +1.2 ps
-in the ECO, and the flat setup margin to +1.2 ps.
+None. Release 1.2 gives SIGNOFF PASS for the ECO's configurations at both levels in both modes from a clean
+clone, and every one of the project's own checks passes on the ECO'd databases; ``signoff/pending`` is empty.
+The thinnest margins are the top's hold, +1.4 ps at FF in both modes (+1.0 ps in the flat timing of the top
+with the four partition netlists), and the partition's setup, +1.2 ps at SS after the ECO (+18.0 ps in
+release 1.1), which the flat setup margin follows. The weaknesses that we know of are listed in the
+verification notes.

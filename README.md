@@ -9,34 +9,28 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 
 ![placed and routed top, cells coloured by unit](runs/pisgah_bow-trim-closing-small.png)
 
-**Status: release 1.1 is signed off.** `make signoff` from a clean checkout of commit ec637f2 (runs
-bow_slice-release-1.1 and pisgah_bow-release-1.1) gives SIGNOFF PASS at both levels in both modes (28 and 29
-checks passed), `signoff run --release` on the same databases passes at both levels, and `make own-checks`
-passes at both levels and in every simulation (layout and clock figures, scan shift through all 20 chains,
-four-state reset, flat timing across the hierarchy). `signoff/pending` is empty. The record is
-`runs/release-1.1-run.rst`.
+**Status: release 1.2 is signed off.** Release 1.2 is release 1.1 with a functional ECO of the partition.
+`make signoff` in a clean clone, whose build folder started empty, gives SIGNOFF PASS for the ECO's
+configurations at both levels in both modes (`signoff/bow_slice_eco1.toml`, 28 checks passed;
+`signoff/pisgah_bow_eco1.toml`, 29 passed), and `make own-checks FUNC_ECO=eco1` passes at both levels and in
+every simulation (layout and clock figures, scan shift through all 20 chains, four-state reset, flat timing
+across the hierarchy). The clone built every stage at commit 4bd1ae7; `make signoff` stopped twice, on a recipe
+error and on a partition ECO configuration that had lost its modes, and passed at commit 5176b66 with no stage
+out of date (runs bow_slice-release-1.2 and pisgah_bow-release-1.2, record `runs/release-1.2-run.rst`).
+`signoff/pending` is empty.
 
-Release 1.0 (commit 3eb78b5) missed the project's own check of the top's `clk_core` tree: 80.6 ps of skew at SS
-(at most 60) and 357.4 ps of insertion (at most 350), from a tree that the tree stage builds and schedules on
-placement estimates. Release 1.1 closes it with two changes (`runs/clock-trim-run.rst`): each ECO round trims
-the `clk_core` leaves on its own extraction, and each partition's `clk_core` pin hangs on a buffer of its own.
-The top's `clk_core` skew is now 53.5 ps at SS and 44.7 ps at FF, its insertion 342.8 ps. The top's hold slack
-is +1.4 ps at FF, its thinnest margin.
+The ECO (`eco/eco1.patch`, `make eco-source`) mends two counting faults that four new partition bench cases
+show on the released RTL (doc/verification.rst, Cases of the partition's functional ECO): markers spread over
+three words counted more than one `LOCK_LOSSES` per failed alignment, and a header that reached the pins
+before a core reset ended could still count in `CRC_ERRORS` or `SEQUENCE_ERRORS`. It is a scripted stage on
+release 1.1's partition `6_final.odb` (run bow_slice-release-1.1): the next-state logic of four registers is
+rebuilt, 90 cells added and 33 removed in free sites, no released cell moved or resized, 413 nets rerouted
+incrementally. Ports, pins, outline, abstract and clock tree cells stay as released. The top keeps release 1.1's
+database (run pisgah_bow-release-1.1) around the ECO'd partition's views and GDS, and its figures did not move.
+The ECO costs the partition setup margin: +1.2 ps at SS, from +18.0.
 
-Release 1.2 is in progress: a functional ECO of the partition (`eco/eco1.patch`, `make eco-source`) mends
-two counting faults that four new partition bench cases show on the released RTL (doc/verification.rst, Cases of
-the partition's functional ECO). The ECO is a scripted stage on the partition's released `6_final.odb` (four
-registers' next-state logic rebuilt, 90 cells added and 33 removed in free sites, no released cell moved), and
-the top keeps its released database around the ECO'd partition's views and GDS. In a working build on the
-release 1.1 databases (run eco1-dev, `runs/eco1-dev-run.rst`), `signoff run` on the ECO's configurations
-(`signoff/bow_slice_eco1.toml`, `signoff/pisgah_bow_eco1.toml`) and `make own-checks FUNC_ECO=eco1` are the
-figures of record so far. Release 1.2 is the clean-checkout `make signoff` of this ECO, which has not been run
-yet, so the table below stays at release 1.1.
-
-Commits after ec637f2 change the top testbench and the documents only: the bench checks every core reset's
-release against the FIFOs' flush answer, sweeps core resets over every clock phase (`core_reset_phase`), and
-holds the deskew occupancy at 48 and 49 unread words. The new bench passes `signoff run --only bench,gatesim`
-on the release databases, and coverage and mutants in CI (doc/verification.rst).
+Release 1.1 (commit ec637f2, record `runs/release-1.1-run.rst`) stays buildable: `make flow` rebuilds its
+databases, and `make signoff SIGNOFF_ECO=` signs it off alone.
 
 ## Targets and results
 
@@ -44,34 +38,35 @@ Sign-off figures are from `signoff run`, and the others from the flow's own repo
 checks (`make own-checks`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted parasitics,
 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the top is timed
 on the partition's views, so every top timing figure is an estimate. Run names refer to `runs/runs.csv` and
-the records beside it. Every figure below is of release 1.1, `make signoff` from a clean checkout of commit
-ec637f2 (runs bow_slice-release-1.1 and pisgah_bow-release-1.1), with its `signoff run` and `make own-checks`,
-unless the row names another run. The partition's database is byte-equal to release 1.0's (bow_slice-release),
-and the top's to that of run pisgah_bow-trim-closing.
+the records beside it. Every figure below is of release 1.2: the closing `make signoff` at commit 5176b66 in a
+clean clone whose every stage was built at 4bd1ae7 (runs bow_slice-release-1.2 and pisgah_bow-release-1.2),
+with its `signoff run` on the ECO's configurations and `make own-checks FUNC_ECO=eco1`, unless the row names
+another run. Figures that the ECO did not change are those of release 1.1 as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed; `--release` passes | bow_slice-release-1.1 |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed; `--release` passes | pisgah_bow-release-1.1 |
-| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +18.0 ps; top +14.8 ps register to register, +80.3 ps at the scan outputs | release 1.1 |
-| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.9 ps; top +1.4 ps | release 1.1 |
-| throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check |
-| latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic` |
-| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.7% routed | bow_slice-release-1.1 |
-| partition cells | about 20,000 | 17,402 synthesized, 19,752 routed | bow_slice-release-1.1 |
-| top's own cells | about 15,000 | 13,429 synthesized, 17,808 routed | pisgah_bow-release-1.1 |
-| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-release-1.1 |
-| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release-1.1 |
-| SLVT share | <= 32% of cells | 0% at both levels | release 1.1 |
-| hold-buffer area | < 8% partition, < 10% top | partition 151.4 um2, 4.88%; top 143.6 um2, 5.34% | release 1.1 |
-| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 114.7/10.9 ps, clk_slc 237.0/19.9 ps; top clk_core 342.8/53.5 ps (44.7 ps at FF), clk_ser 243.4/51.1 ps, clk_slcN 295.4/40.9 ps at worst; through the hierarchy clk_core 364.2/58.0 ps, clk_slcN 341.0/50.8 ps at worst; flat clk_core 353.2 ps at partition registers, 54.7 ps of skew | release 1.1 (`make own-checks`) |
-| clock slew at TT | <= 60 ps | partition 26.6 ps; top 33.7 ps | release 1.1 |
-| skew schedule offset | within 15 ps of its target | deskew_read -0.9 ps at SS, -0.6 ps at FF (target 0) | pisgah_bow-release-1.1 |
-| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.329% VDD, 0.326% VSS; top 0.740% VDD, 0.618% VSS | release 1.1 |
-| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | release 1.1 |
-| flat timing across the hierarchy | slack >= 0 | setup +14.8 ps at SS, hold +1.0 ps at FF in both modes | `make own-checks` in release 1.1 |
-| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` in release 1.1 |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.26%, 97.21% | release 1.1 |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed (ECO configuration) | bow_slice-release-1.2 |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (ECO configuration) | pisgah_bow-release-1.2 |
+| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +1.2 ps (+18.0 in release 1.1); top +14.8 ps register to register, +79.2 ps at the scan outputs | release 1.2 |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.8 ps; top +1.4 ps | release 1.2 |
+| throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check, release 1.2 |
+| latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic`, release 1.2 |
+| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.9% routed | bow_slice-release-1.2 (placement: bow_slice-release-1.1) |
+| partition cells | about 20,000 | 17,405 synthesized (patched copy), 19,809 routed | bow_slice-release-1.2 |
+| top's own cells | about 15,000 | 13,429 synthesized, 17,808 routed | pisgah_bow-release-1.2 |
+| top die | about 110 x 460 um | 106.596 x 431.460 um | pisgah_bow-release-1.2 |
+| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release-1.2 |
+| SLVT share | <= 32% of cells | 0% at both levels | release 1.2 |
+| hold-buffer area | < 8% partition, < 10% top | partition 151.4 um2, 4.87%; top 143.6 um2, 5.34% | release 1.2 |
+| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 114.8/10.9 ps, clk_slc 237.1/18.7 ps; top clk_core 342.8/53.6 ps (44.7 ps at FF), clk_ser 243.4/51.1 ps, clk_slcN 295.4/41.4 ps at worst; through the hierarchy clk_core 364.3/58.1 ps, clk_slcN 341.1/50.9 ps at worst; flat clk_core 353.3 ps at partition registers, 54.7 ps of skew | release 1.2 (`make own-checks`) |
+| clock slew at TT | <= 60 ps | partition 26.6 ps; top 33.7 ps | release 1.2 |
+| skew schedule offset | within 15 ps of its target | deskew_read -0.9 ps at SS, -0.6 ps at FF (target 0) | pisgah_bow-release-1.2 |
+| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.329% VDD, 0.326% VSS; top 0.740% VDD, 0.618% VSS | release 1.2 |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | release 1.2 |
+| flat timing across the hierarchy | slack >= 0 | setup +1.2 ps at SS, hold +1.0 ps at FF in both modes | `make own-checks` in release 1.2 |
+| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` in release 1.2 |
+| coverage | 90% of lines and branches | partition 100%, 100%; top 98.53%, 97.56% | release 1.2 |
+| ECO size (the ECO's own goals) | set from the patch before the run | 90 cells added, 33 removed, 0 moved, 0 resized, 413 nets rerouted | bow_slice-release-1.2 |
 
 ## Layout of the repository
 
@@ -101,7 +96,8 @@ comes from the OpenROAD flow scripts' platform folder, and nothing of it is copi
 
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, the counter saturation
 test, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both of the ECO's
-configurations (on the patched copy), the partition's flow through
+configurations (on the patched copy), the check that each ECO configuration says what its release's does apart
+from its `[frozen]` table and goals (`tests/eco_config`, with its bad copies), the partition's flow through
 global placement with the flow's own checks, the floorplan and scan check, the own layout and simulation
 scripts on their bad inputs, and `signoff run --early` on both levels. `make model` runs the Murphi models and
 `make test-bench-cases` the benches' bad inputs, both outside CI.
@@ -113,9 +109,9 @@ side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes
 refuses the two together) and the project's own checks on the ECO's databases (`make own-checks FUNC_ECO=eco1`:
 layout and clock figures, scan shift, four-state reset, flat timing). `SIGNOFF_ECO=` signs off release 1.1
 alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL in the runs
-that `eco/eco1.release-fails` lists. In release 1.1 the builds took 24 minutes for the partition
-on 8 threads and 52 minutes for the top on 4, and in run eco1-dev the ECO took 17 minutes for the partition and
-2 for the top. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+that `eco/eco1.release-fails` lists. In release 1.2's clean clone the release 1.1 builds took 24 minutes for the
+partition on 8 threads and 51 for the top on 4, the ECO 16 minutes for the partition and under 2 for the top,
+and sign-off and the own checks about 70 more. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
 SDCs under `build/<level>_eco1/handoff` (`SIGNOFF_ECO=` gives release 1.1's under `build/<level>/handoff`;
 doc/integration.rst lists them).
 
