@@ -22,8 +22,8 @@ again.
    sign-off: its loop named each configuration as ``$level_eco1``, which the shell reads as an unset variable
    ``level_eco1``. The fix (6eeab1a) writes ``${level}_eco1``. The target had never run with the ECO before,
    only its parts.
-2. Same clone at 6eeab1a. The top gave SIGNOFF PASS (29 checks passed), and every own check passed (45
-   minutes). The partition failed ``sdc``, ``constrained`` and ``record``: its ECO configuration had no
+2. Same clone at 6eeab1a. The top gave SIGNOFF PASS (29 checks passed), and every own check passed (46
+   minutes for the whole run). The partition failed ``sdc``, ``constrained`` and ``record``: its ECO configuration had no
    ``[[mode]]`` tables, so sign-off judged the functional mode alone (``[[timing.port]] shift matches no
    mode``, ``scan_en`` held in every mode, and half the recorded endpoints). The tables had been lost when the
    configuration was committed, after run eco1-dev's layout run had started from the file as it then stood,
@@ -32,7 +32,8 @@ again.
    apart from ``[frozen]`` and its goals, and fails on four bad copies, the configuration without modes among
    them.
 3. Same clone at 5176b66: SIGNOFF PASS at both levels in both modes (28 and 29 checks passed), every own
-   check passed, exit status 0 (``runs/excerpts/release-1.2-signoff.txt``). This run is the closing one.
+   check passed with the same figures as in the second run, exit status 0, in 48 minutes
+   (``runs/excerpts/release-1.2-signoff.txt``). This run is the closing one.
 
 Beside the third run, on the same build folder from a second clone at 5176b66, with output folders of their
 own:

@@ -111,7 +111,7 @@ layout and clock figures, scan shift, four-state reset, flat timing). `SIGNOFF_E
 alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL in the runs
 that `eco/eco1.release-fails` lists. In release 1.2's clean clone the release 1.1 builds took 24 minutes for the
 partition on 8 threads and 51 for the top on 4, the ECO 16 minutes for the partition and under 2 for the top,
-and sign-off and the own checks about 70 more. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+and sign-off and the own checks 48 more. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
 SDCs under `build/<level>_eco1/handoff` (`SIGNOFF_ECO=` gives release 1.1's under `build/<level>/handoff`;
 doc/integration.rst lists them).
 
