@@ -521,7 +521,8 @@ Open misses
 -----------
 
 None. Release 1.2 gives SIGNOFF PASS for the ECO's configurations at both levels in both modes from a clean
-clone, and every one of the project's own checks passes on the ECO'd databases; ``signoff/pending`` is empty.
+clone, ``signoff run --release`` passes at both levels, and every one of the project's own checks passes on the
+ECO'd databases; ``signoff/pending`` is empty.
 The thinnest margins are the top's hold, +1.4 ps at FF in both modes (+1.0 ps in the flat timing of the top
 with the four partition netlists), and the partition's setup, +1.2 ps at SS after the ECO (+18.0 ps in
 release 1.1), which the flat setup margin follows. The weaknesses that we know of are listed in the

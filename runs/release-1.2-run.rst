@@ -164,7 +164,10 @@ change, since its database is release 1.1's and the partition is drawn as its ou
 Release runs
 ------------
 
-Not yet run when this record was written; see the section's later lines.
+``signoff run --release`` on both ECO configurations, from the second clone at 5176b66 on the same build
+folder (``-j 3`` each, side by side, beside the third run's own checks), compared every figure with the record:
+SIGNOFF PASS at both levels (28 and 29 checks passed; 31 and 24 minutes). CI (``.ci/run`` on a clean clone of
+67372c3 with an empty home folder) passed 20 of 20 steps in 11 minutes 13 seconds.
 
 Not run and noted
 -----------------

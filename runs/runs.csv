@@ -38,5 +38,5 @@ bow_slice-release-1.1,ec637f2,bow_slice,final,0.0180,0.0,0.0089,0.0,0,3100.6,mak
 pisgah_bow-release-1.1,ec637f2,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,make signoff from a clean checkout; databases byte-equal to pisgah_bow-trim-closing; signoff run --release and make signoff SIGNOFF PASS (29 passed each); make own-checks pass; runs/release-1.1-run.rst
 bow_slice-eco1-dev,d8ddf61,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,functional ECO stage on the release 1.1 partition database in a working build (not a release run); 4 registers changed; 90 cells added; 33 removed; 0 moved or resized; router DRC 0; signoff frozen equiv slack routing lvs pass; its bench read an outdated patched copy and failed in resets; runs/eco1-dev-run.rst
 pisgah_bow-eco1-dev,d8ddf61,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,released top database kept around the ECO'd partition (byte-equal); SIGNOFF PASS (29 passed) with --record; make own-checks FUNC_ECO=eco1 pass (flat setup +1.2 ps; hold +1.0 ps); runs/eco1-dev-run.rst
-bow_slice-release-1.2,5176b66,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,make signoff in a clean clone (every stage built at 4bd1ae7; closing run at 5176b66 with no stage out of date); functional ECO eco1 on the 6_final.odb of bow_slice-release-1.1 (byte-equal to eco1-dev's result); 90 cells added; 33 removed; 0 moved or resized; 413 nets rerouted; SIGNOFF PASS (28 passed); make own-checks pass; runs/release-1.2-run.rst
-pisgah_bow-release-1.2,5176b66,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,make signoff in the same clone; database of pisgah_bow-release-1.1 kept around the ECO'd partition's views and GDS; SIGNOFF PASS (29 passed); make own-checks FUNC_ECO=eco1 pass (flat setup +1.2 ps; hold +1.0 ps); partition pin slack moves at most 1.6 ps; runs/release-1.2-run.rst
+bow_slice-release-1.2,5176b66,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,make signoff in a clean clone (every stage built at 4bd1ae7; closing run at 5176b66 with no stage out of date); functional ECO eco1 on the 6_final.odb of bow_slice-release-1.1 (byte-equal to eco1-dev's result); 90 cells added; 33 removed; 0 moved or resized; 413 nets rerouted; SIGNOFF PASS (28 passed); signoff run --release SIGNOFF PASS; make own-checks pass; runs/release-1.2-run.rst
+pisgah_bow-release-1.2,5176b66,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,make signoff in the same clone; database of pisgah_bow-release-1.1 kept around the ECO'd partition's views and GDS; SIGNOFF PASS (29 passed); signoff run --release SIGNOFF PASS; make own-checks FUNC_ECO=eco1 pass (flat setup +1.2 ps; hold +1.0 ps); partition pin slack moves at most 1.6 ps; runs/release-1.2-run.rst

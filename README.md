@@ -17,7 +17,7 @@ every simulation (layout and clock figures, scan shift through all 20 chains, fo
 across the hierarchy). The clone built every stage at commit 4bd1ae7; `make signoff` stopped twice, on a recipe
 error and on a partition ECO configuration that had lost its modes, and passed at commit 5176b66 with no stage
 out of date (runs bow_slice-release-1.2 and pisgah_bow-release-1.2, record `runs/release-1.2-run.rst`).
-`signoff/pending` is empty.
+`signoff run --release` on the same databases passes at both levels. `signoff/pending` is empty.
 
 The ECO (`eco/eco1.patch`, `make eco-source`) mends two counting faults that four new partition bench cases
 show on the released RTL (doc/verification.rst, Cases of the partition's functional ECO): markers spread over
@@ -45,8 +45,8 @@ another run. Figures that the ECO did not change are those of release 1.1 as wel
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed (ECO configuration) | bow_slice-release-1.2 |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (ECO configuration) | pisgah_bow-release-1.2 |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed (ECO configuration); `--release` passes | bow_slice-release-1.2 |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (ECO configuration); `--release` passes | pisgah_bow-release-1.2 |
 | core clock, setup at SS | 0.888 ns, slack >= 0 | partition +1.2 ps (+18.0 in release 1.1); top +14.8 ps register to register, +79.2 ps at the scan outputs | release 1.2 |
 | hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.8 ps; top +1.4 ps | release 1.2 |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check, release 1.2 |
