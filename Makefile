@@ -7,7 +7,11 @@ SHELL := /bin/bash
 LEVEL ?= bow_slice
 # A functional ECO of a level (FUNC_ECO=eco1) builds in a folder of its own from the patched copy of the sources.
 FUNC_ECO ?=
-VARIANT := $(LEVEL)$(if $(FUNC_ECO),_$(FUNC_ECO))
+# Another outline of the top (TOP_OUTLINE=compact) builds in a folder of its own around the partition of the
+# functional ECO that FUNC_ECO names, with its own settings. The partition ignores it.
+TOP_OUTLINE ?=
+LEVEL_OUTLINE := $(if $(filter pisgah_bow,$(LEVEL)),$(TOP_OUTLINE))
+VARIANT := $(LEVEL)$(if $(LEVEL_OUTLINE),_$(LEVEL_OUTLINE),$(if $(FUNC_ECO),_$(FUNC_ECO)))
 BUILD := build/$(VARIANT)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -21,7 +25,7 @@ $(error flow/$(LEVEL).mk is missing: LEVEL names a design with its own settings)
 endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
-ifneq ($(FUNC_ECO),)
+ifneq ($(LEVEL_OUTLINE)$(FUNC_ECO),)
 include flow/$(VARIANT).mk
 endif
 # Each level pins its thread count, because the router's result depends on it.
@@ -93,6 +97,8 @@ $(eval $(call stamp_rule,1_synth,$(KIT_LIBS_SS),SYNTH_ KIT_ DESIGN_ RTL_,$(SYNTH
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL file that exists"; exit 1; }
 	TMPDIR=/tmp TERM=xterm $(RUN) $(LOGS)/1_synth.log $(YOSYS) -c flow/scripts/synth.tcl
+	$(if $(SYNTH_RELEASED),cmp -s $(SYNTH_RELEASED) $(BUILD)/1_synth.tmp.v \
+	  || { echo "1_synth: the netlist differs from the released $(SYNTH_RELEASED)"; exit 1; })
 	mv $(BUILD)/1_synth.tmp.v $@
 
 synth: $(BUILD)/1_synth.v
@@ -206,10 +212,11 @@ $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF) $(ECO_CLO
 # The partition's clock figures at SS, for the trim's partition pins. A partition whose own clock figures miss
 # a limit still writes them; the own checks report that miss.
 ifneq ($(ECO_CLOCK_PARTITION_REPORT),)
-$(ECO_CLOCK_PARTITION_REPORT): build/bow_slice/6_final.odb
+# PARTITION_SETTINGS names the partition's variant that the level is built around.
+$(ECO_CLOCK_PARTITION_REPORT): build/bow_slice$(PARTITION_SUFFIX)/6_final.odb
 	rm -f $@
-	@echo "make measure-clock LEVEL=bow_slice MEASURE_CORNERS=SS"; \
-	$(SUBMAKE) measure-clock LEVEL=bow_slice MEASURE_CORNERS=SS || test -s $@
+	@echo "make measure-clock LEVEL=bow_slice $(PARTITION_SETTINGS) MEASURE_CORNERS=SS"; \
+	$(SUBMAKE) measure-clock LEVEL=bow_slice $(PARTITION_SETTINGS) MEASURE_CORNERS=SS || test -s $@
 endif
 
 ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
@@ -363,16 +370,14 @@ handoff-level: final views
 	cd $(HANDOFF) && sha256sum -- * > SHA256SUMS
 	@ls -l $(HANDOFF)
 
-# Asked for alone, with no LEVEL given, the hand-off covers both levels of the current release (the functional
-# ECO that SIGNOFF_ECO names, unless it is empty), the partition first, because the top's GDS and views are built
-# from the partition's.
+# Asked for alone, with no LEVEL given, the hand-off covers both levels of the release that RELEASE names, the
+# partition first, because the top's GDS and views are built from the partition's.
 ifeq ($(origin LEVEL)$(MAKECMDGOALS),filehandoff)
-HANDOFF_ECO = $(if $(FUNC_ECO),$(FUNC_ECO),$(SIGNOFF_ECO))
 handoff:
-	@echo "make handoff-level LEVEL=bow_slice$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))"; \
-	$(SUBMAKE) handoff-level LEVEL=bow_slice$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))
-	@echo "make handoff-level LEVEL=pisgah_bow$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))"; \
-	$(SUBMAKE) handoff-level LEVEL=pisgah_bow$(if $(HANDOFF_ECO), FUNC_ECO=$(HANDOFF_ECO))
+	@echo "make handoff-level LEVEL=bow_slice $(RELEASE_SETTINGS)"; \
+	$(SUBMAKE) handoff-level LEVEL=bow_slice $(RELEASE_SETTINGS)
+	@echo "make handoff-level LEVEL=pisgah_bow $(RELEASE_SETTINGS)"; \
+	$(SUBMAKE) handoff-level LEVEL=pisgah_bow $(RELEASE_SETTINGS)
 else
 handoff: handoff-level
 endif
@@ -382,34 +387,45 @@ endif
 flow all: final views handoff image
 
 # SIGN-OFF
-# Every level from committed files to GDS, the partition first, then each level's functional ECO on its
-# released database, the sign-off command on the ECO's configurations side by side (each log under
-# build/signoff) and the project's own scripts on the ECO's databases. SIGNOFF_ECO= signs off the release
-# alone. Sub-makes are announced by one short line each, because their environment options would bury the log.
+# Every level of release 1.1 from committed files to GDS, the partition first, then what the release that
+# RELEASE names adds to it (the partition's functional ECO on its released database, the top kept around it in
+# release 1.2 or built again on the compact outline in release 1.3), the sign-off command on the release's
+# configurations side by side (each log under build/signoff) and the project's own scripts on the release's
+# databases. Sub-makes are announced by one short line each, because their environment options would bury
+# the log.
+RELEASE ?= 1.2
+RELEASE_SETTINGS_1.1 :=
+RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
+RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact
+RELEASE_CONFIGS_1.1 := bow_slice pisgah_bow
+RELEASE_CONFIGS_1.2 := bow_slice_eco1 pisgah_bow_eco1
+RELEASE_CONFIGS_1.3 := bow_slice_eco1 pisgah_bow_compact
+ifeq ($(RELEASE_CONFIGS_$(RELEASE)),)
+$(error RELEASE=$(RELEASE) names no release: 1.1, 1.2 or 1.3)
+endif
+RELEASE_SETTINGS = $(RELEASE_SETTINGS_$(RELEASE))
+RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_OUT := build/signoff
-SIGNOFF_ECO ?= eco1
-SIGNOFF_SUFFIX = $(if $(SIGNOFF_ECO),_$(SIGNOFF_ECO))
 # Flags for both sign-off runs, such as --record after a change that moves the recorded figures, or --release.
 SIGNOFF_FLAGS ?=
 signoff:
 	@echo "make flow LEVEL=bow_slice"; $(SUBMAKE) flow LEVEL=bow_slice
 	@echo "make flow LEVEL=pisgah_bow"; $(SUBMAKE) flow LEVEL=pisgah_bow
-	@if [[ -n "$(SIGNOFF_ECO)" ]]; then \
+	@if [[ -n "$(RELEASE_SETTINGS)" ]]; then \
 	  echo "make eco-source"; $(SUBMAKE) eco-source; \
-	  echo "make flow LEVEL=bow_slice FUNC_ECO=$(SIGNOFF_ECO)"; $(SUBMAKE) flow LEVEL=bow_slice FUNC_ECO=$(SIGNOFF_ECO); \
-	  echo "make flow LEVEL=pisgah_bow FUNC_ECO=$(SIGNOFF_ECO)"; $(SUBMAKE) flow LEVEL=pisgah_bow FUNC_ECO=$(SIGNOFF_ECO); \
+	  echo "make flow LEVEL=bow_slice $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_SETTINGS); \
+	  echo "make flow LEVEL=pisgah_bow $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=pisgah_bow $(RELEASE_SETTINGS); \
 	fi
 	@status=0; pids=""; mkdir -p $(SIGNOFF_OUT); \
-	for level in bow_slice pisgah_bow; do \
-	  name=$${level}$(SIGNOFF_SUFFIX); \
+	for name in $(RELEASE_CONFIGS); do \
 	  echo "signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name"; \
 	  signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name \
 	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 1 $(SIGNOFF_OUT)/bow_slice$(SIGNOFF_SUFFIX).log $(SIGNOFF_OUT)/pisgah_bow$(SIGNOFF_SUFFIX).log; \
-	echo "make own-checks$(if $(SIGNOFF_ECO), FUNC_ECO=$(SIGNOFF_ECO))"; \
-	$(SUBMAKE) own-checks$(if $(SIGNOFF_ECO), FUNC_ECO=$(SIGNOFF_ECO)) || status=1; \
+	for name in $(RELEASE_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$name.log; done; \
+	echo "make own-checks $(RELEASE_SETTINGS)"; \
+	$(SUBMAKE) own-checks $(RELEASE_SETTINGS) || status=1; \
 	exit $$status
 .PHONY: signoff
 
@@ -460,7 +476,7 @@ test-bench-cases:
 
 # The functional ECO's bench cases must fail on the released RTL, in the runs that eco/NAME.release-fails lists.
 test-eco-cases: eco-source
-	bash tests/eco_cases/run.sh $(or $(FUNC_ECO),$(SIGNOFF_ECO))
+	bash tests/eco_cases/run.sh $(or $(FUNC_ECO),eco1)
 .PHONY: test-eco-cases
 
 # Each ECO configuration must say what its release's says, apart from its [frozen] table and its goals; the

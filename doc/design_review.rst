@@ -225,3 +225,49 @@ start no alignment of their own (tried on three-word spans with every wire or on
 two-word span failing on an early wire below offset 8, and a frame lock loss at a bad skip word), and after a core
 reset alone the first header that the buffer takes is not checked (tried with resets ending mid-frame, in a
 configuration frame, around a map change and with a slice reset).
+
+The compact outline of release 1.3 (specification, Compact outline) narrows the top's west strip, south strip
+and encoder segment. One reviewer who was given only the requirements, the specification's floorplan, clocking,
+hold-repair and power sections and the change (its settings, its floorplan and grid scripts and the floorplan
+that they computed) worked concrete cases through it. Rows 24 to 26 are what it showed. Each was a gap between the
+settings, the floorplan check and the plan, and none was a fault of the outline itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The compact settings as first drafted left the encoder segment at 14.04 um, so the flow would build a
+       95.796 um wide die (40,298 um2) while the plan and the computed floorplan gave 92.556 um (38,935 um2).
+     - medium
+     - The settings give the encoder segment as 10.8 um. The floorplan check's ``outline`` item now holds each
+       strip and the encoder segment to its setting and the FIFO column to the core's east edge.
+     - ``make measure LEVEL=pisgah_bow TOP_OUTLINE=compact`` (floorplan check, ``outline``), and the bad input
+       ``tests/cases/floorplan_strip_width``
+   * - 25
+     - The floorplan check held configuration and status south of slice 0, which 278 of the 418 registers in the
+       compact outline's box (up to 17.55 um, under FIFO 0) are not.
+     - medium
+     - The plan and the check hold them east of the partitions and south of the halo under FIFO 0 when the box
+       is in the band (``FLOORPLAN_STATUS_BOX``).
+     - Floorplan check ``groups`` on the compact top, and the bad input ``tests/cases/floorplan_status_band``
+   * - 26
+     - The compact settings name a skew schedule file of their own, which the change did not contain, so the
+       deskew read group would have had no target.
+     - low
+     - ``flow/pisgah_bow_compact.skew.csv`` holds the group, derived again from the compact top's routed slack.
+     - The clock own check's ``offset_deskew_read`` on the compact top
+
+The reviewer found no fault in the other cases. Every row segment keeps an end cap, which is a tap, at each end,
+so no site is more than 17 um from a tap. A 3.24 um row holds an SDFHx1 beside a port buffer and a delay cell
+(2.0 um). The west-edge pins keep a pitch of 0.64 um, 13 M4 tracks. Each strip and channel has more than ten
+times the tracks that cross it. The deskew control moves with the bands, so the read pointer's reach is as in
+release 1.2, and the read data runs 15.1 um between the deskew and FIFO pins, down from 18.4 um. The farthest
+partition ``clk_core`` pin is 202 um from the clock pin, down from 205 um. The status outputs have 419 ps from
+registers at most 38 um from the south edge. The reviewer could not compute the static IR drop from the data it
+was given, so the compact top's sign-off ``ir`` check covers the narrowed grid.

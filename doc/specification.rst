@@ -264,7 +264,8 @@ global placement, so that the placer draws their logic to them. The tree stage f
 We tried the placer's own region fences first. They stopped global placement (GPL-0304), because each region
 counted every macro of the die as its own fixed area and so had no free area left. The project's floorplan
 check holds the placed registers to the plan (pointer copy N inside band N east of the partitions, the deskew
-control within 15 um of the ``clk_core`` pin's height, configuration and status south of slice 0).
+control within 15 um of the ``clk_core`` pin's height, configuration and status east of the partitions and south
+of slice 0, or in the compact outline south of the halo under FIFO 0).
 
 The die is about 110 x 460 um. Four partitions of 104 um and three channels give 432 to 446 um of height, and the
 west strip (14 um), a partition (52 um), a deskew column with halos (12 um), the encoder segment (14 um) and a FIFO
@@ -274,6 +275,74 @@ Every row segment that holds cells carries taps within 30 um. The stock tap inse
 beside a macro, so the west strip and the encoder segment are at least 14 um wide, or get taps placed by script.
 Macro halos are keep-outs. The macro pins are all on one edge (M4), so each macro faces the logic on its critical
 path.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 sized the west strip and the encoder segment for the stock tap insertion rather than for
+their content, and gave configuration and status a south strip of their own. The routed top of release 1.2
+(run pisgah_bow-release-1.2) holds these standard cells in each region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width
+     - rows
+     - cells
+     - content
+   * - west strip
+     - 14.04 um
+     - about 5,800 um2
+     - 404 um2, 7%
+     - 608 slice input registers (222 um2), 608 hold buffers (62), 612 port buffers (45), 690 other cells (47),
+       clock cells (29)
+   * - south strip
+     - 12.96 um
+     - about 1,200 um2 east of slice 0
+     - 284 um2
+     - 419 configuration and status registers (153 um2), 1,187 other cells (121), clock cells (5)
+   * - encoder segment
+     - 14.04 um
+     - about 5,900 um2
+     - 1,554 um2, 26%
+     - eight scramblers, pointer copies, deskew control, FIFO control
+   * - FIFO column
+     - 8.36 um
+     - rows above and below each FIFO pair
+     - 321 um2
+     - ``pcs_tx`` and lane output registers
+
+The tap insertion places no taps inside a row segment under about 14 um, but it closes every row segment with
+an end cap at both ends, and the end cap is the kit's tap cell. A segment under 60 um therefore holds a tap within
+30 um of every site, longer ones get the insertion's own taps as well, and the strips need no width for the taps'
+sake. The compact outline of release 1.3 sizes each strip by its content instead:
+
+- West strip 3.24 um (60 sites). The partition's corner stays on the 2.16 um grid at 6.48 um from the die's west
+  edge. Beside each partition stand 378 rows of 3.24 um, about 309 um2 once the end caps are taken out, for about
+  101 um2 of cells, which leaves the strip at 33% with its hold buffers and room for more. A row holds one SDFHx1 (1.35 um) beside its port and hold buffers.
+  The west-edge pins keep their bands, 154 pins in about 98 um on M4.
+- South strip 2.16 um, as narrow as the north strip, which the 2.16 um grid of the partitions' corners makes
+  3.24 um as placed. Configuration and status move into slice 0's band, in a box from the partition's two halos
+  to the FIFO column's halo and from the core's south edge to the halo under FIFO 0 (21.33 x 16.47 um). Their logic fills the free rows around it, up to the halo under slice 0's lower
+  deskew macro. The partition's configuration and status pins are at the south end of its east edge in every
+  band, so the wires to them stay as long as before, and the status outputs keep their pins on the south edge,
+  now 6 to 17 um from their registers.
+- Encoder segment 10.8 um. Its cells fill 34% of it. The widest box in it, a pointer copy, is 7.56 um wide, and
+  the narrower segment shortens every wire of the 512-bit read data between the deskew and FIFO columns by 3.24 um.
+- The channels, halos, the deskew and FIFO columns and the north strip stay as they are.
+
+The die becomes 92.556 x 420.660 um, 38,935 um2, 15.3% under release 1.2's 45,992 um2. The goal of release 1.3
+is 41,390 um2, 10% under.
+
+A west strip narrower than the M7 pitch (10.8 um) is crossed by one net's M7 strap only, so the grid script adds
+a strap of the other net over it, as it does over each register-file column.
+
+The compact top keeps the skew schedule's groups and targets in a file of its own
+(``flow/pisgah_bow_compact.skew.csv``), derived again from its own routed slack. Its floorplan check holds
+configuration and status east of slice 0 and south of the halo under FIFO 0, and it checks each strip's width
+against its setting, the FIFO column against the core's east edge, and a tap at both ends of every row segment
+under 50 um.
 
 Clocks and skew schedule
 ------------------------

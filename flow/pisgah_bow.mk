@@ -39,6 +39,7 @@ FLOORPLAN_WEST_STRIP := 14.04
 FLOORPLAN_CHANNEL := 4.32
 FLOORPLAN_ENCODER_SEGMENT := 14.04
 FLOORPLAN_SOUTH_STRIP := 12.96
+FLOORPLAN_STATUS_BOX := south
 FLOORPLAN_NORTH_STRIP := 2.16
 FLOORPLAN_PIN_LAYER := M4
 FLOORPLAN_SOUTH_PIN_LAYER := M5
@@ -48,6 +49,8 @@ FLOORPLAN_POINTER_WIDTH := 7.56
 FLOORPLAN_POINTER_HEIGHT := 8.1
 FLOORPLAN_CONTROL_HEIGHT := 10.8
 FLOORPLAN_EXTRA_FILES := flow/py/pins.py $(PARTITION_LEF) flow/scripts/floorplan_pisgah_bow_registers.tcl
+# The floorplan check reads the legal placement, because global placement leaves cells over the halos.
+FLOORPLAN_CHECK_DB = $(BUILD)/4_place.odb
 
 # SCAN
 # Four chains of the top's own on scan_in[19:16] and scan_out[19:16]. The partitions' chains pass through.

@@ -11,3 +11,5 @@ FLOW_SDC := constraints/pisgah_bow.func.sdc
 FUNC_ECO_KEEP := build/pisgah_bow/6_3_eco.odb
 FUNC_ECO_KEEP_SYNTH := build/pisgah_bow/1_synth.v
 FUNC_ECO_RELEASE_LEF := build/bow_slice/views/bow_slice.lef
+# Its placement is the release's.
+FLOORPLAN_CHECK_DB = build/pisgah_bow/4_place.odb

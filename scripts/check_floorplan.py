@@ -402,14 +402,8 @@ def chains(checks, block, level, parts):
             misses.append(f"chain {bit} mixes clock domains {dict(domains)}")
         rows.append(f"chain {bit}: {length} flops on {next(iter(domains)) if domains else 'no clock'}")
 
-    unchained = [plain(flops[name]) for name in flops if on_chain[name] == 0]
-    twice = [plain(flops[name]) for name in flops if on_chain[name] > 1]
-    if unchained:
-        misses.append(f"{len(unchained)} scan flops are on no chain, e.g. {unchained[0]}")
-    if twice:
-        misses.append(f"{len(twice)} scan flops are on two chains, e.g. {twice[0]}")
-
-    # The partitions' chains pass from the top's ports to theirs.
+    # The partitions' chains pass from the top's ports to theirs, through a lead-in of the top's own flops of one
+    # clock domain where the flow stitched one.
     for slice_index, inst in parts.items():
         for chain in range(4):
             bit = 4 * slice_index + chain
@@ -417,12 +411,43 @@ def chains(checks, block, level, parts):
             tail = block.findBTerm(f"{scan_out}[{bit}]")
             pin_in = inst.findITerm(f"scan_in[{chain}]")
             pin_out = inst.findITerm(f"scan_out[{chain}]")
-            if head is None or pin_in is None or pin_in.getNet() not in through_repeaters(head.getNet()):
+            net = head.getNet() if head is not None else None
+            lead_in = collections.Counter()
+            reached_pin = False
+            for _ in range(len(flops) + 1):
+                if net is None or pin_in is None:
+                    break
+                reached = through_repeaters(net)
+                if pin_in.getNet() in reached:
+                    reached_pin = True
+                    break
+                sinks = [iterm.getInst() for reached_net in reached for iterm in reached_net.getITerms()
+                         if iterm.getMTerm().getName() == in_pin and iterm.getInst().getName() in flops]
+                if len(sinks) != 1:
+                    break
+                on_chain[sinks[0].getName()] += 1
+                lead_in[clock_source(block, sinks[0].findITerm(clock_pin), trace_pins)] += 1
+                net = sinks[0].findITerm(out_pin).getNet()
+            if not reached_pin:
                 misses.append(f"{scan_in}[{bit}] does not reach {plain(inst)}/scan_in[{chain}]")
+            elif len(lead_in) > 1:
+                misses.append(f"the lead-in of {scan_in}[{bit}] mixes clock domains {dict(lead_in)}")
+            elif lead_in:
+                rows.append(f"chain {bit}: lead-in of {sum(lead_in.values())} flops on {next(iter(lead_in))} "
+                            f"into {plain(inst)}/scan_in[{chain}]")
             if tail is None or pin_out is None or pin_out.getNet() is None \
                     or not any(tail in net.getBTerms() for net in through_repeaters(pin_out.getNet())):
                 misses.append(f"{plain(inst)}/scan_out[{chain}] does not reach {scan_out}[{bit}]")
-    detail = f"{len(rows)} chains over {len(flops)} scan flops, one clock domain each; {len(misses)} misses"
+
+    unchained = [plain(flops[name]) for name in flops if on_chain[name] == 0]
+    twice = [plain(flops[name]) for name in flops if on_chain[name] > 1]
+    if unchained:
+        misses.append(f"{len(unchained)} scan flops are on no chain, e.g. {unchained[0]}")
+    if twice:
+        misses.append(f"{len(twice)} scan flops are on two chains, e.g. {twice[0]}")
+    lead_ins = sum(1 for row in rows if "lead-in" in row)
+    detail = (f"{len(rows) - lead_ins} chains and {lead_ins} lead-ins over {len(flops)} scan flops, one clock domain "
+              f"each; {len(misses)} misses")
     for text in rows + misses[:10]:
         detail += f"\n              {text}"
     checks.item("chains", not misses, detail)
@@ -495,9 +520,87 @@ def channels(checks, block, level, parts):
                 f"(at most {limit}), FLOORPLAN_CHANNEL {flow}")
 
 
+# OUTLINE
+# Each strip is the narrowest that its setting allows once the partitions' corners sit on their 2.16 um grid,
+# and the encoder segment is its setting to the site. The FIFO column is flush with the core's east edge.
+BLOCK_GRID_UM = 2.16
+
+
+def outline(checks, block, level, parts):
+    if level != "pisgah_bow":
+        checks.item("outline", True, "no strips at this level")
+        return
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    halo = float(setting("FLOORPLAN_HALO"))
+    site = float(setting("KIT_SITE_WIDTH"))
+    boxes = [parts[index].getBBox() for index in sorted(parts)]
+    macros = collections.defaultdict(list)
+    for inst in block.getInsts():
+        if is_block(inst) and inst.getMaster().getName() != "bow_slice":
+            macros[inst.getMaster().getName()].append(inst.getBBox())
+    deskew_east = max(box.xMax() for box in macros["fakeregfile_64x64"]) / dbu
+    fifo_west = min(box.xMin() for box in macros["fakeregfile_128x64"]) / dbu
+    fifo_east = max(box.xMax() for box in macros["fakeregfile_128x64"]) / dbu
+    strips = [
+        ("west strip", min(box.xMin() for box in boxes) / dbu - halo - core.xMin() / dbu, "FLOORPLAN_WEST_STRIP",
+         BLOCK_GRID_UM),
+        ("south strip", boxes[0].yMin() / dbu - halo - core.yMin() / dbu, "FLOORPLAN_SOUTH_STRIP", BLOCK_GRID_UM),
+        ("north strip", core.yMax() / dbu - boxes[-1].yMax() / dbu - halo, "FLOORPLAN_NORTH_STRIP", BLOCK_GRID_UM),
+        ("encoder segment", fifo_west - halo - deskew_east - halo, "FLOORPLAN_ENCODER_SEGMENT", site),
+    ]
+    misses = []
+    rows = []
+    for name, width, key, step in strips:
+        target = float(setting(key))
+        rows.append(f"{name} {width:.3f} um ({key} {target})")
+        if not target - EDGE_TOLERANCE_UM <= width < target + step - EDGE_TOLERANCE_UM:
+            misses.append(f"{name} is {width:.3f} um, not the narrowest step of {step} um from {target} um")
+    if len({box.xMin() for box in boxes}) != 1:
+        misses.append("the partitions do not share their west edge")
+    if abs(fifo_east - core.xMax() / dbu) > site:
+        misses.append(f"the FIFO column ends at {fifo_east:.3f} um, not at the core's east edge")
+    width, height = die.dx() / dbu, die.dy() / dbu
+    detail = f"die {width:.3f} x {height:.3f} um, {width * height:.0f} um2; {', '.join(rows)}; {len(misses)} misses"
+    for text in misses:
+        detail += f"\n              {text}"
+    checks.item("outline", not misses, detail)
+
+
+# TAPS IN SHORT ROWS
+# The tap insertion's end caps are tap cells. A row segment too short for taps of its own holds one at each end.
+def taps(checks, block, level):
+    dbu = block.getDbUnitsPerMicron()
+    short = 2 * float(setting("KIT_TAP_DISTANCE")) * dbu
+    by_row = collections.defaultdict(list)
+    for inst in block.getInsts():
+        if inst.getMaster().getType() == "CORE_WELLTAP":
+            box = inst.getBBox()
+            by_row[box.yMin()].append((box.xMin(), box.xMax()))
+    segments = 0
+    misses = []
+    for row in block.getRows():
+        box = row.getBBox()
+        if box.dx() >= short:
+            continue
+        segments += 1
+        inside = [span for span in by_row[box.yMin()] if span[0] >= box.xMin() and span[1] <= box.xMax()]
+        west = any(left == box.xMin() for left, _ in inside)
+        east = any(right == box.xMax() for _, right in inside)
+        if not (west and east):
+            misses.append(f"row {row.getName()} ({box.xMin() / dbu:.3f} to {box.xMax() / dbu:.3f} um at "
+                          f"{box.yMin() / dbu:.3f} um) lacks a tap at its {'west' if not west else 'east'} end")
+    detail = f"{segments} row segments under {short / dbu:.0f} um, each with a tap at both ends; {len(misses)} misses"
+    for text in misses[:10]:
+        detail += f"\n              {text}"
+    checks.item("taps", not misses, detail)
+
+
 # REGISTER GROUPS
 # The plan puts each band's read-pointer copy in its own band east of the partitions, the rest of the deskew
-# control at the clk_core pin between slices 1 and 2, and configuration and status south of slice 0.
+# control at the clk_core pin between slices 1 and 2, and configuration and status east of slice 0 and south of
+# its band or of its lower FIFO macro.
 GROUPS = [
     (r"^u_deskew_ctrl\.u_pointer(\d)\.", "pointer"),
     (r"^u_deskew_ctrl\.", "deskew_ctrl"),
@@ -514,7 +617,12 @@ def register_groups(checks, block, level, parts):
     clock = block.findBTerm("clk_core")
     clock_y = centre(clock.getBPins()[0].getBBox())[1] / dbu
     east = max(parts[index].getBBox().xMax() for index in parts) / dbu
-    south = parts[0].getBBox().yMin() / dbu
+    # Configuration and status lie south of slice 0, or with the compact outline's south strip, south of the
+    # band's lower FIFO macro.
+    status_top = parts[0].getBBox().yMin() / dbu
+    if setting("FLOORPLAN_STATUS_BOX", "south") == "band":
+        status_top = min(inst.getBBox().yMin() for inst in block.getInsts()
+                         if inst.getMaster().getName() == "fakeregfile_128x64") / dbu
     counts = collections.Counter()
     misses = []
     for inst in block.getInsts():
@@ -531,7 +639,7 @@ def register_groups(checks, block, level, parts):
             elif group == "deskew_ctrl":
                 placed = abs(y - clock_y) <= reach and x > east
             else:
-                placed = y < south and x > east
+                placed = y < status_top and x > east
             counts[group] += 1
             if not placed:
                 misses.append(f"{name} of {group} at ({x:.2f}, {y:.2f})")
@@ -557,8 +665,11 @@ def main():
     print(f"floorplan check of {level} on {sys.argv[1]}", flush=True)
     checks = Checks()
     parts = partitions(block)
-    wanted = os.environ.get("CHECK_LIST", "utilization keep-outs pins orientation chains layers channels groups").split()
+    wanted = os.environ.get("CHECK_LIST", "utilization outline taps keep-outs pins orientation chains layers channels "
+                            "groups").split()
     for name, run in [("utilization", lambda: utilization(checks, block, level, dbu)),
+                      ("outline", lambda: outline(checks, block, level, parts)),
+                      ("taps", lambda: taps(checks, block, level)),
                       ("keep-outs", lambda: keepouts(checks, block, dbu)),
                       ("pins", lambda: pins(checks, block, level, parts)),
                       ("orientation", lambda: orientation(checks, block, parts)),

@@ -15,10 +15,11 @@ MEASURE_PARTITION_REPORTS = build/bow_slice$(if $(FUNC_ECO),_$(FUNC_ECO))/report
 LAYOUT_CASE_OUT = build/layout_cases
 
 # The skew schedule belongs to the top. A level with a schedule file set must have it.
-MEASURE_SKEW_SCHEDULE = $(if $(filter pisgah_bow,$(LEVEL)),flow/pisgah_bow.skew.csv)
-MEASURE_STEPS := hold slvt utilization clock $(if $(filter pisgah_bow,$(LEVEL)),channels)
+MEASURE_SKEW_SCHEDULE = $(if $(filter pisgah_bow,$(LEVEL)),$(CTS_SKEW_SCHEDULE))
+MEASURE_STEPS := hold slvt utilization clock $(if $(filter pisgah_bow,$(LEVEL)),channels floorplan)
 
-.PHONY: measure measure-hold measure-slvt measure-utilization measure-channels measure-clock test-layout-checks
+.PHONY: measure measure-hold measure-slvt measure-utilization measure-channels measure-clock measure-floorplan \
+  test-layout-checks
 
 measure-database:
 	@test -f $(MEASURE_DB) || { echo "FAIL $(MEASURE_DB) is missing, so $(LEVEL) cannot be measured"; exit 1; }
@@ -35,6 +36,11 @@ measure-utilization: measure-database
 
 measure-channels: measure-database
 	$(RUN) $(MEASURE_OUT)/channels.log $(OR_PY) scripts/layout_figures.py channels $(MEASURE_DB)
+
+# The top's floorplan and scan chains against the plan, on its legal placement. CI has no partition abstract to
+# build the top with, so the check runs here.
+measure-floorplan:
+	$(MAKE) -s floorplan-check
 
 # One session a corner. Every corner runs before a miss stops the target.
 measure-clock: measure-database $(KIT_LIBS_SS) $(KIT_LIBS_FF)

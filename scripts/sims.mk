@@ -2,12 +2,16 @@
 # The levels' databases are read from SIMS_BUILD at SIMS_STAGE. The simulations take netlists written out of
 # them, and flat timing the flow's final netlists and SPEF, or at an earlier stage the written netlists with
 # parasitics estimated from placement.
-# A functional ECO (FUNC_ECO) is simulated from a folder that links each level's ECO build under the level's name.
-SIMS_OUT ?= build/$(if $(FUNC_ECO),$(FUNC_ECO)/)sims
-SIMS_BUILD ?= build$(if $(FUNC_ECO),/$(FUNC_ECO)/levels)
-ifneq ($(FUNC_ECO),)
-$(shell mkdir -p build/$(FUNC_ECO)/levels && ln -sfn ../../bow_slice_$(FUNC_ECO) build/$(FUNC_ECO)/levels/bow_slice \
-  && ln -sfn ../../pisgah_bow_$(FUNC_ECO) build/$(FUNC_ECO)/levels/pisgah_bow)
+# A functional ECO (FUNC_ECO) or another outline of the top (TOP_OUTLINE) is simulated from a folder that links
+# each level's build under the level's name.
+SIMS_PARTITION = bow_slice$(if $(FUNC_ECO),_$(FUNC_ECO))
+SIMS_TOP = pisgah_bow$(if $(TOP_OUTLINE),_$(TOP_OUTLINE),$(if $(FUNC_ECO),_$(FUNC_ECO)))
+SIMS_SET = $(subst $(eval) ,-,$(strip $(FUNC_ECO) $(TOP_OUTLINE)))
+SIMS_OUT ?= build/$(if $(SIMS_SET),$(SIMS_SET)/)sims
+SIMS_BUILD ?= build$(if $(SIMS_SET),/$(SIMS_SET)/levels)
+ifneq ($(SIMS_SET),)
+$(shell mkdir -p build/$(SIMS_SET)/levels && ln -sfn ../../$(SIMS_PARTITION) build/$(SIMS_SET)/levels/bow_slice \
+  && ln -sfn ../../$(SIMS_TOP) build/$(SIMS_SET)/levels/pisgah_bow)
 endif
 SIMS_STAGE ?= 6_final
 SIMS_TIMEOUT ?= 3600
@@ -51,9 +55,8 @@ scan-shift-pisgah_bow: $(SIMS_MODELS) $(call sims_netlist,pisgah_bow) $(call sim
 	  $(call sims_netlist,pisgah_bow) $(call sims_netlist,bow_slice)
 
 # FOUR-STATE RESET
-SIMS_DESIGN_SUFFIX = $(if $(FUNC_ECO),_$(FUNC_ECO))
-SIMS_RTL_bow_slice = $(shell $(PYTHON) flow/py/design_json.py files designs/bow_slice$(SIMS_DESIGN_SUFFIX).json)
-SIMS_RTL_pisgah_bow = $(shell $(PYTHON) flow/py/design_json.py files designs/pisgah_bow$(SIMS_DESIGN_SUFFIX).json) \
+SIMS_RTL_bow_slice = $(shell $(PYTHON) flow/py/design_json.py files designs/$(SIMS_PARTITION).json)
+SIMS_RTL_pisgah_bow = $(shell $(PYTHON) flow/py/design_json.py files designs/$(SIMS_TOP).json) \
   $(SIMS_MACRO_MODELS)
 SIMS_SYNTH_bow_slice = $(SIMS_BUILD)/bow_slice/1_synth.v
 SIMS_SYNTH_pisgah_bow = $(SIMS_BUILD)/pisgah_bow/1_synth.v $(SIMS_BUILD)/bow_slice/1_synth.v $(SIMS_MACRO_MODELS)
@@ -102,7 +105,7 @@ $(SIMS_OUT)/spef/%.spef: FORCE | $(KIT_LIBS_SS)
 	fi
 
 # Clock figures come from the func sessions once the trees are built, with the top's skew schedule.
-FLAT_SKEW_SCHEDULE ?= flow/pisgah_bow.skew.csv
+FLAT_SKEW_SCHEDULE ?= $(firstword $(wildcard flow/$(SIMS_TOP).skew.csv) flow/pisgah_bow.skew.csv)
 
 flat-timing: $(filter $(SIMS_OUT)/%,$(FLAT_NETLISTS)) $(FLAT_SPEF_FILES) $(KIT_LIBS_SS) $(KIT_LIBS_FF)
 	$(PYTHON) scripts/flat_timing.py --netlists $(FLAT_NETLISTS) $(FLAT_SPEF) $(FLAT_LIBS) \

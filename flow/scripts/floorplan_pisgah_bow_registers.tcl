@@ -145,8 +145,15 @@ fence deskew_ctrl [list $encoder_x0 [expr {$clock_y - $control_height / 2}] [$co
   [expr {$clock_y + $control_height / 2}]] {^u_deskew_ctrl\.} {^u_deskew_ctrl\.u_pointer}
 
 # CONFIGURATION AND STATUS
-# The south strip east of the partitions, under slice 0's band.
+# East of slice 0, either in the south strip under its band, or with a south strip too narrow for them, in
+# the band under its FIFO pair, between the partition's halo and the FIFO column.
 set partition_box [[lindex $partitions 0] getBBox]
-fence config_status [list [expr {[$partition_box xMax] + 2 * $halo}] [$core yMin] [$core xMax] \
-  [on_rows [expr {[$partition_box yMin] - $halo}]]] {^u_(config|status)\.}
+if {$::env(FLOORPLAN_STATUS_BOX) eq "band"} {
+  set fifo_box [[lindex $fifos 0] getBBox]
+  fence config_status [list [expr {[$partition_box xMax] + 2 * $halo}] [$core yMin] [expr {[$fifo_box xMin] - $halo}] \
+    [on_rows [expr {[$fifo_box yMin] - $halo}]]] {^u_(config|status)\.}
+} else {
+  fence config_status [list [expr {[$partition_box xMax] + 2 * $halo}] [$core yMin] [$core xMax] \
+    [on_rows [expr {[$partition_box yMin] - $halo}]]] {^u_(config|status)\.}
+}
 close $register_report

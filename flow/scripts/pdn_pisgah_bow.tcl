@@ -73,7 +73,9 @@ dict for {pin_layer masters} $masters_by_layer {
 # COLUMN STRAPS
 # The regular M7 pattern crosses each register-file column with one net only (VDD over the FIFOs, VSS over
 # the deskew macros). Each column gets a core strap of the other net in its widest free span, so that the
-# macros' M6 reaches both nets on M7 without running along M6 to the next column of straps.
+# macros' M6 reaches both nets on M7 without running along M6 to the next column of straps. A west strip
+# narrower than the strap pitch is a column too, because its rails would otherwise reach the missing net only
+# through M5 at its ends.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / double($dbu)}]
@@ -87,10 +89,20 @@ foreach net [list $::env(KIT_POWER_NET) $::env(KIT_GROUND_NET)] offset [list $::
 }
 
 set columns {}
+set west_edge ""
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $register_files} {
+    set edge [expr {[[$inst getBBox] xMin] / double($dbu) - $halo}]
+    if {$west_edge eq "" || $edge < $west_edge} {
+      set west_edge $edge
+    }
+  }
   if {[[$inst getMaster] getName] ni $register_files} continue
   set box [$inst getBBox]
   dict set columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] 1
+}
+if {$west_edge - $x0 < $::env(PDN_TOP_PITCH)} {
+  dict set columns [list $x0 $west_edge] 1
 }
 
 set column_straps {}

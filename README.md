@@ -30,7 +30,7 @@ database (run pisgah_bow-release-1.1) around the ECO'd partition's views and GDS
 The ECO costs the partition setup margin: +1.2 ps at SS, from +18.0.
 
 Release 1.1 (commit ec637f2, record `runs/release-1.1-run.rst`) stays buildable: `make flow` rebuilds its
-databases, and `make signoff SIGNOFF_ECO=` signs it off alone.
+databases, and `make signoff RELEASE=1.1` signs it off alone.
 
 ## Targets and results
 
@@ -103,16 +103,17 @@ scripts on their bad inputs, and `signoff run --early` on both levels. `make mod
 `make test-bench-cases` the benches' bad inputs, both outside CI.
 
 `make signoff` rebuilds both levels of release 1.1 from a clean checkout to GDS (the partition first), then the
-functional ECO that `SIGNOFF_ECO` names (default `eco1`: the patched copy, the partition's ECO stage on its
-released database, the top around it), runs `signoff run` on the ECO's configurations of both levels side by
+release that `RELEASE` names (default 1.2: the patched copy `eco1`, the partition's ECO stage on its released
+database, the top around it; 1.3 builds the compact top instead), runs `signoff run` on the release's
+configurations of both levels side by
 side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both, and sign-off
 refuses the two together) and the project's own checks on the ECO's databases (`make own-checks FUNC_ECO=eco1`:
-layout and clock figures, scan shift, four-state reset, flat timing). `SIGNOFF_ECO=` signs off release 1.1
-alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL in the runs
+layout and clock figures, the top's floorplan check, scan shift, four-state reset, flat timing).
+`RELEASE=1.1` signs off release 1.1 alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL in the runs
 that `eco/eco1.release-fails` lists. In release 1.2's clean clone the release 1.1 builds took 24 minutes for the
 partition on 8 threads and 51 for the top on 4, the ECO 16 minutes for the partition and under 2 for the top,
 and sign-off and the own checks 48 more. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDCs under `build/<level>_eco1/handoff` (`SIGNOFF_ECO=` gives release 1.1's under `build/<level>/handoff`;
+SDCs under `build/<level>_eco1/handoff` (`RELEASE=1.1` gives release 1.1's under `build/<level>/handoff`;
 doc/integration.rst lists them).
 
 ## RTL freeze
