@@ -18,6 +18,7 @@ REPORTS := $(BUILD)/reports
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
+STA ?= sta
 KLAYOUT ?= klayout
 
 ifeq ($(wildcard flow/$(LEVEL).mk),)
@@ -357,16 +358,37 @@ image: $(IMAGE_PNG)
 # has one SPEF, named after that set.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RCX := $(basename $(notdir $(KIT_RCX_RULES)))
-HANDOFF_SDC := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
+HANDOFF_NETLIST = $(HANDOFF)/$(DESIGN_TOP).v
+HANDOFF_SPEF = $(HANDOFF)/$(DESIGN_TOP).$(HANDOFF_RCX).spef
+
+# The SDC of each mode is written in plain SDC from the final database and the committed SDC, read at SS and FF
+# together, with the registers that at_mean_arrival picks on this layout (flow/scripts/handoff_sdc.tcl). A plain
+# OpenSTA session then reads it with the hand-off netlist, SPEF and Liberty, and the file joins the folder only
+# when it reads without a message and times as the committed SDC did (flow/scripts/handoff_sdc_check.tcl).
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+# Both sessions only time, so every level takes four threads here.
+HANDOFF_THREADS := 4
+HANDOFF_LIBS_SS = $(KIT_LIBS_SS) $(HANDOFF_EXTRA_LIBS_SS)
+HANDOFF_LIBS_FF = $(KIT_LIBS_FF) $(HANDOFF_EXTRA_LIBS_FF)
 handoff-level: final views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN_TOP).gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN_TOP).v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/$(DESIGN_TOP).$(HANDOFF_RCX).spef
+	cp $(BUILD)/6_final.v $(HANDOFF_NETLIST)
+	cp $(BUILD)/6_final.spef $(HANDOFF_SPEF)
 	cp $(VIEWS)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
 	for corner in $(KIT_CORNERS); do cp $(VIEWS)/$(DESIGN_TOP)_$$corner.lib $(HANDOFF)/; done
-	cp $(HANDOFF_SDC) $(HANDOFF)/
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_THREADS=$(HANDOFF_THREADS) \
+	    $(RUN) $(LOGS)/9_handoff_sdc_$$mode.log $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    flow/scripts/handoff_sdc.tcl; \
+	  HANDOFF_CHECK_SDC=$(REPORTS)/handoff_$$mode.sdc HANDOFF_CHECK_REFERENCE=$(REPORTS)/handoff_$${mode}_source.txt \
+	    HANDOFF_CHECK_FIGURES=$(REPORTS)/handoff_$${mode}_figures.txt \
+	    $(RUN) $(LOGS)/9_handoff_check_$$mode.log $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    flow/scripts/handoff_sdc_check.tcl; \
+	  cp $(REPORTS)/handoff_$$mode.sdc $(HANDOFF)/$(DESIGN_TOP).$$mode.sdc; \
+	done
 	cd $(HANDOFF) && sha256sum -- * > SHA256SUMS
 	@ls -l $(HANDOFF)
 
@@ -484,6 +506,11 @@ test-eco-cases: eco-source
 test-eco-config:
 	bash tests/eco_config/run.sh
 .PHONY: test-eco-config
+
+# The hand-off SDC check must pass each case's plain SDC and fail its bad copy (in CI).
+test-handoff-sdc: $(KIT_LIBS_SS)
+	bash tests/handoff_sdc/run.sh
+.PHONY: test-handoff-sdc
 
 # FUNCTIONAL ECO
 include flow/func_eco.mk flow/func_eco_top.mk

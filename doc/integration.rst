@@ -472,6 +472,15 @@ describes the block. The partition's folder is needed only for flat analysis, be
 contains the partition's. Nothing in these folders is committed. Both folders come from the clean checkout of
 release 1.1 (``make signoff`` builds them with each level's flow).
 
+The SDC of each mode is plain SDC, which a timer reads without the sign-off tool's procedures. OpenSTA's
+``write_sdc`` and ``flow/scripts/handoff_sdc.tcl`` write it from the level's final database and SPEF, read at SS
+and FF together, so every port delay names the register that ``at_mean_arrival`` chose on the layout as its
+``-reference_pin``, and every case analysis and exception keeps its reason from the committed SDC as a comment.
+``make handoff`` then reads each file in a plain OpenSTA session with the hand-off netlist, SPEF and Liberty (at
+the top also the register files' and the partition's) and fails unless the file reads without a message and
+gives every endpoint and port the setup and hold slack at SS and FF that the committed SDC gives in the flow's
+session (``flow/scripts/handoff_sdc_check.tcl``, with bad inputs under ``tests/cases/handoff_sdc_*`` in CI).
+
 Release 1.2 is the partition's functional ECO (``eco/eco1.patch``), and its files are under
 ``build/<level>_eco1/handoff/``; ``make handoff`` gathers those by default (``SIGNOFF_ECO=`` gives release 1.1's).
 The ECO keeps the partition's pins, pin order, outline and abstract, so its LEF is byte-equal to release 1.1's,
@@ -509,9 +518,9 @@ and they are the hand-off of record.
      - ``make final``, ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
      - as the GDS
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints of both modes as committed
-     - ``constraints/``
-     - the hand-off commit
+     - constraints of both modes in plain SDC, with each port delay's reference register and each exception's reason
+     - ``make handoff``, ``write_sdc`` completed by ``flow/scripts/handoff_sdc.tcl``
+     - the GDS's databases with the committed SDC of the hand-off commit
 
 The ASAP7 kit has one set of extraction rules (``rcx_patterns.rules``) and no corner variants, and sign-off
 also extracts every corner with that one set. Each level therefore has one SPEF, named after the rule set, and

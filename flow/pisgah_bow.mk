@@ -146,5 +146,11 @@ ECO_CLOCK_PARTITION_REPORT := build/bow_slice/reports/clock_SS.txt
 # from the best routed database and sign-off reports what is left.
 FLOW_ECO_MISSES := continue
 
+# HAND-OFF
+# The top's hand-off SDCs are read back with the register files' Liberty and the partition's hand-off Liberty.
+PARTITION_HANDOFF := build/bow_slice/handoff
+HANDOFF_EXTRA_LIBS_SS = $(MACRO_LIBS) $(PARTITION_HANDOFF)/bow_slice_SS.lib
+HANDOFF_EXTRA_LIBS_FF = $(MACRO_LIBS) $(PARTITION_HANDOFF)/bow_slice_FF.lib
+
 # THREADS
 FLOW_THREADS ?= 4

@@ -27,3 +27,6 @@ FLOORPLAN_EXTRA_FILES := flow/py/pins.py $(PARTITION_LEF) flow/scripts/floorplan
 # CLOCK TREE
 CTS_SKEW_SCHEDULE := flow/pisgah_bow_compact.skew.csv
 ECO_CLOCK_PARTITION_REPORT := build/bow_slice_eco1/reports/clock_SS.txt
+
+# HAND-OFF
+PARTITION_HANDOFF := build/bow_slice_eco1/handoff

@@ -52,6 +52,9 @@ if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_pisgah_bow_eco1
 fi
 
+# HAND-OFF SDC CHECK
+run_step handoff_sdc_bad_inputs bash tests/handoff_sdc/run.sh
+
 # FLOW THROUGH GLOBAL PLACEMENT
 run_step flow_checks_bad_inputs make test-flow-checks
 run_step floorplan_checks_bad_inputs make test-floorplan-checks
