@@ -140,6 +140,8 @@ ECO_CLOCK_INSERTION_LIMIT := 340
 ECO_CLOCK_TRIM_MASTERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 ECO_CLOCK_PARTITION_REPORT := build/bow_slice/reports/clock_SS.txt
+# A leaf that also drives one of the builder's dummy loads is taken for a branch and left as it is.
+ECO_CLOCK_DUMMY_LOADS := branch
 
 # ECO MISSES
 # The top goes on to its final stage when the ECO's last round leaves a miss, so that the release is built

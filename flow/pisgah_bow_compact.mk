@@ -27,6 +27,10 @@ FLOORPLAN_EXTRA_FILES := flow/py/pins.py $(PARTITION_LEF) flow/scripts/floorplan
 # CLOCK TREE
 CTS_SKEW_SCHEDULE := flow/pisgah_bow_compact.skew.csv
 ECO_CLOCK_PARTITION_REPORT := build/bow_slice_eco1/reports/clock_SS.txt
+# A leaf that also drives one of the builder's dummy loads is trimmed like any other. Taken for a branch, such a
+# leaf (clknet_leaf_89, 20 registers) stayed at 271 ps, 36 ps under the window, and the top's clk_core skew
+# came to 83.9 ps at SS.
+ECO_CLOCK_DUMMY_LOADS := load
 
 # HAND-OFF
 PARTITION_HANDOFF := build/bow_slice_eco1/handoff

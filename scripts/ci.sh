@@ -74,6 +74,14 @@ if [ "$(cat "$LOGS/synth_pisgah_bow.rc")" = 0 ]; then
     --out build/ci/early_pisgah_bow
   # The own simulations on their bad inputs, on the partition's placed netlist, which has port buffers.
   run_step sims_bad_inputs make test-sims SIMS_STAGE=4_place
+  # The compact top's floorplan around the placed partition's abstract, which has the released pins and outline,
+  # held to its plan. Orientation, chains and utilization need placed cells and are left to the own checks.
+  if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
+    run_step floorplan_pisgah_bow_compact bash -c "make floorplan LEVEL=pisgah_bow TOP_OUTLINE=compact FUNC_ECO=eco1 \
+      PARTITION_LEF=build/bow_slice/views/bow_slice.lef && CHECK_LIST='outline taps keep-outs pins channels groups' \
+      make floorplan-check LEVEL=pisgah_bow TOP_OUTLINE=compact FUNC_ECO=eco1 \
+      FLOORPLAN_CHECK_DB=build/pisgah_bow_compact/2_floorplan.odb"
+  fi
 fi
 
 wait

@@ -125,6 +125,18 @@ proc clock_of {name} {
   return [get_name [lindex $clocks 0]]
 }
 
+# The tree builder balances some nets with a dummy load, a buffer or inverter whose output drives nothing. With
+# ECO_CLOCK_DUMMY_LOADS set to load, such a cell stays on its net and the net is still a leaf. Releases 1.1 and 1.2
+# took it for a branch (branch), which left those leaves out of the trim.
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc collect_leaves {} {
   global block trim_clock partition_mean
   set leaves {}
@@ -144,6 +156,7 @@ proc collect_leaves {} {
       } elseif {[$master isBlock]} {
         set kind macro
       } elseif {[[$iterm getMTerm] getName] eq "A"} {
+        if {$::env(ECO_CLOCK_DUMMY_LOADS) eq "load" && [dummy_load [$iterm getInst]]} continue
         set leaf 0
         break
       }
