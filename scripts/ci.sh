@@ -78,7 +78,7 @@ if [ "$(cat "$LOGS/synth_pisgah_bow.rc")" = 0 ]; then
   # held to its plan. Orientation, chains and utilization need placed cells and are left to the own checks.
   if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
     run_step floorplan_pisgah_bow_compact bash -c "make floorplan LEVEL=pisgah_bow TOP_OUTLINE=compact FUNC_ECO=eco1 \
-      PARTITION_LEF=build/bow_slice/views/bow_slice.lef && CHECK_LIST='outline taps keep-outs pins channels groups' \
+      PARTITION_VIEWS=build/bow_slice/views && CHECK_LIST='outline taps keep-outs pins channels groups' \
       make floorplan-check LEVEL=pisgah_bow TOP_OUTLINE=compact FUNC_ECO=eco1 \
       FLOORPLAN_CHECK_DB=build/pisgah_bow_compact/2_floorplan.odb"
   fi
