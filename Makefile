@@ -415,7 +415,7 @@ flow all: final views handoff image
 # configurations side by side (each log under build/signoff) and the project's own scripts on the release's
 # databases. Sub-makes are announced by one short line each, because their environment options would bury
 # the log.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 RELEASE_SETTINGS_1.1 :=
 RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact

@@ -498,6 +498,40 @@ corrects them.
      - 0 ps, not scheduled
      - balanced with the domain
 
+The compact top of release 1.3 derives its schedule again from its own routed slack (run pisgah_bow-compact-dev2,
+``make measure-skew-candidates LEVEL=pisgah_bow TOP_OUTLINE=compact FUNC_ECO=eco1``). Setup at SS is positive on
+every side of every group, and hold at FF is as thin as on the released top, so every target stays 0 ps, and
+``flow/pisgah_bow_compact.skew.csv`` lists the same group as ``flow/pisgah_bow.skew.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS into / out of
+     - hold at FF into / out of
+     - target
+     - achieved at SS, FF
+   * - ``deskew_read``
+     - +106.1 / +200.6 ps
+     - +24.6 / +155.6 ps
+     - 0 ps
+     - +12.5 ps, +0.7 ps (pisgah_bow-compact-dev2)
+   * - read-pointer copies
+     - +50.3 / +74.4 ps
+     - +9.6 / +15.4 ps
+     - 0 ps, not scheduled
+     - balanced with the domain
+   * - encoder capture
+     - +537.7 / +521.4 ps
+     - +6.4 / +6.4 ps
+     - 0 ps, not scheduled
+     - balanced with the domain
+   * - FIFO write
+     - +294.0 ps into
+     - +6.7 ps into
+     - 0 ps, not scheduled
+     - balanced with the domain
+
 Hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -40,3 +40,8 @@ bow_slice-eco1-dev,d8ddf61,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,functi
 pisgah_bow-eco1-dev,d8ddf61,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,released top database kept around the ECO'd partition (byte-equal); SIGNOFF PASS (29 passed) with --record; make own-checks FUNC_ECO=eco1 pass (flat setup +1.2 ps; hold +1.0 ps); runs/eco1-dev-run.rst
 bow_slice-release-1.2,5176b66,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,make signoff in a clean clone (every stage built at 4bd1ae7; closing run at 5176b66 with no stage out of date); functional ECO eco1 on the 6_final.odb of bow_slice-release-1.1 (byte-equal to eco1-dev's result); 90 cells added; 33 removed; 0 moved or resized; 413 nets rerouted; SIGNOFF PASS (28 passed); signoff run --release SIGNOFF PASS; make own-checks pass; runs/release-1.2-run.rst
 pisgah_bow-release-1.2,5176b66,pisgah_bow,final,0.0148,0.0,0.0014,0.0,0,2686.7,make signoff in the same clone; database of pisgah_bow-release-1.1 kept around the ECO'd partition's views and GDS; SIGNOFF PASS (29 passed); signoff run --release SIGNOFF PASS; make own-checks FUNC_ECO=eco1 pass (flat setup +1.2 ps; hold +1.0 ps); partition pin slack moves at most 1.6 ps; runs/release-1.2-run.rst
+pisgah_bow-compact-trial1,a6f2992+,pisgah_bow,groute,0.0079,0.0,0.0121,0.0,,2653.5,compact outline trial 1: west strip 3.24 um; south strip 2.16 um; encoder segment 14.04 um; die 95.796 x 420.660 um (40298 um2); placement -52.1 ps (13 ends); 9 extra global-route iterations; runs/compact-outline-trials.rst
+pisgah_bow-compact-trial2,a6f2992+,pisgah_bow,groute,0.0050,0.0,0.0120,0.0,,2648.6,compact outline trial 2: trial 1 with the encoder segment at 10.8 um; die 92.556 x 420.660 um (38935 um2); placement +5.5 ps; the outline of release 1.3; runs/compact-outline-trials.rst
+pisgah_bow-compact-trial3,3946e23+,pisgah_bow,final,0.0227,0.0,0.0081,0.0,0,2711.4,compact outline trial 3: encoder segment 8.64 um; die 90.396 x 420.660 um (38026 um2); global route +11.0 ps; SIGNOFF FAIL clocks (slew 65.4 ps at TT on a leaf 141.7 um tall) and record; runs/compact-outline-trials.rst
+pisgah_bow-compact-dev1,3946e23,pisgah_bow,final,0.0249,0.0,0.0076,0.0,0,2697.7,compact top to GDS in a working build; ECO in 2 rounds; signoff 28 passed and record failed (no rows yet); own clock check misses clk_core skew 83.9 ps at SS (a leaf with a dummy load left out of the trim); runs/compact-dev-run.rst
+pisgah_bow-compact-dev2,b20589a,pisgah_bow,final,0.0088,0.0,0.0064,0.0,0,2697.4,compact top with the dummy-load leaves trimmed; working build; SIGNOFF PASS (28 passed) with --record; make own-checks pass (clk_core skew 53.1 ps; insertion 349.2 ps; flat setup +1.2 ps and hold +4.1 ps); die 38935 um2; runs/compact-dev-run.rst

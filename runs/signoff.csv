@@ -41,6 +41,20 @@ pisgah_bow,setup_slack_ns,0.014816
 pisgah_bow,synth_cells,13429
 pisgah_bow,timed_endpoints,19018
 pisgah_bow,wire_length_um,169090
+pisgah_bow_compact,bench_throughput_gbps,575.51
+pisgah_bow_compact,cell_area_um2,2697.36
+pisgah_bow_compact,core_area_um2,37830.7
+pisgah_bow_compact,die_area_um2,38934.6
+pisgah_bow_compact,excepted_endpoints,5806
+pisgah_bow_compact,exceptions,17
+pisgah_bow_compact,hold_slack_ns,0.006435
+pisgah_bow_compact,max_delays_ns,3.777
+pisgah_bow_compact,period_ns,0.888
+pisgah_bow_compact,power_mw,155.889
+pisgah_bow_compact,setup_slack_ns,0.008807
+pisgah_bow_compact,synth_cells,13429
+pisgah_bow_compact,timed_endpoints,19018
+pisgah_bow_compact,wire_length_um,151812
 pisgah_bow_eco1,bench_throughput_gbps,575.51
 pisgah_bow_eco1,cell_area_um2,2686.73
 pisgah_bow_eco1,core_area_um2,44834.4
