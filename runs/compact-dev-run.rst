@@ -97,6 +97,6 @@ FUNC_ECO=eco1 TOP_OUTLINE=compact`` passes at both levels and in every simulatio
      - 151,812 um, 155.89 mW
      -
 
-Two figures are thin: the latest ``clk_core`` register arrives at 349.2 ps against 350 ps, because the second
-round's reroute moved sinks that its trim had held under 340 ps, and the ``deskew_read`` offset is 12.5 ps
+Two figures are thin: the latest ``clk_core`` sink, the ``rclk`` pin of ``u_deskew1.u_ram_lo``, is reached at
+349.2 ps against 350 ps, because the second round's reroute moved sinks that its trim had held under 340 ps, and the ``deskew_read`` offset is 12.5 ps
 against 15 ps at SS. The trim's window is checked again only by the own clock check after the flow.
