@@ -32,6 +32,20 @@ The ECO costs the partition setup margin: +1.2 ps at SS, from +18.0.
 Release 1.1 (commit ec637f2, record `runs/release-1.1-run.rst`) stays buildable: `make flow` rebuilds its
 databases, and `make signoff RELEASE=1.1` signs it off alone.
 
+**Release 1.3, in progress: the top on a compact outline.** Release 1.3 keeps release 1.2's partition and places
+and routes release 1.2's top netlist again on an outline sized by its content (specification, Compact outline):
+a 3.24 um west strip, configuration and status moved from the south strip into slice 0's band, and a 10.8 um
+encoder segment. The die shrinks from 106.596 x 431.460 um (45,992 um2) to 92.556 x 420.660 um (38,935 um2),
+15.3% less, against the release's own goal of at most 41,390 um2. Three outlines were tried
+(`runs/compact-outline-trials.rst`); the narrowest encoder segment (8.64 um) missed clock slew at TT. In its
+working build (run pisgah_bow-compact-dev2, commit b20589a, record `runs/compact-dev-run.rst`) the compact top
+gives SIGNOFF PASS in both modes (`signoff/pisgah_bow_compact.toml`, 28 checks passed) and every own check
+passes: setup +8.8 ps at SS, hold +6.4 ps at FF, `clk_core` skew 53.1 ps and insertion 349.2 ps at SS, IR drop
+1.094% VDD. Its clean-clone `make signoff` is not yet recorded, so the table below is still release 1.2's.
+`make signoff` now builds release 1.3 (`RELEASE=1.2` builds release 1.2).
+
+![compact top, cells coloured by unit](runs/pisgah_bow-compact-dev2-small.png)
+
 ## Targets and results
 
 Sign-off figures are from `signoff run`, and the others from the flow's own reports and the project's own
@@ -97,24 +111,29 @@ comes from the OpenROAD flow scripts' platform folder, and nothing of it is copi
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, the counter saturation
 test, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both of the ECO's
 configurations (on the patched copy), the check that each ECO configuration says what its release's does apart
-from its `[frozen]` table and goals (`tests/eco_config`, with its bad copies), the partition's flow through
-global placement with the flow's own checks, the floorplan and scan check, the own layout and simulation
-scripts on their bad inputs, and `signoff run --early` on both levels. `make model` runs the Murphi models and
+from its `[frozen]` table and goals (`tests/eco_config`, with its bad copies), the hand-off SDC check on its bad
+inputs (`tests/handoff_sdc`), the partition's flow through global placement with the flow's own checks, the
+floorplan and scan check with its bad inputs, the compact top's floorplan held to its plan around the placed
+partition's abstract, the own layout and simulation scripts on their bad inputs, and `signoff run --early` on
+both levels. `make model` runs the Murphi models and
 `make test-bench-cases` the benches' bad inputs, both outside CI.
 
 `make signoff` rebuilds both levels of release 1.1 from a clean checkout to GDS (the partition first), then the
-release that `RELEASE` names (default 1.2: the patched copy `eco1`, the partition's ECO stage on its released
-database, the top around it; 1.3 builds the compact top instead), runs `signoff run` on the release's
-configurations of both levels side by
-side (logs under `build/signoff`; `SIGNOFF_FLAGS=--record` or `--release` passes flags to both, and sign-off
-refuses the two together) and the project's own checks on the ECO's databases (`make own-checks FUNC_ECO=eco1`:
-layout and clock figures, the top's floorplan check, scan shift, four-state reset, flat timing).
-`RELEASE=1.1` signs off release 1.1 alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL in the runs
-that `eco/eco1.release-fails` lists. In release 1.2's clean clone the release 1.1 builds took 24 minutes for the
-partition on 8 threads and 51 for the top on 4, the ECO 16 minutes for the partition and under 2 for the top,
-and sign-off and the own checks 48 more. `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDCs under `build/<level>_eco1/handoff` (`RELEASE=1.1` gives release 1.1's under `build/<level>/handoff`;
-doc/integration.rst lists them).
+release that `RELEASE` names (default 1.3: the patched copy `eco1`, the partition's ECO stage on its released
+database and the compact top around it; 1.2 keeps release 1.1's top around the ECO'd partition instead), runs
+`signoff run` on the release's configurations of both levels side by side (logs under `build/signoff`;
+`SIGNOFF_FLAGS=--record` or `--release` passes flags to both, and sign-off refuses the two together) and the
+project's own checks on the release's databases (`make own-checks FUNC_ECO=eco1 TOP_OUTLINE=compact`: layout and
+clock figures, the top's floorplan check, scan shift, four-state reset, flat timing). `RELEASE=1.1` signs off
+release 1.1 alone. `make test-eco-cases` checks, outside CI, that the ECO's bench cases fail on the released RTL
+in the runs that `eco/eco1.release-fails` lists. In release 1.2's clean clone the release 1.1 builds took 24
+minutes for the partition on 8 threads and 51 for the top on 4, the ECO 16 minutes for the partition and under 2
+for the top, and sign-off and the own checks 48 more; the compact top takes about 80 minutes on 4 threads
+(run pisgah_bow-compact-dev1). `make handoff` then gathers each level's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode in plain SDC (written from the database and read back in OpenSTA) under
+`build/bow_slice_eco1/handoff` and `build/pisgah_bow_compact/handoff` (`RELEASE=1.2` gives release 1.2's top under
+`build/pisgah_bow_eco1/handoff`, `RELEASE=1.1` release 1.1's under `build/<level>/handoff`; doc/integration.rst
+lists them).
 
 ## RTL freeze
 
