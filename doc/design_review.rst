@@ -247,21 +247,23 @@ settings, the floorplan check and the plan, and none was a fault of the outline 
      - medium
      - The settings give the encoder segment as 10.8 um. The floorplan check's ``outline`` item now holds each
        strip and the encoder segment to its setting and the FIFO column to the core's east edge.
-     - ``make measure LEVEL=pisgah_bow TOP_OUTLINE=compact`` (floorplan check, ``outline``), and the bad input
-       ``tests/cases/floorplan_strip_width``
+     - Floorplan check ``outline`` in the own checks of run pisgah_bow-compact-dev2 (92.556 x 420.660 um) and
+       in CI on the compact floorplan, and the bad input ``tests/cases/floorplan_strip_width``
    * - 25
      - The floorplan check held configuration and status south of slice 0, which 278 of the 418 registers in the
        compact outline's box (up to 17.55 um, under FIFO 0) are not.
      - medium
      - The plan and the check hold them east of the partitions and south of the halo under FIFO 0 when the box
        is in the band (``FLOORPLAN_STATUS_BOX``).
-     - Floorplan check ``groups`` on the compact top, and the bad input ``tests/cases/floorplan_status_band``
+     - Floorplan check ``groups`` in run pisgah_bow-compact-dev2 (418 registers in place) and in CI, and the bad
+       input ``tests/cases/floorplan_status_band``
    * - 26
      - The compact settings name a skew schedule file of their own, which the change did not contain, so the
        deskew read group would have had no target.
      - low
      - ``flow/pisgah_bow_compact.skew.csv`` holds the group, derived again from the compact top's routed slack.
-     - The clock own check's ``offset_deskew_read`` on the compact top
+     - The clock own check's ``offset_deskew_read`` in run pisgah_bow-compact-dev2 (+12.5 ps at SS, +0.7 ps at FF,
+       target 0)
 
 The reviewer found no fault in the other cases. Every row segment keeps an end cap, which is a tap, at each end,
 so no site is more than 17 um from a tap. A 3.24 um row holds an SDFHx1 beside a port buffer and a delay cell
@@ -270,4 +272,5 @@ times the tracks that cross it. The deskew control moves with the bands, so the 
 release 1.2, and the read data runs 15.1 um between the deskew and FIFO pins, down from 18.4 um. The farthest
 partition ``clk_core`` pin is 202 um from the clock pin, down from 205 um. The status outputs have 419 ps from
 registers at most 38 um from the south edge. The reviewer could not compute the static IR drop from the data it
-was given, so the compact top's sign-off ``ir`` check covers the narrowed grid.
+was given, so the compact top's sign-off ``ir`` check covers the narrowed grid (1.094% VDD and 0.805% VSS in run
+pisgah_bow-compact-dev2, at most 2%).
