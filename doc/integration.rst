@@ -12,12 +12,12 @@ again on a smaller outline (``TOP_OUTLINE=compact``, built in ``build/pisgah_bow
 names and the behaviour at them are therefore those of release 1.2, and the outline, the pin positions and the
 layout of the top are new (the specification, Compact outline).
 
-Release 1.3 has not yet been signed off from a clean clone. The partition gave SIGNOFF PASS in both modes from a
-clean clone in release 1.2 (run bow_slice-release-1.2). The compact top gives SIGNOFF PASS in both modes in a
-working build at commit b20589a (run pisgah_bow-compact-dev2, 28 checks passed), and ``make own-checks
-FUNC_ECO=eco1 TOP_OUTLINE=compact`` passes at both levels there. The clean-clone run of release 1.3 is not yet
-recorded. Until it is, the top's figures below come from run pisgah_bow-compact-dev2 and the partition's from
-run bow_slice-release-1.2. Run names refer to the run table and the records in ``runs/``.
+Release 1.3 is signed off. ``make signoff`` in a clean clone gives SIGNOFF PASS at both levels in both modes
+(runs bow_slice-release-1.3 and pisgah_bow-release-1.3, record ``runs/release-1.3-run.rst``), ``make own-checks
+FUNC_ECO=eco1 TOP_OUTLINE=compact`` passes at both levels, and ``signoff run --release`` passes on the same
+databases. The partition's databases are release 1.2's, byte-equal, and the compact top's are byte-equal to its
+working build at b20589a (run pisgah_bow-compact-dev2), whose reports some tables below cite. Run names refer to
+the run table and the records in ``runs/``.
 
 Outline, pins and layers
 ------------------------
@@ -557,7 +557,7 @@ its outline and pin positions included, and its netlist is release 1.2's synthes
      - layout, the kit's cells merged in (the top with the partition's GDS)
      - ``make final``, the platform's DEF to GDS script
      - partition bow_slice-release-1.2 (every stage built at 4bd1ae7, signed off at 5176b66), top
-       pisgah_bow-compact-dev2 (working build at b20589a)
+       pisgah_bow-release-1.3 (byte-equal to pisgah_bow-compact-dev2)
    * - ``<level>.lef``
      - abstract with pins, obstructions on every used layer, and supply straps
      - ``make views``, ``write_abstract_lef`` in the SS session
@@ -616,5 +616,3 @@ the weaknesses that concern integration. Timing figures of the top are estimates
 - Sign-off's DRC deck ran on 86 of the top's 430 windows and on 36 of the partition's 50, and the remaining
   windows were not checked. LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS
   deck, and no device was extracted. At the top each partition was traced to its pins and not checked inside.
-- The clean-clone ``make signoff`` of release 1.3, and ``signoff run --release`` on its databases, are not yet
-  recorded. Until they are, the top's figures are those of its working build at b20589a.

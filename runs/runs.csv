@@ -45,3 +45,5 @@ pisgah_bow-compact-trial2,a6f2992+,pisgah_bow,groute,0.0050,0.0,0.0120,0.0,,2648
 pisgah_bow-compact-trial3,3946e23+,pisgah_bow,final,0.0227,0.0,0.0081,0.0,0,2711.4,compact outline trial 3: encoder segment 8.64 um; die 90.396 x 420.660 um (38026 um2); global route +11.0 ps; SIGNOFF FAIL clocks (slew 65.4 ps at TT on a leaf 141.7 um tall) and record; runs/compact-outline-trials.rst
 pisgah_bow-compact-dev1,3946e23,pisgah_bow,final,0.0249,0.0,0.0076,0.0,0,2697.7,compact top to GDS in a working build; ECO in 2 rounds; signoff 28 passed and record failed (no rows yet); own clock check misses clk_core skew 83.9 ps at SS (a leaf with a dummy load left out of the trim); runs/compact-dev-run.rst
 pisgah_bow-compact-dev2,b20589a,pisgah_bow,final,0.0088,0.0,0.0064,0.0,0,2697.4,compact top with the dummy-load leaves trimmed; working build; SIGNOFF PASS (28 passed) with --record; make own-checks pass (clk_core skew 53.1 ps; insertion 349.2 ps; flat setup +1.2 ps and hold +4.1 ps); die 38935 um2; runs/compact-dev-run.rst
+bow_slice-release-1.3,b20589a,bow_slice,final,0.0012,0.0,0.0088,0.0,0,3106.5,make signoff RELEASE=1.3 in a clean clone beside the working checkout (built at b20589a; signed off at 656aef3); partition's ECO byte-equal to bow_slice-release-1.2; SIGNOFF PASS (29 passed; lock passes); signoff run --release SIGNOFF PASS; make own-checks pass; runs/release-1.3-run.rst
+pisgah_bow-release-1.3,b20589a,pisgah_bow,final,0.0088,0.0,0.0064,0.0,0,2697.4,make signoff RELEASE=1.3 in the same clone; compact top 92.556 x 420.660 um (38935 um2; 45992 in release 1.2); databases byte-equal to pisgah_bow-compact-dev2; SIGNOFF PASS (29 passed; record and goals pass); signoff run --release SIGNOFF PASS; make own-checks FUNC_ECO=eco1 TOP_OUTLINE=compact pass (clk_core skew 53.1 ps; flat setup +1.2 ps; hold +4.1 ps); runs/release-1.3-run.rst
