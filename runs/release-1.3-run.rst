@@ -155,3 +155,6 @@ What was not run
 The compact top was signed off on its own Liberty views of the partition, as every top before it. The encoder
 segment of 8.64 um (trial 3) was not tried again with a tree that keeps its leaves short. No full reroute was
 tried in place of the ECO stage's second round, which both compact runs needed.
+
+``make handoff`` in the clone at 914ebd8 gathered both levels of release 1.3 in 3 minutes with no stage out of
+date, and local CI on a clean clone of 914ebd8 with an empty HOME passed 22 steps of 22 in 753 s.
