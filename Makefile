@@ -66,12 +66,16 @@ stage_settings = $(foreach v,$(sort $(filter $(addsuffix %,$(1)),$(.VARIABLES)))
 tool_versions := $(shell $(OPENROAD) -version 2>/dev/null; $(YOSYS) -V 2>/dev/null)
 
 # A stage's stamp holds the hash of its input files and settings, and is rewritten only when that
-# hash changes, so that a fresh checkout with new file dates redoes nothing.
+# hash changes, so that a fresh checkout with new file dates redoes nothing. Every stage after synthesis loads
+# the level's extra abstracts and Liberty (at the top the register files' and the partition's views), so their
+# content counts in each such stamp: a partition rebuilt with other views redoes the top's stages. The
+# partition has none, so its stamps are as before.
 $(shell mkdir -p $(BUILD) $(LOGS) $(REPORTS))
+FLOW_VIEW_INPUTS = $(sort $(FLOW_EXTRA_LEFS) $(FLOW_EXTRA_LIBS_SS) $(FLOW_EXTRA_LIBS_TT) $(FLOW_EXTRA_LIBS_FF))
 define stamp_rule
 $(BUILD)/$(1).stamp: FORCE | $(2)
 	$$(file >$$@.settings,$$(call stage_settings,$(3))tools=$(tool_versions))
-	@$(STAMP) $$@ $$@.settings $(4)
+	@$(STAMP) $$@ $$@.settings $(4) $(if $(filter 1_synth,$(1)),,$$(FLOW_VIEW_INPUTS))
 endef
 
 .PHONY: help synth floorplan pdn global place cts groute route fill eco final views handoff image flow all ci-flow test-flow-checks clean-level FORCE

@@ -509,6 +509,15 @@ if {$changes} {
   if {[info exists ::env(CTS_HOLD_BUFFER_PERCENT)]} {
     set hold_options [list -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)]
   }
+  # A trimmed leaf moves the capture of the register-file inputs on it, so where a level gives those inputs a
+  # hold margin of their own (ECO_LOAD_HOLD_MARGIN) the trim's repair keeps it too, as the repair session does.
+  # A trimmed wclk leaf once left a partition's output into a register file at +3.5 ps at FF, which the flat
+  # timing with the partition's netlist read as -1.5 ps.
+  if {[info exists ::env(ECO_LOAD_HOLD_MARGIN)] && $::env(ECO_LOAD_HOLD_MARGIN) ne ""
+      && [info exists ::env(CTS_HOLD_LOAD_MASTERS)]} {
+    source flow/scripts/load_hold.tcl
+    load_hold_repair $::env(ECO_LOAD_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) FF SS 0
+  }
   if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_options -verbose
   }
