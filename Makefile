@@ -240,6 +240,7 @@ CLOCK_TRIM_FILES = $(if $(filter clock,$(ECO_MODES)),flow/scripts/eco_clock.tcl 
 ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
   flow/scripts/eco_check.tcl flow/scripts/load_hold.tcl flow/scripts/global_route.tcl flow/scripts/detail_route.tcl \
   flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl$(if $(CLOCK_TRIM_FILES), $(CLOCK_TRIM_FILES))$(if \
+  $(ECO_CHECK_CLOCK), scripts/clock_figures.tcl $(CTS_SKEW_SCHEDULE))$(if \
   $(FUNC_ECO_REPAIR), $(FUNC_ECO_REPAIR) $(FUNC_ECO_EXTRACT) $(FUNC_ECO_START))
 $(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF) $(ECO_CLOCK_PARTITION_REPORT),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
 
@@ -254,6 +255,10 @@ $(ECO_CLOCK_PARTITION_REPORT): build/bow_slice$(PARTITION_SUFFIX)/6_final.odb
 endif
 
 ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
+# The round's reroute moves clock sinks that its trim had placed, by up to 11 ps beyond the trim's window on the
+# base revision's top. A level may therefore check the rerouted round with the project's clock figures at SS
+# (ECO_CHECK_CLOCK, on the func check's extraction), so that a miss starts the next round, whose trim works on
+# the rerouted extraction.
 # A round that changes no cell goes on from its routed input: the ECO sessions write their database after the
 # extraction, which drops the router's patches (thousands of Min_Area misses at sign-off).
 # A level may go on past an ECO that leaves misses (FLOW_ECO_MISSES = continue), so that its layout reaches
@@ -288,6 +293,11 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	    ECO_MODE=$$mode ECO_INPUT=$$input ECO_ROUND=$$round FLOW_CORNERS="$(REPAIR_CORNERS)" \
 	      $(RUN) $(LOGS)/6_3_eco_$${round}_check_$$mode.log $(OR_TCL) flow/scripts/eco_check.tcl || failed=1; \
 	  done; \
+	  $(if $(ECO_CHECK_CLOCK),cp $(BUILD)/6_3_eco_check_func_$$round.spef $${input%.odb}.spef; \
+	    MEASURE_DB=$$input MEASURE_OUT=$(BUILD)/6_3_eco_$${round}_clock_check FLOW_CORNER=SS \
+	      $(RUN) $(LOGS)/6_3_eco_$${round}_check_clock.log $(OR_TCL) scripts/clock_figures.tcl \
+	      || { echo "ECO CHECK FAIL clock round $$round: the clock figures miss at SS" \
+	        | tee -a $(LOGS)/6_3_eco_$${round}_check_clock.log; failed=1; }; ) \
 	  if [[ $$failed = 0 ]]; then passed=1; break; fi; \
 	  if [[ $$changed = 0 ]]; then break; fi; \
 	done; \

@@ -50,3 +50,7 @@ ECO_DESIGN_DONT_USE := $(CTS_HOLD_CELLS)
 # moves a partition's clk_core pin with its trunk's coupling, and flat timing reads such paths about 5 ps worse
 # than the partition's views.
 ECO_LOAD_HOLD_MARGIN := 20
+# The round's reroute can move clock sinks past the trim's window (clk_core skew 67.6 ps at SS after one round
+# of the second release run), so each round is also checked by the project's clock figures at SS, and a miss
+# starts the next round, whose trim works on the rerouted extraction.
+ECO_CHECK_CLOCK := 1
