@@ -86,6 +86,8 @@ help:
 	@echo "make flow LEVEL=...      every stage of the level from committed files"
 	@echo "make ci-flow             bow_slice through global placement, with the flow checks"
 	@echo "make test-flow-checks    each flow check on its bad input under tests/cases"
+	@echo "make signoff [RELEASE=$(RELEASE)]  a release from committed files, with sign-off and the own checks"
+	@echo "make handoff [RELEASE=$(RELEASE)]  the hand-off files of both levels of that release"
 
 # KIT COPIES
 $(KIT_LIB_COPY)/%.lib:
@@ -452,13 +454,14 @@ endif
 flow all: final views handoff image
 
 # SIGN-OFF
-# Every level of release 1.1 from committed files to GDS, the partition first, then what the release that
-# RELEASE names adds to it (the partition's functional ECO on its released database, the top kept around it in
-# release 1.2 or built again on the compact outline in release 1.3), the sign-off command on the release's
+# The release that RELEASE names from committed files to GDS, the sign-off command on the release's
 # configurations side by side (each log under build/signoff) and the project's own scripts on the release's
-# databases. Release 1.4 lays both levels out again from the patched sources and builds no earlier release. Sub-makes are announced by one short line each, because their environment options would bury
-# the log.
-RELEASE ?= 1.3
+# databases. Release 1.4, the default, lays both levels out again from the patched sources with spare cells and
+# builds no earlier release. Releases 1.1 to 1.3 build every level of release 1.1, the partition first, then what
+# the release adds to it (the partition's functional ECO on its released database, the top kept around it in
+# release 1.2 or built again on the compact outline in release 1.3). Sub-makes are announced by one short line
+# each, because their environment options would bury the log.
+RELEASE ?= 1.4
 RELEASE_SETTINGS_1.1 :=
 RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact

@@ -332,8 +332,9 @@ it showed, and the plan was fixed before the runs that it names.
      - medium
      - The goals stay the release's own, judged on the routed top by the own clock figures, and the run record
        says what sets each figure where the layout misses it.
-     - Own clock figures on the top's routed database (run pisgah_bow-spares-dev3: latest sink 326.0 ps,
-       ``deskew_read`` +2.1 ps at SS and -4.2 ps at FF), and again in the release run
+     - Own clock figures on the top's routed database (run pisgah_bow-release-1.4: latest sink 334.9 ps,
+       ``deskew_read`` -1.9 ps at SS and -11.3 ps at FF, the FF figure short of the aim and recorded in
+       ``runs/release-1.4-run.rst``)
    * - 32
      - With the spares in the denominator, a hold-buffer share of 10.4% of the function's cells would read as
        10.0% at the top, so the limit would be relaxed.

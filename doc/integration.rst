@@ -6,24 +6,28 @@ hardened slice partition ``bow_slice``, eight deskew register files and eight ra
 Ports, formats and registers are defined in the interface note (Pisgah-BoW interface), and the plan with its
 sizes and margins is in the specification.
 
-These notes cover release 1.3. Its partition is release 1.2's, the functional ECO of the partition
-(``build/bow_slice_eco1``), which release 1.3 keeps as it is. Its top is release 1.2's netlist, placed and routed
-again on a smaller outline (``TOP_OUTLINE=compact``, built in ``build/pisgah_bow_compact``). The ports, their
-names and the behaviour at them are therefore those of release 1.2, and the outline, the pin positions and the
-layout of the top are new (the specification, Compact outline).
+These notes cover release 1.4, a new base revision of both levels with spare cells (the specification, Spare
+cells and Base revision of release 1.4). The partition's netlist is synthesized again from the RTL with the
+functional ECO ``eco/eco1.patch`` applied, so its function is release 1.2's and release 1.3's, and both levels
+are laid out again from synthesis with spare cells designed in (``SPARES=1``, built in
+``build/bow_slice_spares`` and ``build/pisgah_bow_spares``). The top keeps release 1.3's netlist, its compact
+outline and its pins. The ports, their names, the behaviour at them, the pin shapes and both outlines are
+therefore release 1.3's, so a chip floorplan built on release 1.3's abstracts takes release 1.4 unchanged. The
+interface check (``make check-interface SPARES=1``, ``scripts/compare_lef.py``) compares each level's hand-off LEF
+with release 1.3's ports, pin shapes and outline, committed in ``flow/interface``, and finds no difference.
 
-Release 1.3 is signed off. ``make signoff`` in a clean clone gives SIGNOFF PASS at both levels in both modes
-(runs bow_slice-release-1.3 and pisgah_bow-release-1.3, record ``runs/release-1.3-run.rst``), ``make own-checks
-FUNC_ECO=eco1 TOP_OUTLINE=compact`` passes at both levels, and ``signoff run --release`` passes on the same
-databases. The partition's databases are release 1.2's, byte-equal, and the compact top's are byte-equal to its
-working build at b20589a (run pisgah_bow-compact-dev2), whose reports some tables below cite. Run names refer to
-the run table and the records in ``runs/``.
+Release 1.4 is signed off. ``make signoff RELEASE=1.4`` in a clean clone gives SIGNOFF PASS at both levels in both
+modes (runs bow_slice-release-1.4 and pisgah_bow-release-1.4, record ``runs/release-1.4-run.rst``), ``make
+own-checks SPARES=1`` passes at both levels, and ``signoff run --release`` passes on the same databases. Every
+table below is from that run unless it names another. Run names refer to the run table and the records in
+``runs/``. Release 1.3's notes are in the history of this file at its release commit (656aef3).
 
 Outline, pins and layers
 ------------------------
 
-The top's die is 92.556 x 420.660 um (38,935 um2), against 106.596 x 431.460 um in releases 1.1 and 1.2, so the
-chip floorplan needs the new abstract. The partition's outline and abstract are unchanged.
+The top's die is 92.556 x 420.660 um (38,935 um2), release 1.3's compact outline, against 106.596 x 431.460 um
+in releases 1.1 and 1.2. The partition's outline is 48.816 x 97.632 um in every release. Both levels keep
+release 1.3's pins, so only the obstructions of the two abstracts differ from release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -40,13 +44,13 @@ chip floorplan needs the new abstract. The partition's outline and abstract are 
      - M7 straps over the whole core, 0.544 um wide at a pitch of 10.8 um a net, and one more strap of the other
        net over the west strip and over the deskew column (10 VDD, 9 VSS)
      - M4 on the west and east edges, M5 on the south edge
-     - pisgah_bow-compact-dev2
+     - pisgah_bow-release-1.4
    * - ``bow_slice``
      - 48.816 x 97.632
      - M2 to M6
      - M6 straps, 18 shapes a net
      - M4 on the west and east edges
-     - bow_slice-release-1.2
+     - bow_slice-release-1.4
 
 The four partitions stand in one column on the west side of the top, slice 0 at the south, 6.05 um apart, behind
 a west strip of 3.24 um that holds the slice input registers, their port and hold buffers and the slice clock
@@ -56,7 +60,8 @@ band from the west edge to the east edge. The south strip is 3.24 um wide as pla
 sit in slice 0's band, in a box of 21.33 x 16.47 um under FIFO 0, and the status pins on the south edge are 6 to
 17 um from their registers.
 
-The pin positions below are the centres from the top's pin report (run pisgah_bow-compact-dev2).
+The pin positions below are the centres from the top's pin report of release 1.3 (run pisgah_bow-compact-dev2),
+which the interface check holds release 1.4 to.
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +99,8 @@ Every functional clock enters at one pin and passes its test mux into its own tr
 balance each pin against the insertion below, because the port budgets count from the mean clock arrival at
 the block's port registers. The functional clocks are asynchronous to each other, and every crossing inside the
 block is synchronized. Insertion is the clock arrival at the registers with the SDC's derates and the final
-extracted parasitics, measured by the project's clock figures (``make own-checks FUNC_ECO=eco1
-TOP_OUTLINE=compact``). The table is from run pisgah_bow-compact-dev2, with the partition's insertion from run
-bow_slice-release-1.2.
+extracted parasitics, measured by the project's clock figures (``make own-checks SPARES=1``). Sink counts include
+the spare flip-flops, which sit on their clock's tree like any register (Spare cells, below).
 
 .. list-table::
    :header-rows: 1
@@ -109,34 +113,34 @@ bow_slice-release-1.2.
      - skew at SS, FF
    * - ``clk_core`` (top registers and macros)
      - 888 ps
-     - 2,191
-     - 319.6 ps (297.1 to 349.2)
-     - 191.6 ps (167.0 to 207.1)
-     - 53.1 ps, 48.9 ps (at most 60)
+     - 2,219
+     - 322.0 ps (307.3 to 334.9)
+     - 196.0 ps (171.7 to 213.8)
+     - 46.5 ps, 45.1 ps (at most 60)
    * - ``clk_core`` (through the hierarchy)
      - 888 ps
-     - 2,191 + 440 in each partition
-     - latest 354.7 ps at a partition register
-     - latest 220.2 ps
-     - 57.6 ps, 53.3 ps (at most 100)
+     - 2,219 + 452 in each partition
+     - latest 359.7 ps at a partition register
+     - latest 223.1 ps
+     - 60.0 ps, 51.4 ps (at most 100)
    * - ``clk_slc0`` to ``clk_slc3`` (slice input registers)
      - 888 ps
-     - 152 each
-     - 288.3 to 289.3 ps (286.2 to 291.1)
-     - 169.9 to 170.9 ps (167.8 to 173.0)
-     - 40.0 to 41.2 ps, 16.3 to 17.3 ps
+     - 158 each
+     - 289.0 to 290.1 ps (287.0 to 292.1)
+     - 170.4 to 171.3 ps (168.2 to 173.4)
+     - 31.4 to 32.9 ps, 10.9 to 12.0 ps
    * - ``clk_slc0`` to ``clk_slc3`` (through the hierarchy, to the partition registers)
      - 888 ps
-     - 152 + 3,589 each
-     - latest 336.9 to 337.8 ps
-     - latest 193.0 to 193.6 ps
-     - 49.5 to 50.7 ps, 24.3 to 25.3 ps (at most 80)
+     - 158 + 3,615 each
+     - latest 336.7 to 337.1 ps
+     - latest 189.2 to 189.5 ps
+     - 48.6 to 50.1 ps, 20.1 to 21.2 ps (at most 80)
    * - ``clk_ser``
      - 833 ps
-     - 719
-     - 210.1 ps (193.4 to 228.8)
-     - 126.8 ps (112.5 to 142.4)
-     - 35.5 ps, 29.9 ps
+     - 747
+     - 211.5 ps (187.3 to 233.1)
+     - 131.6 ps (109.2 to 151.8)
+     - 45.9 ps, 42.6 ps
    * - ``clk_test``
      - 5,000 ps
      - every register, through the muxes
@@ -145,29 +149,32 @@ bow_slice-release-1.2.
      - not measured
 
 Insertion is limited to 350 ps per domain and to 600 ps for ``clk_core`` at partition registers. Inside each
-partition ``clk_core`` takes 110.3 ps at SS (103.9 to 114.8) and ``clk_slc`` 227.6 ps (218.4 to 237.1). The
+partition ``clk_core`` takes 113.7 ps at SS (106.7 to 120.2) and ``clk_slc`` 219.3 ps (202.4 to 236.5). The
 top's trees reach each partition's clock pins about that much earlier than the top's registers, with
-``clk_core`` at 224.8 to 239.9 ps and ``clk_slcN`` at 99.8 to 100.7 ps at SS. The ``clk_core`` tree does this
-because its register branch, with 2,191 sinks, is the deeper one. Each ``clk_slcN`` tree does it with 8 delay
+``clk_core`` at 192.9 to 239.5 ps and ``clk_slcN`` at 100.2 to 100.6 ps at SS. The ``clk_core`` tree does this
+because its register branch, with 2,219 sinks, is the deeper one. Each ``clk_slcN`` tree does it with delay
 buffers that the tree stage puts ahead of the slice input registers' branch, since the builder's latency
 balancing finds no timing path when it is given the clock muxes' nets (CTS-0179). Each partition's ``clk_core``
 pin is driven by a BUFx8 beside it. The top's ``clk_core`` leaves are trimmed on each ECO round's extraction into
-a 46 ps window (the specification, Clock trim on the routed top). On the compact top a leaf that also drives one
-of the tree builder's dummy loads is trimmed like any other leaf.
+a 46 ps window (the specification, Clock trim on the routed top). From release 1.4 on, the trim counts the wire
+of a lifted leaf once, from the new buffer to its sinks (``ECO_CLOCK_BUFFER_WIRE=sinks``), where release 1.3's
+model counted that wire on both stages and read some leaves up to 38 ps late. The latest ``clk_core`` sink of the
+top arrives at 334.9 ps, 15.1 ps inside the 350 ps (349.2 ps in release 1.3). The ECO stage checks
+the clock figures on each rerouted round (``ECO_CHECK_CLOCK``), so a reroute that moves the sinks out of the
+trim's window starts another round with its own trim.
 
 The figures through the hierarchy add the partition's insertion to the arrival at its pin. One timing graph of
-the top with the four partition netlists (``make flat-timing``) reads ``clk_core`` at 343.7 ps at the latest
-partition register and 52.1 ps of skew at SS (215.9 ps and 48.9 ps at FF), and ``clk_slcN`` at 311.3 to
-312.2 ps. The composed figure is the larger one because it counts the driver at each partition pin twice (the
-verification notes, Flat timing). Clock slew at TT is at most 28.0 ps at the top and 26.6 ps in the partition,
+the top with the four partition netlists (``make flat-timing``) reads ``clk_core`` at 348.4 ps at the latest
+partition register and 60.9 ps of skew at SS (218.6 ps and 51.9 ps at FF), and ``clk_slcN`` at 311.3 to 311.8 ps. The composed figure is the larger one because it counts the driver at each partition pin twice (the
+verification notes, Flat timing). Clock slew at TT is at most 29.1 ps at the top and 37.6 ps in the partition,
 against a limit of 60 ps.
 
 Port budgets
 ------------
 
 The budgets below are those of ``constraints/pisgah_bow.func.sdc`` and ``constraints/pisgah_bow.shift.sdc``,
-which sign-off holds to the limits in ``signoff/pisgah_bow.limits.toml`` and, for release 1.3,
-``signoff/pisgah_bow_compact.toml``. A BUFx4_ASAP7_75t_R drives each input and 5 fF loads each output.
+which sign-off holds to the limits in ``signoff/pisgah_bow.limits.toml`` and, for release 1.4,
+``signoff/pisgah_bow_spares.toml``. A BUFx4_ASAP7_75t_R drives each input and 5 fF loads each output.
 Uncertainty is 25 ps for setup and 8 ps for hold on all clocks, with 5% early and late derates on cells and
 nets and 10% on the register files.
 
@@ -207,15 +214,16 @@ names the register that ``at_mean_arrival`` chose on the layout as its ``-refere
 as they are, with the block's netlist and SPEF. A flow that reads the block through its Liberty views times
 the ports from the views' arcs, which already carry the insertion.
 
-Sign-off also holds each clock's port registers near their mean arrival. In run pisgah_bow-compact-dev2 the
-farthest lies 15.8 ps from the mean for ``clk_ser`` (at most 41.7 ps) and 12.4 ps for ``clk_core`` (at most
-44.4 ps) at SS, and about 2 ps for each ``clk_slcN``.
+Sign-off also holds each clock's port registers near their mean arrival. In run pisgah_bow-release-1.4 the
+farthest lies 22.1 ps from the mean for ``clk_ser`` (at most 41.7 ps) and 9.8 ps for ``clk_core`` (at most
+44.4 ps) at SS, and at most 2.1 ps for each ``clk_slcN``.
 
 The partition's own budgets stand inside the top and matter only for flat analysis: ``sl_data`` 400 ps,
 ``eb_*`` 120 ps max and -45 ps min into 10 fF, ``cfg_*`` 470 ps, ``sts_*`` 600 ps, and the scan ports 500 ps
 in functional mode and 1,800 ps in shift (``constraints/bow_slice.*.sdc``). The scan budgets leave 300 ps for
-the top's repeated wire to the farthest partition. On the compact top the output setup slack at the scan
-outputs is +86.4 ps at SS, from ``u_slice3/scan_out[2]`` to ``scan_out[14]``.
+the top's repeated wire to the farthest partition. The output setup slack of the top is +97.4 ps at SS, at the
+scan outputs from ``u_slice3/scan_out[3]`` to ``scan_out[15]`` (+86.4 ps in release 1.3), and its output hold
+slack +36.2 ps at FF, at ``ln5_data[53]``, in both modes.
 
 Resets
 ------
@@ -262,10 +270,12 @@ mode is not part of the sign-off.
 Each chain stays in one clock tree, so shift crosses no tree and needs no lockup latch. The kit's scan
 flip-flops have an inverting output, so a chain's output is its input after its length in ``clk_test`` cycles,
 inverted when the chain holds an odd number of inversions. The lengths are from the scan shift simulation on
-the final netlists of release 1.3 (``make own-checks FUNC_ECO=eco1 TOP_OUTLINE=compact``, run
-pisgah_bow-compact-dev2), which shifted all 20 chains without error. It counts 19,572 scan flip-flops, all in
-chains, and 86 sequential cells outside them (30 reset synchronizer flip-flops and 56 clock gates). The chain
-lengths are the same as in release 1.2.
+the final netlists of release 1.4 (``make own-checks SPARES=1``), which shifted all 20 chains without error. It
+counts 19,794 scan flip-flops, all in chains, and 96 sequential cells outside them (30 reset synchronizer
+flip-flops, the 10 spare DFFASRHQNx1 beside them and 56 clock gates). The spare scan flip-flops (two in every
+group) lengthen the chains against release 1.3: each partition's chain 0 by 11 and chains 1 to 3 by 25 in all,
+each slice's lead-in by 6 and the top's own chains by 9 to 27. Twelve chains change the sense of their output
+against release 1.3: chains 0 and 2 of every partition and the top's four chains.
 
 .. list-table::
    :header-rows: 1
@@ -278,103 +288,103 @@ lengths are the same as in release 1.2.
    * - 0
      - partition 0, chain 0
      - ``clk_test_core``
-     - 437
-     - inverted
+     - 448
+     - as shifted in
    * - 1
      - slice 0 input registers, then partition 0, chain 1
      - ``clk_test_slc0``
-     - 1,345
+     - 1,359
      - inverted
    * - 2
      - partition 0, chain 2
      - ``clk_test_slc0``
-     - 1,194
-     - as shifted in
+     - 1,203
+     - inverted
    * - 3
      - partition 0, chain 3
      - ``clk_test_slc0``
-     - 1,199
+     - 1,207
      - inverted
    * - 4
      - partition 1, chain 0
      - ``clk_test_core``
-     - 437
-     - inverted
+     - 448
+     - as shifted in
    * - 5
      - slice 1 input registers, then partition 1, chain 1
      - ``clk_test_slc1``
-     - 1,345
+     - 1,359
      - inverted
    * - 6
      - partition 1, chain 2
      - ``clk_test_slc1``
-     - 1,194
-     - as shifted in
+     - 1,203
+     - inverted
    * - 7
      - partition 1, chain 3
      - ``clk_test_slc1``
-     - 1,199
+     - 1,207
      - inverted
    * - 8
      - partition 2, chain 0
      - ``clk_test_core``
-     - 437
-     - inverted
+     - 448
+     - as shifted in
    * - 9
      - slice 2 input registers, then partition 2, chain 1
      - ``clk_test_slc2``
-     - 1,345
+     - 1,359
      - inverted
    * - 10
      - partition 2, chain 2
      - ``clk_test_slc2``
-     - 1,194
-     - as shifted in
+     - 1,203
+     - inverted
    * - 11
      - partition 2, chain 3
      - ``clk_test_slc2``
-     - 1,199
+     - 1,207
      - inverted
    * - 12
      - partition 3, chain 0
      - ``clk_test_core``
-     - 437
-     - inverted
+     - 448
+     - as shifted in
    * - 13
      - slice 3 input registers, then partition 3, chain 1
      - ``clk_test_slc3``
-     - 1,345
+     - 1,359
      - inverted
    * - 14
      - partition 3, chain 2
      - ``clk_test_slc3``
-     - 1,194
-     - as shifted in
+     - 1,203
+     - inverted
    * - 15
      - partition 3, chain 3
      - ``clk_test_slc3``
-     - 1,199
+     - 1,207
      - inverted
    * - 16
      - top, configuration and status to lane 1
      - ``clk_test_core``
-     - 722
-     - as shifted in
+     - 731
+     - inverted
    * - 17
      - top, lanes 1 to 4
      - ``clk_test_core``
-     - 722
-     - as shifted in
+     - 731
+     - inverted
    * - 18
      - top, lanes 4 to 7
      - ``clk_test_core``
-     - 720
-     - as shifted in
+     - 729
+     - inverted
    * - 19
      - top, PCS transmit
      - ``clk_test_ser``
-     - 708
-     - as shifted in
+     - 735
+     - inverted
 
 The lead-in from each slice's input registers into its partition's ``scan_in[1]`` is stitched after placement.
 Sign-off's equivalence checks therefore hold that partition pin at 0, and only the scan shift simulation
@@ -401,20 +411,21 @@ be kept by the chip. The register files count 2 mW for each deskew macro and 3 m
      - run
    * - ``bow_slice``
      - 1%
-     - 0.329%
-     - 0.326%
-     - 9.39 mW on the partition bench
-     - bow_slice-release-1.2
+     - 0.311% at ``clkbuf_leaf_9_clk_core``
+     - 0.332% at ``output1075``
+     - 9.45 mW on the partition bench
+     - bow_slice-release-1.4
    * - ``pisgah_bow``
      - 2%
-     - 1.094% at ``clktrim_2455700``
-     - 0.805% at ``clktrim_25907``
-     - 155.9 mW on the top workload, 140.8 mW of it the blocks as their Liberty and the macro figures state
-     - pisgah_bow-compact-dev2
+     - 1.038% at ``clktrim_475851``
+     - 0.729% at ``clkleaf_buffer_u_fifo3_u_ram_u_macro_rclk``
+     - 155.8 mW on the top workload, 140.8 mW of it the blocks as their Liberty and the macro figures state
+     - pisgah_bow-release-1.4
 
-The worst drops of the compact top are at two clock trim buffers in the encoder segment, in the bands of slices
-1 and 2. They are higher than release 1.2's 0.740% and 0.618%, and with the partition's drop they give at most
-1.42% per rail against the 3%. The power and IR-drop figures of the top are estimates, because the register
+The top's worst VDD drop is at a clock trim buffer in slice 2's band (80.5, 258.9 um), and its worst VSS drop
+at the leaf buffer of FIFO 3's read clock in slice 1's band (80.5, 163.1 um). With the partition's drop they
+give at most 1.35% per rail against the 3%. The spare gates' inputs are tied, so the workload does not switch
+them, while the spare flip-flops are clocked like any register. The power and IR-drop figures of the top are estimates, because the register
 files and the partitions count only as their Liberty and the macro figures state, and the activity comes from a
 simulation without cell delays, which leaves out glitch power.
 
@@ -434,15 +445,16 @@ register-file layouts of the same outline and pins in those cells.
 Skew schedule
 -------------
 
-Offsets are held within 15 ps of their targets. The compact top derives its targets again from its routed
-database with propagated clocks and its extraction (``make measure-skew-candidates LEVEL=pisgah_bow
-TOP_OUTLINE=compact FUNC_ECO=eco1``), as the worst setup slack at SS and hold slack at FF on the paths that each
-candidate group captures and launches. All setup figures are positive, and the hold figures are as thin as on
-the released top, so an offset would spend hold margin that no setup path needs. All targets therefore stay at
-0 ps, and no setup slack is gained or hold margin spent by design. The schedule file
-(``flow/pisgah_bow_compact.skew.csv``) lists one group, ``deskew_read``, which the project's clock script
-measures and fails when its offset lies more than 15 ps from its target. All figures below are from run
-pisgah_bow-compact-dev2 and are estimates, since they rest on the register files' typical view.
+Offsets are held within 15 ps of their targets. The top of release 1.4 derives its targets again from a routed
+database with propagated clocks and its extraction (``make measure-skew-candidates LEVEL=pisgah_bow SPARES=1``
+on run pisgah_bow-spares-dev2, whose routed database is the release's), as the worst setup slack at SS and hold
+slack at FF on the paths that each candidate group captures and launches. All setup figures are positive, and
+the hold figures are thin, so an offset would spend hold margin that no setup path needs. All targets therefore
+stay at 0 ps, and no setup slack is gained or hold margin spent by design. The schedule file
+(``flow/pisgah_bow_spares.skew.csv``) lists one group, ``deskew_read``, which the project's clock script
+measures and fails when its offset lies more than 15 ps from its target. The slack figures are from run
+pisgah_bow-spares-dev2 and the achieved offsets from run pisgah_bow-release-1.4. All are estimates, since they
+rest on the register files' typical view.
 
 .. list-table::
    :header-rows: 1
@@ -457,35 +469,37 @@ pisgah_bow-compact-dev2 and are estimates, since they rest on the register files
    * - ``deskew_read``
      - ``u_deskew*.u_ram_*.u_macro/rclk``, 8 pins
      - read pointer into ``raddr_in`` and ``ren_in``, read data into the lane encoders
-     - +106.1 / +200.6 ps
-     - +24.6 / +155.6 ps
+     - +153.1 / +214.6 ps
+     - +20.2 / +153.8 ps
      - 0 ps
-     - +12.5 ps (pins 1.2 to 29.6), +0.7 ps (pins -4.0 to 14.4)
+     - -1.9 ps (pins -12.2 to 5.1), -11.3 ps (pins -24.3 to -5.2)
    * - read-pointer copies
      - ``u_deskew_ctrl.u_pointerN`` registers
      - write counts into ``ready``, the pointer loop
-     - +50.3 / +74.4 ps
-     - +9.6 / +15.4 ps
+     - +67.1 / +119.5 ps
+     - +11.8 / +11.8 ps
      - 0 ps (not in the schedule file)
      - balanced with the domain
    * - encoder capture
      - ``u_laneN.word`` registers
      - read data into the lane encoders
-     - +537.7 / +521.4 ps
-     - +6.4 / +6.4 ps
+     - +551.6 / +550.0 ps
+     - +8.3 / +8.3 ps
      - 0 ps (not in the schedule file)
      - balanced with the domain
    * - FIFO write
      - ``u_fifoN.u_ram.u_macro/wclk``
      - scrambled blocks into the FIFO macros
-     - +294.0 ps into
-     - +6.7 ps into
+     - +177.8 ps into
+     - +8.8 ps into
      - 0 ps (not in the schedule file)
      - balanced with the domain
 
-The tree stage, which judges on placement estimates, left the ``deskew_read`` pins 29.7 ps late on average,
-after six moves of late pins and four buffers on early ones. After the clock trim on the routed top the group
-lies at +12.5 ps at SS, within the 15 ps but with little to spare (Open misses, below).
+The tree stage, which judges on placement estimates, left the ``deskew_read`` pins 29.6 ps late on average,
+after three moves of late pins and four buffers on early ones. After the clock trim on the routed top the group
+lies at -1.9 ps at SS and -11.3 ps at FF (+12.5 and +0.7 ps in release 1.3). At SS that is 13.1 ps inside the
+15 ps, at FF 3.7 ps, short of the release's aim of 5 ps. The trim judges the window at SS only, and its changes
+move the read clocks' leaves earlier at FF than the rest of the domain (Open misses, below).
 
 Hold buffers
 ------------
@@ -502,23 +516,24 @@ counts only the standard cells placed at that level.
    * - level
      - hold buffers
      - area
-     - share of standard-cell area
+     - share of standard-cell area, with the spares and without
      - limit
      - run
    * - ``bow_slice``
-     - 2,077 BUFx2
-     - 151.4 um2 of 3,106.5 um2
-     - 4.87%
+     - 1,989 BUFx2
+     - 145.0 um2 of 3,149.0 um2 (3,094.4 um2 without the spares)
+     - 4.60%, 4.69%
      - under 8%
-     - bow_slice-release-1.2
+     - bow_slice-release-1.4
    * - ``pisgah_bow``
-     - 1,760 (963 ``hold``, 797 ``load_hold``), HB1xp67 to HB4xp67
-     - 150.5 um2 of 2,697.4 um2
-     - 5.58%
+     - 1,775 (798 ``hold``, 977 ``load_hold``), HB1xp67 to HB4xp67
+     - 151.7 um2 of 2,806.6 um2 (2,689.2 um2 without the spares)
+     - 5.40%, 5.64%
      - under 10%
-     - pisgah_bow-compact-dev2
+     - pisgah_bow-release-1.4
 
-The partition's functional ECO added no hold buffer, so its count is the one of release 1.1.
+The project's measurement judges the share without the spares, the larger of the two. Release 1.3 had 2,077 hold
+buffers (151.4 um2, 4.87%) in the partition and 1,760 (150.5 um2, 5.58%) at the top.
 
 Spare cells
 -----------
@@ -537,18 +552,25 @@ set and reset on a TIEHIx1 of the group's own.
      - groups
      - where
      - cells, area
-     - every register within
+     - spare flip-flops
+     - every register within (limit, measured)
    * - ``bow_slice``
      - 18
      - three columns and six rows over the core
-     - 436 cells, 54.6 um2 (bow_slice-spares-dev1)
-     - 18 um of a spare of every kind
+     - 436 cells, 54.6 um2, 1.7% of the level's standard-cell area
+     - 25 SDFHx1 on ``clk_slc``, 11 on ``clk_core``, 2 DFFASRHQNx1
+     - 18 um of a spare of every kind, at most 17.2 um
    * - ``pisgah_bow``
      - 39
      - three a band in the west strip, four in each band's encoder segment, one under and one over each FIFO
        pair, one at the deskew control between slices 1 and 2, two in the configuration and status box
-     - 940 cells, 117.4 um2
-     - 22 um of a spare of every kind
+     - 940 cells, 117.4 um2, 4.2% of the level's standard-cell area
+     - 24 SDFHx1 on the ``clk_slcN``, 27 on ``clk_core``, 27 on ``clk_ser``, 2 DFFASRHQNx1
+     - 22 um of a spare of every kind, at most 21.2 um
+
+With its four partitions the block holds 2,684 spare cells in 336.0 um2. The reach is the distance from every
+register to the nearest spare of each kind, measured by the floorplan check on the placed database
+(``scripts/check_floorplan.py``, item ``spares``), which also holds the count and mix of every region to the plan.
 
 Spare cells are named ``spare_<group>_<cell>_<index>``, the flip-flops ``spare_<group>_SDFHx1_flop<index>``, the
 synchronizer spares ``spare_<group>_DFFASRHQNx1_sync0`` and the group's tie ``spare_<group>_tie_lo`` (net
@@ -566,13 +588,13 @@ Hand-off files
 --------------
 
 ``make handoff`` gathers both levels of the release that ``RELEASE`` names, the partition first. The default is
-release 1.3, whose folders are ``build/bow_slice_eco1/handoff/`` for the partition and
-``build/pisgah_bow_compact/handoff/`` for the top. One level alone is gathered with ``make handoff LEVEL=...``
-and the release's settings (``FUNC_ECO=eco1``, and ``TOP_OUTLINE=compact`` for the top). Each folder holds the
-files below with a ``SHA256SUMS`` list. The top's folder describes the block. The partition's folder is needed
-only for flat analysis, because the top's GDS already contains the partition's. Nothing in these folders is
-committed. Releases 1.1 and 1.2 stay buildable with ``RELEASE=1.1`` and ``RELEASE=1.2``, and their hand-off
-folders are ``build/<level>/handoff`` and ``build/<level>_eco1/handoff``.
+release 1.4, whose folders are ``build/bow_slice_spares/handoff/`` for the partition and
+``build/pisgah_bow_spares/handoff/`` for the top. One level alone is gathered with ``make handoff LEVEL=...
+SPARES=1``. Each folder holds the files below with a ``SHA256SUMS`` list. The top's folder describes the block.
+The partition's folder is needed only for flat analysis, because the top's GDS already contains the partition's.
+Nothing in these folders is committed. Releases 1.1, 1.2 and 1.3 stay buildable with ``RELEASE=1.1``,
+``RELEASE=1.2`` and ``RELEASE=1.3``, and their hand-off folders are ``build/<level>/handoff``,
+``build/<level>_eco1/handoff`` and, for release 1.3's top, ``build/pisgah_bow_compact/handoff``.
 
 The SDC of each mode is plain SDC, which a timer reads without the sign-off tool's procedures. OpenSTA's
 ``write_sdc`` and ``flow/scripts/handoff_sdc.tcl`` write it from the level's final database and SPEF, read at SS
@@ -584,9 +606,10 @@ gives every endpoint and port the setup and hold slack at SS and FF that the com
 session (``flow/scripts/handoff_sdc_check.tcl``, with bad inputs under ``tests/cases/handoff_sdc_*`` in CI).
 This check passed for both modes of both folders.
 
-The partition's files are release 1.2's. Its LEF is byte-equal to release 1.1's, because the ECO kept the
-partition's pins, pin order, outline and abstract. All files of the top are new in release 1.3, the LEF with
-its outline and pin positions included, and its netlist is release 1.2's synthesis placed and routed again.
+Every file of both levels is new in release 1.4, since both levels are laid out again. The LEFs keep release
+1.3's ports, pin shapes and outlines (the interface check, above), and their obstructions are the new layouts'.
+The netlists hold the spare cells, which a netlist comparison against release 1.3 finds as added instances, and
+their chains hold the spare flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +621,7 @@ its outline and pin positions included, and its netlist is release 1.2's synthes
    * - ``<level>.gds``
      - layout, the kit's cells merged in (the top with the partition's GDS)
      - ``make final``, the platform's DEF to GDS script
-     - partition bow_slice-release-1.2 (every stage built at 4bd1ae7, signed off at 5176b66), top
-       pisgah_bow-release-1.3 (byte-equal to pisgah_bow-compact-dev2)
+     - bow_slice-release-1.4 and pisgah_bow-release-1.4
    * - ``<level>.lef``
      - abstract with pins, obstructions on every used layer, and supply straps
      - ``make views``, ``write_abstract_lef`` in the SS session
@@ -632,17 +654,18 @@ Open misses
 ``signoff/pending`` is empty, and no check of either level misses. The margins below are the thin ones, with
 the weaknesses that concern integration. Timing figures of the top are estimates (Register files, above).
 
-- The latest ``clk_core`` sink of the top, the ``rclk`` pin of ``u_deskew1.u_ram_lo``, arrives at 349.2 ps at SS
-  against 350 ps. The second ECO round's reroute moved sinks that its clock trim had held under 340 ps, and only
-  the project's clock check after the flow looks at the trim's window again (run pisgah_bow-compact-dev2).
-- The ``deskew_read`` offset is +12.5 ps at SS against a tolerance of 15 ps (+0.7 ps at FF).
-- The top's setup slack is +8.8 ps at SS, on ``u_slice3/sts_busy`` through four BUFx12f repeaters to
-  ``u_status.st_data[9]`` in the configuration box at the south end. The clock trim costs this margin. It was
-  +24.9 ps in run pisgah_bow-compact-dev1, whose trim left out the leaves with dummy loads.
-- The top's hold slack is +6.4 ps at FF in both modes, from ``u_lane3.word[30]`` to ``u_lane3.word[16]/SI``,
-  and the flat timing of the top with the four partition netlists reads +4.1 ps.
-- The partition's setup slack is +1.2 ps at SS after its ECO (+18.0 ps in release 1.1), from
-  ``u_config.u_receive.map[1]`` to ``u_dbi.data[69]``, and the flat setup margin follows it at +1.2 ps.
+- The ``deskew_read`` offset is -11.3 ps at FF, 3.7 ps inside its 15 ps window and short of the release's aim of
+  5 ps (-1.9 ps at SS). The clock trim judges the window at SS only.
+- The top's setup slack is +19.5 ps at SS, from ``u_deskew3.write_count[3]`` to
+  ``u_deskew_ctrl.u_pointer0.ready[3]``.
+- The top's hold slack is +5.1 ps at FF in both modes, from ``u_frame2.shift`` to ``u_deskew2.write_count[0]/SI``,
+  and the flat timing of the top with the four partition netlists reads +5.1 ps.
+- The partition's setup slack is +35.4 ps at SS, at its status output ``sts_busy`` (+40.1 ps register to
+  register, from ``u_config.u_receive.map[3]`` to ``u_dbi.data[87]``), against +1.2 ps in release 1.3. Its hold
+  slack is +8.7 ps at FF in both modes.
+- The top's ECO stage needed two rounds in the release run. The first round met timing in both modes, but its
+  reroute moved ``clk_core`` sinks that its trim had placed out of the trim's window (skew 67.6 ps at SS against
+  60), and the second round's trim on the rerouted extraction brought it to 46.5 ps (``runs/release-1.4-run.rst``).
 - Mutant 105 of the top survives (``rtl/top/fifo_ctrl.sv:101``, ``!read_hold_seen`` stuck at 0). We hold it
   equivalent only while each core reset lasts its 10 ns with all clocks running, by reasoning and a sweep
   and not by a proof (the verification notes, Open items). The partition's error-event flushes rely on the
@@ -658,3 +681,6 @@ the weaknesses that concern integration. Timing figures of the top are estimates
 - Sign-off's DRC deck ran on 86 of the top's 430 windows and on 36 of the partition's 50, and the remaining
   windows were not checked. LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS
   deck, and no device was extracted. At the top each partition was traced to its pins and not checked inside.
+- No metal fix has yet been made from the spares. Their use rests on the plan (the specification, Spare cells),
+  which maps release 1.2's ECO onto the spares within reach, and on the floorplan check's reach and mix, not on a
+  built and signed-off fix.

@@ -13,11 +13,16 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - runs
      - record
      - state
+   * - 1.4
+     - 8930ea1
+     - bow_slice-release-1.4, pisgah_bow-release-1.4
+     - ``runs/release-1.4-run.rst``
+     - signed off, current
    * - 1.3
      - built at b20589a, signed off at 656aef3
      - bow_slice-release-1.3, pisgah_bow-release-1.3
      - ``runs/release-1.3-run.rst``
-     - signed off, current
+     - signed off
    * - 1.2
      - 5176b66
      - bow_slice-release-1.2, pisgah_bow-release-1.2
@@ -33,6 +38,75 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - bow_slice-release, pisgah_bow-release
      - ``runs/release-run.rst``
      - SIGNOFF PASS at both levels, the top's own clock check missed
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base revision of both levels with spare cells, so that a later fault can be mended in
+metal alone (specification, Spare cells and Base revision of release 1.4). It is not an ECO. The partition's
+netlist comes from synthesis of the RTL with ``eco/eco1.patch`` applied, byte-equal to release 1.2's synthesis of
+the patched copy, so its function is release 1.2's. Both levels run the full flow again, the top around the new
+partition on release 1.3's compact outline. The spare stage (``flow/py/spares.py``) places the spare groups after
+global placement and saves its own database:
+
+- the partition 18 groups in three columns and six rows over its core, 436 cells in 54.6 um2,
+- the top 39 groups in the west strip, each encoder segment, the FIFO column's rows, the deskew control and the
+  configuration and status box, 940 cells in 117.4 um2.
+
+Each group holds 21 spare gates of 15 kinds, two scan flip-flops on the region's clocks and its own tie cell.
+The group nearest each reset synchronizer holds a spare of its flip-flop too. The mix and the reach come from
+the 90 cells that release 1.2's ECO added (specification, Spare cells). Spare flip-flops sit on their clock's
+tree and in its scan chains, so a fix that uses one keeps it testable.
+
+Both levels keep release 1.3's ports, pin shapes and outlines. The interface check (``make check-interface``)
+compares the hand-off LEFs with release 1.3's and finds no difference. The partition's setup margin at SS comes
+back from +1.2 ps to +35.4 ps, and the latest ``clk_core`` sink of the top from 349.2 to 334.9 ps. The
+``deskew_read`` offset goes from +12.5 ps to -1.9 ps at SS and from +0.7 to -11.3 ps at FF. The top's clock trim
+counts the wire of a lifted leaf once (``ECO_CLOCK_BUFFER_WIRE=sinks``), its design repair keeps delay cells off
+long wires at a 30% slew margin, its hold repair and its trim give the register-file inputs 20 ps of hold margin,
+and each ECO round is checked by the project's clock figures (``runs/spares-dev-run.rst``,
+``runs/release-1.4-run.rst``). Every stage's stamp after synthesis now counts the level's extra abstracts and
+Liberty, so a top is redone when its partition's views change.
+
+Runs and records
+~~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1.4`` ran three times in a clean clone beside the working checkout, whose build folder
+started empty, the last time at 8930ea1, and built no earlier release. The first two runs each left one own
+check missing at the top, and the fix of each is in the flow (``runs/release-1.4-run.rst``). Sign-off gives
+SIGNOFF PASS for the release's configurations at both levels in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - checks passed
+     - run
+   * - partition
+     - ``signoff/bow_slice_spares.toml``
+     - 28, ``lock`` and the release's goals among them
+     - bow_slice-release-1.4
+   * - top
+     - ``signoff/pisgah_bow_spares.toml``
+     - 29, ``lock`` among them
+     - pisgah_bow-release-1.4
+
+``make own-checks SPARES=1`` passes at both levels and in every simulation (layout and clock figures, the
+floorplan check with its spare item at both levels, the interface check, scan shift through all 20 chains,
+four-state reset, flat timing across the hierarchy). ``signoff run --release`` on the same databases passes at
+both levels, and ``signoff/pending`` is empty. The development runs are in ``runs/spares-dev-run.rst``, and the
+release's record with its table against release 1.3 is ``runs/release-1.4-run.rst``.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- No metal fix has been built from the spares yet, so their use rests on the plan and the floorplan check.
+- The ``deskew_read`` offset at FF is -11.3 ps, 3.7 ps inside its window and short of the release's aim of 5 ps.
+  The clock trim judges at SS only.
+- The top's ECO stage needed two rounds: the first round met timing, and its reroute moved ``clk_core`` sinks out
+  of the trim's window, which the second round's trim mended.
+- The top was signed off on its own Liberty views of the partition, as every top before it.
 
 Release 1.3
 -----------
@@ -190,10 +264,12 @@ ended with exit status 1. Release 1.0 has no ``RELEASE`` setting of its own.
 Rebuilding a release
 --------------------
 
-Releases 1.1, 1.2 and 1.3 stay buildable. ``make signoff`` rebuilds both levels of release 1.1 from a clean
-checkout to GDS, the partition first, and then what the release that ``RELEASE`` names adds to them. It runs ``signoff run`` on the release's configurations of
-both levels side by side (logs under ``build/signoff``) and the project's own checks on the release's
-databases (layout and clock figures, the top's floorplan check, scan shift, four-state reset, flat timing).
+Releases 1.1, 1.2, 1.3 and 1.4 stay buildable. ``make signoff`` rebuilds the release that ``RELEASE`` names from a
+clean checkout to GDS. For releases 1.1 to 1.3 it builds both levels of release 1.1, the partition first, and then
+what the release adds to them; release 1.4 builds its own levels from synthesis and no earlier release. It
+runs ``signoff run`` on the release's configurations of both levels side by side (logs under ``build/signoff``)
+and the project's own checks on the release's databases (layout and clock figures, the floorplan check, scan
+shift, four-state reset, flat timing, and for release 1.4 the interface check).
 ``SIGNOFF_FLAGS=--record`` or ``--release`` passes flags to both sign-off runs, and sign-off refuses the two
 together. ``make handoff`` gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 each mode in plain SDC (written from the database and read back in OpenSTA). doc/integration.rst lists the
@@ -203,19 +279,25 @@ files.
    :header-rows: 1
 
    * - ``RELEASE``
-     - added to release 1.1
+     - what it builds
      - own checks
      - hand-off folders
-   * - 1.3 (default)
-     - the patched copy ``eco1``, the partition's ECO stage on its released database and the compact top around it
+   * - 1.4 (default)
+     - the patched copy ``eco1`` synthesized and both levels laid out from synthesis with spare cells, no earlier
+       release
+     - ``make own-checks SPARES=1``
+     - ``build/bow_slice_spares/handoff``, ``build/pisgah_bow_spares/handoff``
+   * - 1.3
+     - release 1.1, then the patched copy ``eco1``, the partition's ECO stage on its released database and the
+       compact top around it
      - ``make own-checks FUNC_ECO=eco1 TOP_OUTLINE=compact``
      - ``build/bow_slice_eco1/handoff``, ``build/pisgah_bow_compact/handoff``
    * - 1.2
-     - the same partition ECO, with release 1.1's top kept around it
+     - release 1.1, then the same partition ECO, with release 1.1's top kept around it
      - ``make own-checks FUNC_ECO=eco1``
      - ``build/bow_slice_eco1/handoff``, ``build/pisgah_bow_eco1/handoff``
    * - 1.1
-     - nothing, release 1.1 is signed off alone
+     - release 1.1 alone
      - ``make own-checks``
      - ``build/<level>/handoff``
 

@@ -649,8 +649,12 @@ trim read some leaves up to 38 ps late. From release 1.4 on (``ECO_CLOCK_BUFFER_
 between a driver and the buffer added beside it carries no wire, and the leaf's wire counts on the sinks' side
 only. The round's design repair also keeps the hold delay cells off long wires and repairs slew with a 30%
 margin. The first round then meets timing in both modes. The full reroute still chooses the layers of a long net
-again, and moved one 155 um net from M7 and M6 to M5 and M4, past the slew limit, so the stage keeps its second
-round (``runs/spares-dev-run.rst``).
+again, and moved one 155 um net from M7 and M6 to M5 and M4, past the slew limit, in the development runs
+(``runs/spares-dev-run.rst``). It also moves clock sinks that the round's trim placed: in the release run it
+took ``clk_core`` from the trim's 46.7 ps to 67.6 ps of skew at SS. Each round of the base revision's top is
+therefore checked by the project's clock figures at SS as well (``ECO_CHECK_CLOCK``), and a miss starts the next
+round, whose trim works on the rerouted extraction (46.5 ps after the second round, ``runs/release-1.4-run.rst``).
+The stage keeps its second round for these two causes.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -793,6 +797,14 @@ extractor alone gives the timer nothing), routes the result once, and then times
 database in both modes at SS and FF. A miss there starts a second round. A miss after the last round stops the
 partition's flow before the final stage; the top goes on with its last round, so that sign-off judges the best
 routed database, and lists the misses in ``reports/eco_misses.txt``.
+
+The top times each partition through its Liberty views, whose arcs differ from the partition's netlist by a
+few ps. From release 1.4 on, the ECO's repair gives the register-file inputs 20 ps of hold margin at FF
+(``ECO_LOAD_HOLD_MARGIN``), so that a partition output into a register file keeps its hold in the flat timing
+too; a working build with the plain 8 ps left one such input 0.3 ps short at the top and 5.2 ps short in flat
+timing (run pisgah_bow-spares-dev2). The clock trim's repair keeps the same margin, since a trimmed ``wclk``
+leaf moves the capture of the inputs on it: the first release run without it left ``u_slice2/eb_data[10]``
+into ``u_deskew2.u_ram_lo`` at +3.5 ps at the top and -1.5 ps in flat timing (``runs/release-1.4-run.rst``).
 
 Nets between the partitions' east pins and the south strip or another band (configuration, resets, scan and
 status) run up to 330 um. The place stage builds each such net as a repeater chain by plan, one BUFx12f in

@@ -53,3 +53,7 @@ pisgah_bow-spares-dev1,e0b344a,pisgah_bow,final,-0.0019,-0.0019,0.0031,0.0,0,280
 pisgah_bow-eco-trials,e89d3c8,pisgah_bow,eco,0.0274,0.0,0.0046,0.0,,,first ECO round from the routed database of pisgah_bow-spares-dev1 under four setting sets; trim wire on the sinks' side with design repair at a 30% slew margin and without delay cells: setup +27.4 ps SS and hold +4.6 ps FF with 1 slew miss (155 um scan input moved from M7 to M5); a 100 um wire cap gave -114.8 ps; runs/spares-dev-run.rst
 pisgah_bow-spares-dev2,2022fa0,pisgah_bow,final,0.0294,0.0,-0.0003,0.0,0,2800.9,ECO stage again from the routed database of pisgah_bow-spares-dev1 with the trim's wire on the sinks' side and design repair at a 30% slew margin without delay cells; round 1 met timing with 1 slew miss; round 2 left hold -0.29 ps at FF (u_slice2/eb_data[123] to u_deskew2 ram_hi wdata_in[59]); signoff 27 passed and failed slack and record; own layout and clock checks pass (clk_core 321.9/51.6 ps; deskew_read -1.6 ps); runs/spares-dev-run.rst
 pisgah_bow-spares-dev3,cfbbd71,pisgah_bow,final,0.0121,0.0,0.0065,0.0,0,2824.6,ECO stage again from the routed database of pisgah_bow-spares-dev1 with 20 ps of hold margin on the register-file inputs that the partitions drive; round 1 met timing with 1 slew miss; round 2 passed both modes; SIGNOFF PASS (28 passed) with --record; own layout and clock checks pass (clk_core 326.0/40.9 ps SS; deskew_read +2.1 ps SS; -4.2 ps FF); runs/spares-dev-run.rst
+pisgah_bow-release-1.4-run1,1a790c2,pisgah_bow,final,0.0126,0.0,0.0035,0.0,0,2793.2,first make signoff RELEASE=1.4 in a clean clone beside the working checkout; ECO in 1 round; SIGNOFF PASS at both levels (28 and 29 passed); own flat timing failed: hold -1.5 ps at FF from u_slice2/eb_data[10] into u_deskew2 ram_lo wdata_in[10] (+3.5 ps at the top) after the clock trim's repair dropped the register-file hold margin; runs/release-1.4-run.rst
+pisgah_bow-release-1.4-run2,45d303a,pisgah_bow,final,0.0073,0.0,0.0049,0.0,0,2797.9,second make signoff RELEASE=1.4 in the same clone (trim keeps the 20 ps register-file hold margin; stamps count the partition views); ECO in 1 round; SIGNOFF PASS at both levels; own clock check failed: clk_core skew 67.6 ps at SS (at most 60) after the round's reroute moved trimmed sinks; stopped before flat timing; runs/release-1.4-run.rst
+bow_slice-release-1.4,1a790c2,bow_slice,final,0.0354,0.0,0.0087,0.0,0,3149.0,make signoff RELEASE=1.4 in a clean clone beside the working checkout (partition built in run 1 at 1a790c2 and unchanged in runs 2 and 3); byte-equal to bow_slice-spares-dev1 (GDS and SPEF apart from their dates); SIGNOFF PASS (28 passed; lock and goals pass; setup +35.4 ps SS); signoff run --release SIGNOFF PASS; make own-checks SPARES=1 pass; runs/release-1.4-run.rst
+pisgah_bow-release-1.4,8930ea1,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,third make signoff RELEASE=1.4 in the same clone (each ECO round checked by the clock figures); ECO in 2 rounds; SIGNOFF PASS (29 passed; lock; record within tolerance of pisgah_bow-spares-dev3); signoff run --release SIGNOFF PASS; make own-checks SPARES=1 pass (clk_core 334.9/46.5 ps SS; deskew_read -1.9 ps SS and -11.3 ps FF; flat setup +19.5 ps; hold +5.1 ps); runs/release-1.4-run.rst

@@ -7,56 +7,58 @@ deskews the four slices in eight 64x64 register-file macros, consumes in-band co
 each 64-bit lane block and queues it in one of eight 128x64 rate-match FIFO macros for the PCS transmit units.
 It is built in ASAP7 at a 1.125 GHz core clock.
 
-![compact top, placed and routed, cells coloured by unit](runs/pisgah_bow-release-1.3-small.png)
+![top of release 1.4, placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-release-1.4-small.png)
 
-**Status: release 1.3 is signed off.** Release 1.3 keeps release 1.2's partition (its functional ECO) and places
-and routes release 1.2's top netlist again on a compact outline of 92.556 x 420.660 um (specification, Compact
-outline). `make signoff` in a clean clone, built at commit b20589a and signed off at 656aef3, gives SIGNOFF PASS
-at both levels in both modes (runs bow_slice-release-1.3 and pisgah_bow-release-1.3, record
-`runs/release-1.3-run.rst`). The project's own checks pass, `signoff run --release` passes on the same databases,
-and `signoff/pending` is empty. What each release changed, and what stays open, is in the
-[release notes](doc/release_notes.rst). Release 1.4, a new base revision of both levels with spare cells
-(specification, Spare cells), is in progress. Its partition signs off in a working build with +35.4 ps of setup
-at SS (run bow_slice-spares-dev1). Its top signs off in a working build too, with +12.1 ps of setup at SS,
-+6.5 ps of hold at FF and its latest `clk_core` sink at 326.0 ps (run pisgah_bow-spares-dev3,
-`runs/spares-dev-run.rst`). This README moves to release 1.4 once its clean-clone sign-off has landed.
+**Status: release 1.4 is signed off.** Release 1.4 is a new base revision of both levels with spare cells for
+later fixes in metal alone (specification, Spare cells and Base revision of release 1.4). The partition is
+synthesized again from the RTL with the functional ECO `eco/eco1.patch` in it, so its function is release
+1.2's, and both levels are laid out again from synthesis with spare groups placed after global placement. The
+top keeps release 1.3's netlist, compact outline and pins, and both levels keep release 1.3's ports, pin shapes
+and outlines. `make signoff RELEASE=1.4` in a clean clone, last run at commit 8930ea1, gives SIGNOFF
+PASS at both levels in both modes (runs bow_slice-release-1.4 and pisgah_bow-release-1.4, record
+`runs/release-1.4-run.rst`). The project's own checks pass, `signoff run --release` passes on the same
+databases, and `signoff/pending` is empty. What each release changed, and what stays open, is in the
+[release notes](doc/release_notes.rst).
 
 ## Targets and results
 
 Sign-off figures are from `signoff run`, and the others from the flow's own reports and the project's own
-checks (`make own-checks`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted parasitics,
-5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the top is timed
-on the partition's views, so every top timing figure is an estimate. Run names refer to `runs/runs.csv` and
-the records beside it. Every figure below is of release 1.3: the `make signoff` of a clean clone, built at
-b20589a and signed off at 656aef3 (runs bow_slice-release-1.3 and pisgah_bow-release-1.3), with its `signoff run`
-on the release's configurations and `make own-checks FUNC_ECO=eco1 TOP_OUTLINE=compact`, unless the row names
-another run. The partition's databases are release 1.2's, byte-equal, so its figures are release 1.2's as well.
+checks (`make own-checks SPARES=1`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted
+parasitics, 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the
+top is timed on the partition's views, so every top timing figure is an estimate. Run names refer to
+`runs/runs.csv` and the records beside it. Every figure below is of release 1.4, the `make signoff RELEASE=1.4`
+of a clean clone at 8930ea1 (runs bow_slice-release-1.4 and pisgah_bow-release-1.4), with its `signoff run` on
+the release's configurations and `make own-checks SPARES=1`, unless the row names another run. Spare cells are
+counted apart from the function's cells, and shares are given with the spares in and, in brackets, without.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (ECO configuration); `--release` passes | bow_slice-release-1.3 |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (compact configuration); `--release` passes | pisgah_bow-release-1.3 |
-| core clock, setup at SS | 0.888 ns, slack >= 0 | partition +1.2 ps; top +8.8 ps register to register (+14.8 in release 1.2), +86.4 ps at the scan outputs | release 1.3 |
-| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.8 ps; top +6.4 ps (+1.4 in release 1.2) | release 1.3 |
-| throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check, release 1.3 |
-| latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic`, release 1.3 |
-| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 63.4% at placement, 69.9% routed | bow_slice-release-1.3 (placement: bow_slice-release-1.1) |
-| partition cells | about 20,000 | 17,405 synthesized (patched copy), 19,809 routed | bow_slice-release-1.3 |
-| top's own cells | about 15,000 | 13,429 synthesized, 18,001 routed | pisgah_bow-release-1.3 |
-| top die | about 110 x 460 um; release 1.3's goal at most 41,390 um2 | 92.556 x 420.660 um, 38,935 um2 (106.596 x 431.460 um, 45,992 um2 in release 1.2) | pisgah_bow-release-1.3 |
-| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release-1.3 |
-| SLVT share | <= 32% of cells | 0% at both levels | release 1.3 |
-| hold-buffer area | < 8% partition, < 10% top | partition 151.4 um2, 4.87%; top 150.5 um2, 5.58% | release 1.3 |
-| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps) | partition clk_core 114.8/10.9 ps, clk_slc 237.1/18.7 ps; top clk_core 349.2/53.1 ps (48.9 ps at FF), clk_ser 228.8/35.5 ps, clk_slcN 291.1/41.2 ps at worst; through the hierarchy clk_core 354.7/57.6 ps, clk_slcN 337.8/50.7 ps at worst; flat clk_core 343.7 ps at partition registers, 52.1 ps of skew | release 1.3 (`make own-checks`) |
-| clock slew at TT | <= 60 ps | partition 26.6 ps; top 28.0 ps | release 1.3 |
-| skew schedule offset | within 15 ps of its target | deskew_read +12.5 ps at SS, +0.7 ps at FF (target 0, derived again from the compact top's routed slack) | pisgah_bow-release-1.3 |
-| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.329% VDD, 0.326% VSS; top 1.094% VDD, 0.805% VSS | release 1.3 |
-| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | release 1.3 |
-| flat timing across the hierarchy | slack >= 0 | setup +1.2 ps at SS, hold +4.1 ps at FF in both modes | `make own-checks` in release 1.3 |
-| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains; four-state pass at both levels | `make own-checks` in release 1.3 |
-| floorplan and scan check of the top | outline, strips, taps, keep-outs, pins, orientation, chains, channels, register groups to the plan | every item passes | `make own-checks` in release 1.3 |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.53%, 97.56% | release 1.3 |
-| ECO size (the partition ECO's own goals) | set from the patch before the run | 90 cells added, 33 removed, 0 moved, 0 resized, 413 nets rerouted | bow_slice-release-1.3 |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed (spares configuration); `--release` passes | bow_slice-release-1.4 |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (spares configuration); `--release` passes | pisgah_bow-release-1.4 |
+| core clock, setup at SS | 0.888 ns, slack >= 0; release 1.4's goal for the partition at least +10 ps in both modes | partition +35.4 ps functional (+40.1 ps register to register), +466.3 ps shift (+1.2 ps in release 1.3); top +19.5 ps register to register, +97.4 ps at the scan outputs | release 1.4 |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.7 ps at FF, +35.1 ps at SS; top +5.1 ps at FF, +24.3 ps at SS | release 1.4 |
+| throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check, release 1.4 |
+| latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic`, release 1.4 |
+| interface | release 1.3's ports, pin shapes and outlines | both hand-off LEFs equal release 1.3's in every port, pin shape and outline (`make check-interface`) | release 1.4 |
+| partition outline | 1:2, 62% utilization | 48.816 x 97.632 um, 64.6% (63.4%) at placement, 70.8% (69.6%) routed | bow_slice-release-1.4 |
+| partition cells | about 20,000 | 17,405 synthesized (patched copy), 20,100 routed: 19,664 of the function and 436 spares | bow_slice-release-1.4 |
+| top's own cells | about 15,000 | 13,429 synthesized, 18,875 routed: 17,935 of the function and 940 spares | pisgah_bow-release-1.4 |
+| spare cells | groups within reach of every register (specification, Spare cells) | partition 18 groups, 436 cells, 54.6 um2, every register within 17.2 um (at most 18) of a spare of each kind; top 39 groups, 940 cells, 117.4 um2, within 21.2 um (at most 22) | release 1.4 (floorplan check) |
+| top die | about 110 x 460 um; at most 41,390 um2 since release 1.3 | 92.556 x 420.660 um, 38,935 um2 | pisgah_bow-release-1.4 |
+| channels between partitions | <= 10 um | 6.05 um | pisgah_bow-release-1.4 |
+| SLVT share | <= 32% of cells | 0% at both levels | release 1.4 |
+| hold-buffer area | < 8% partition, < 10% top | partition 145.0 um2, 4.60% (4.69%); top 151.7 um2, 5.40% (5.64%) | release 1.4 |
+| insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps); release 1.4 aims at 10 ps under the top's 350 ps | partition clk_core 120.2/13.5 ps, clk_slc 236.5/34.0 ps; top clk_core 334.9/46.5 ps (45.1 ps at FF), clk_ser 233.1/45.9 ps, clk_slcN 292.1/32.9 ps at worst; through the hierarchy clk_core 359.7/60.0 ps, clk_slcN 337.1/50.1 ps at worst; flat clk_core 348.4 ps at partition registers, 60.9 ps of skew | release 1.4 (`make own-checks`) |
+| clock slew at TT | <= 60 ps | partition 37.6 ps; top 29.1 ps | release 1.4 |
+| skew schedule offset | within 15 ps of its target; release 1.4 aims at 5 ps inside | deskew_read -1.9 ps at SS, -11.3 ps at FF (target 0, derived again from routed slack in run pisgah_bow-spares-dev2); the aim of 5 ps inside is met at SS and missed at FF (3.7 ps inside), where the clock trim, which judges at SS only, leaves the read clocks early | pisgah_bow-release-1.4 |
+| static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.311% VDD, 0.332% VSS; top 1.038% VDD, 0.729% VSS | release 1.4 |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | release 1.4 |
+| flat timing across the hierarchy | slack >= 0 | setup +19.5 ps at SS, hold +5.1 ps at FF in both modes | `make own-checks` in release 1.4 |
+| scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains, the spare flip-flops in them; four-state pass at both levels | `make own-checks` in release 1.4 |
+| floorplan and scan check | outline, strips, taps, keep-outs, pins, orientation, chains, channels, register groups and spares to the plan | every item passes at both levels | `make own-checks` in release 1.4 |
+| coverage | 90% of lines and branches | partition 100%, 100%; top 98.53%, 97.56% | release 1.4 |
+
+The figures of release 1.3 and the change of each are in `runs/release-1.4-run.rst` (Before and after).
 
 ## Layout of the repository
 
@@ -95,14 +97,16 @@ repository.
 
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, the counter saturation
 test, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both of the ECO's
-configurations (on the patched copy), the check that each ECO configuration says what its release's does apart
-from its `[frozen]` table and goals (`tests/eco_config`, with its bad copies), the hand-off SDC check on its bad
-inputs (`tests/handoff_sdc`), the partition's flow through global placement with the flow's own checks, the
-floorplan and scan check with its bad inputs, the compact top's floorplan held to its plan around the placed
-partition's abstract, the own layout and simulation scripts on their bad inputs, and `signoff run --early` on
-both levels. `make model` runs the Murphi models and `make test-bench-cases` the benches' bad inputs, both
+configurations (on the patched copy), `signoff run --only lock,design` on both configurations of the spare
+revision, the check that each ECO configuration says what its release's does apart from its `[frozen]` table and
+goals (`tests/eco_config`, with its bad copies), the hand-off SDC check on its bad inputs (`tests/handoff_sdc`),
+the partition's flow through global placement with the flow's own checks, once as released and once with its
+spare stage and the spare floorplan check, the floorplan and scan check with its bad inputs, the compact top's
+floorplan held to its plan around the placed partition's abstract, the interface check on its bad input, the own
+layout and simulation scripts on their bad inputs, and `signoff run --early` on both levels and on the spare
+partition. `make model` runs the Murphi models and `make test-bench-cases` the benches' bad inputs, both
 outside CI.
 
-`make signoff` rebuilds release 1.3 from a clean checkout to GDS and runs `signoff run` and the project's own
+`make signoff` rebuilds release 1.4 from a clean checkout to GDS and runs `signoff run` and the project's own
 checks on it. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
 levels, which doc/integration.rst lists. The release notes say how earlier releases are rebuilt.
