@@ -36,8 +36,8 @@ of the top on 4, each to its hand-off files and pictures, ran ``signoff run`` on
    global routing came out byte-equal to run 1's. The trim's repair put 33 delay cells on 227 register-file
    inputs under 20 ps, the first round met timing again, and sign-off gave SIGNOFF PASS at both levels (top setup
    +7.3 ps at SS, hold +4.9 ps at FF). The own clock check missed ``clk_core`` skew at SS: 67.6 ps (at most 60).
-   The trim had left the sinks from 296.0 to 342.7 ps, and the round's reroute moved them to 284.9 to 331.9 ps.
-   Only the own check after the flow looks at the window again, so the stage had ended after one round. The run
+   The round's trim had left a spread of 46.7 ps in its own session, and the reroute after it moved the sinks
+   apart again. Only the own check after the flow looks at the window again, so the stage had ended after one round. The run
    was stopped in its simulations, before the flat timing. Commit 8930ea1 checks every rerouted round with the
    project's clock figures at SS (``ECO_CHECK_CLOCK``), so that such a miss starts the next round.
 3. Same clone at 8930ea1. The ECO stage ran again from the routed database, which the change does not touch.
