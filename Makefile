@@ -550,7 +550,7 @@ floorplan-case:
 # BENCH BAD INPUTS
 # Each case under tests/cases breaks one RTL file, and the bench run that it names must fail. Outside CI,
 # because every case builds a bench of its own.
-test-bench-cases:
+test-bench-cases: eco-source
 	bash tests/bench_cases/run.sh
 .PHONY: test-bench-cases
 

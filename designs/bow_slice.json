@@ -11,7 +11,7 @@
   "bench": {
     "top": "bow_slice_tb",
     "files": ["tb/slice_far_end.sv", "tb/bow_slice_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/slice"],
     "seconds": 10,
     "timescale": "1ns/1ps",

@@ -35,7 +35,7 @@
       "build/eco1/src/tb/slice_far_end.sv",
       "build/eco1/src/tb/bow_slice_tb.sv"
     ],
-    "inc": [],
+    "inc": ["build/eco1/src/tb"],
     "data": [
       "tests/cases/slice"
     ],

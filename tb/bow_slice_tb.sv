@@ -2449,9 +2449,15 @@ module bow_slice_tb;
       "remap":        test_remap();
       "sweeps":       test_sweeps();
       "config":       test_config();
-      "overflow":     test_overflow();
+      "overflow": begin
+        test_overflow();
+        test_overflow_drops();
+      end
       "resets":       test_resets();
-      "core_sweep":   test_core_sweep();
+      "core_sweep": begin
+        test_core_sweep();
+        test_training_cut_short();
+      end
       default:        fail({"unknown test ", test_name});
     endcase
 
@@ -2475,5 +2481,9 @@ module bow_slice_tb;
     end
     $finish;
   end
+
+  // OVERFLOW AND TRAINING CASES
+  `include "slice_overflow_cases.svh"
+  `include "slice_training_cases.svh"
 
 endmodule

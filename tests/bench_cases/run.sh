@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Each tests/cases/{top,slice}_*.sed breaks one RTL or bench file, and the bench run that it names must then fail.
-# Line 1 names the file, line 2 the run's plusargs, both after '# '. The benches are built without RTL
-# assertions, so that a case is caught by the bench's own checks.
+# Line 1 names the file, line 2 the run's plusargs, both after '# '. An optional line 3, '# source eco1', takes
+# the sources from the patched copy of that functional ECO (make eco-source) in place of the released ones. The
+# benches are built without RTL assertions, so that a case is caught by the bench's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -13,19 +14,27 @@ mkdir -p "$OUT"
 
 run_case() {
   local file=$1
-  local name target run bench dir
+  local name target run bench dir base
   name=$(basename "$file" .sed)
   target=$(sed -n 1p "$file" | cut -c3-)
   run=$(sed -n 2p "$file" | cut -c3-)
+  base=.
+  if [[ $(sed -n 3p "$file") =~ ^#\ source\ (.+)$ ]]; then
+    base=build/${BASH_REMATCH[1]}/src
+  fi
   dir=$OUT/$name
   mkdir -p "$dir/src"
-  cp -r rtl sim tb "$dir/src/"
-  if [[ ! -f $target ]]; then
-    echo "FAIL $name: $target does not exist"
+  if [[ ! -d $base/rtl ]]; then
+    echo "FAIL $name: $base holds no sources (make eco-source)"
     return 1
   fi
-  sed -f "$file" "$target" > "$dir/src/$target"
-  if cmp -s "$target" "$dir/src/$target"; then
+  cp -r "$base"/rtl "$base"/sim "$base"/tb "$dir/src/"
+  if [[ ! -f $base/$target ]]; then
+    echo "FAIL $name: $base/$target does not exist"
+    return 1
+  fi
+  sed -f "$file" "$base/$target" > "$dir/src/$target"
+  if cmp -s "$base/$target" "$dir/src/$target"; then
     echo "FAIL $name: the edit changes nothing in $target"
     return 1
   fi
@@ -37,7 +46,7 @@ run_case() {
   [[ $bench == bow_slice_tb ]] && extra="$dir/src/tb/slice_far_end.sv"
   if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
       -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module "$bench" -o bench \
-      --x-initial unique --x-assign unique --no-assert --Mdir "$dir/obj" \
+      --x-initial unique --x-assign unique --no-assert --Mdir "$dir/obj" -I"$dir/src/tb" \
       tests/bench_cases/cells.sv tests/eb_depths/ICGx1_ASAP7_75t_R.sv "$dir"/src/sim/fakeregfile_*.sv \
       "$dir"/src/rtl/common/*.sv "$dir"/src/rtl/slice/*.sv "$dir"/src/rtl/top/*.sv $extra \
       "$dir/src/tb/$bench.sv" > "$dir/build.log" 2>&1 \

@@ -22,7 +22,7 @@ mkdir -p "$OUT"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module bow_slice_tb -o bench \
     -j 8 --build-jobs 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$OUT/obj" \
-    tests/bench_cases/cells.sv tests/eb_depths/ICGx1_ASAP7_75t_R.sv rtl/common/*.sv rtl/slice/*.sv \
+    -I"$SRC/tb" tests/bench_cases/cells.sv tests/eb_depths/ICGx1_ASAP7_75t_R.sv rtl/common/*.sv rtl/slice/*.sv \
     "$SRC/tb/slice_far_end.sv" "$SRC/tb/bow_slice_tb.sv" > "$OUT/build.log" 2>&1; then
   echo "FAIL the bench did not build, see $OUT/build.log"
   exit 1

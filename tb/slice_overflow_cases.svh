@@ -1,0 +1,2 @@
+  task automatic test_overflow_drops();
+  endtask

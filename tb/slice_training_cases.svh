@@ -1,0 +1,2 @@
+  task automatic test_training_cut_short();
+  endtask
