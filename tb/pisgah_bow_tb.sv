@@ -435,6 +435,7 @@ module pisgah_bow_tb;
   localparam int R_GAP = 7;
   localparam int R_TRIAL = 8;
   localparam int R_NOTE = 9;
+  localparam int R_KEPT_WRITES = 10;
 
   int read_count = 0;
   int read_address [MAX_READS];
@@ -980,6 +981,13 @@ module pisgah_bow_tb;
         trial_dropped = int'(got);
       end
       R_NOTE: note(what);
+      R_KEPT_WRITES: begin
+        // CONFIG_WRITES without the packets of configuration frames whose header an overflow dropped
+        if (got != 32'(read_writes[r] - read_a[r])) begin
+          fail($sformatf("%s, expected %0d counted packets with the %0d of a dropped header left out", what,
+                         read_writes[r] - read_a[r], read_a[r]));
+        end
+      end
       default: begin
       end
     endcase
@@ -1527,6 +1535,7 @@ module pisgah_bow_tb;
   localparam int A_LANE_GAPS = 33;
   localparam int A_LANES_REACH = 34;
   localparam int A_FRAME_SEEN = 35;
+  localparam int A_OVERFLOW = 36;
 
   // pins as A_PINS and A_WAIT_PINS take them, {st_error, st_aligned, st_lock}
   localparam int PIN_ALIGNED = 'h10;
@@ -2086,6 +2095,7 @@ module pisgah_bow_tb;
                          action_text[i]));
         end
       end
+      A_OVERFLOW: overflow_group(a);
       default: fail("unknown action");
     endcase
   endtask
@@ -2616,8 +2626,511 @@ module pisgah_bow_tb;
     void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
     cfg_reads_done(f);
     void'(add_data(2));
+    // elastic-buffer overflows on slices 0 and 3
+    if (first_offset < 0) begin
+      plan_overflow();
+    end
     act_after_frame(frame_count - 1, A_NOTE, 0, 0, 0.0, "end of traffic");
   endfunction
+
+  // ELASTIC-BUFFER OVERFLOW
+  // A burst of slice clock at twice the core rate, with no skip word in it, fills one slice's elastic buffer until
+  // it overflows. The calibration lets the burst run into a gap of skip words after a frame, so the buffer
+  // overflows in the burst only when it is full by the frame's last word, and the latest start that still
+  // overflows drops exactly that word. The slice runs at the core's rate and phase, and slow edges ahead of every
+  // burst leave the buffer at its lowest fill, so each burst drops the word at that distance after its start.
+  // A second calibration after the cases must find the same distance.
+  localparam int BURST_EDGES = 32;         // sends 16 words more than the core reads meanwhile
+  localparam int SLOW_AHEAD = 24;          // edges at 1.5 core periods, 12 words, ahead of the burst
+  localparam int SLOW_AFTER = 8;           // and 4 words after it, so that the slice ends where it started
+  localparam int SETTLE_EDGES = 8;         // edges at the core's rate between the slow ones and the burst
+  localparam int CALIBRATION_GAP = 40;     // skip words on every slice after a calibration frame
+  localparam int RELOCK_FRAMES = 16;       // a slice relocks and the top realigns within about fourteen frames
+  localparam int MAX_TRIES = 8;
+  localparam int MAX_SLOTS = 64;
+  localparam int MAX_GROUPS = 2;
+  localparam int DROP_KINDS = 5;
+  localparam int NEAR_DISTANCE = -8;       // range of the calibration's search
+  localparam int FAR_DISTANCE = 40;
+  localparam real BURST_PHASE = 0.45;      // clk_slc rises this part of a core period after clk_core
+
+  // the word that a burst drops, and the order of the cases
+  localparam int DROP_CONFIG = 0;          // header of a configuration frame
+  localparam int DROP_LAST = 1;            // last payload word ahead of a data frame
+  localparam int DROP_MARKER = 2;
+  localparam int DROP_HEADER = 3;
+  localparam int DROP_PAYLOAD = 4;         // payload word after the header
+  localparam int DROP_GAP = 5;             // last payload word ahead of the calibration gap
+
+  int slot_count = 0;
+  int slot_frame [MAX_SLOTS];              // frame ahead of the damaged one, or the damaged one for the last word
+  int slot_kind [MAX_SLOTS];
+  int group_count = 0;
+  int group_slice [MAX_GROUPS];
+  int group_first [MAX_GROUPS][2];         // calibrations ahead of and after the cases
+  int group_slots [MAX_GROUPS][2];
+  int group_case [MAX_GROUPS][DROP_KINDS];
+  int group_status [MAX_GROUPS][DROP_KINDS];       // register on st_data during each case
+  int group_clear [MAX_GROUPS][DROP_KINDS + 3];    // configuration frames that clear the flags
+  int group_tally [MAX_GROUPS][2][3];      // reads of OVERFLOWS, LOCK_LOSSES and ERROR_FLAGS after each calibration
+  int drop_distance [4] = '{default: NEAR_DISTANCE - 1};   // no guess
+  int held_first [MAX_GROUPS][DROP_KINDS]; // expected words that each case's gap left out
+  int held_last [MAX_GROUPS][DROP_KINDS];
+
+  function automatic int drop_word(int kind);
+    case (kind)
+      DROP_MARKER: return 0;
+      DROP_HEADER, DROP_CONFIG: return 1;
+      DROP_PAYLOAD: return 2;
+      default: return frame_words - 1;
+    endcase
+  endfunction
+
+  function automatic string drop_name(int kind);
+    case (kind)
+      DROP_CONFIG: return "configuration header";
+      DROP_LAST: return "last payload word";
+      DROP_MARKER: return "marker";
+      DROP_HEADER: return "header";
+      DROP_PAYLOAD: return "first payload word";
+      default: return "last payload word ahead of the gap";
+    endcase
+  endfunction
+
+  function automatic int damaged_frame(int slot);
+    return (slot_kind[slot] == DROP_LAST || slot_kind[slot] == DROP_GAP) ? slot_frame[slot] : slot_frame[slot] + 1;
+  endfunction
+
+  // Two frames for one burst, with no skip word between them unless the slot calibrates. The configuration frame
+  // of a slot writes SCRATCH with the value that must never arrive.
+  function automatic int add_slot(int s, int kind, logic [31:0] lost);
+    int first;
+    int second;
+    if (slot_count >= MAX_SLOTS) begin
+      fail("too many overflow slots");
+      return MAX_SLOTS - 1;
+    end
+    if ((frame_count + 1 - segment_first[segment_count - 1]) % 15 == 0) begin
+      void'(add_data(1));
+    end
+    first = add_data(1);
+    if (kind == DROP_CONFIG) begin
+      second = add_config();
+      cfg_write(second, SCRATCH, lost);
+    end else begin
+      second = add_data(1);
+    end
+    if (kind == DROP_GAP) begin
+      for (int x = 0; x < slice_count; x++) begin
+        extra_skips[second][x] = CALIBRATION_GAP;
+      end
+    end
+    slot_frame[slot_count] = first;
+    slot_kind[slot_count] = kind;
+    slot_count++;
+    return slot_count - 1;
+  endfunction
+
+  function automatic logic [31:0] scratch_value(int g, bit after);
+    return (after ? 32'h5C0F_A000 : 32'h5C0F_B000) | 32'(g);
+  endfunction
+
+  // clear the flags and the slice's counters, then show the register that case k watches
+  function automatic void overflow_prepare(int f, int g, int k, bit top_clear);
+    int s;
+    s = group_slice[g];
+    cfg_write(f, ERROR_FLAGS, 32'hFF);
+    if (top_clear) begin
+      cfg_write(f, TOP_CONTROL, 32'h2);
+    end
+    cfg_write(f, partition_address(s, CONTROL), 32'h8);
+    if (k == DROP_CONFIG) begin
+      cfg_write(f, SCRATCH, scratch_value(g, 1'b0));
+    end
+    if (k == DROP_CONFIG + 1) begin
+      cfg_write(f, SCRATCH, scratch_value(g, 1'b1));
+    end
+    cfg_write(f, STATUS_SELECT, (k >= 0 && k < DROP_KINDS) ? group_status[g][k] : TOP_STATUS);
+  endfunction
+
+  // the counts of a calibration, which the run fills in as the bursts go
+  function automatic void tally_reads(int f, int g, int phase);
+    int s;
+    s = group_slice[g];
+    group_tally[g][phase][0] = cfg_read(f, partition_address(s, OVERFLOWS), 32'h0);
+    group_tally[g][phase][1] = cfg_read(f, partition_address(s, LOCK_LOSSES), 32'h0);
+    group_tally[g][phase][2] = cfg_read(f, ERROR_FLAGS, 32'h0);
+    void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
+    void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+    cfg_reads_done(f);
+  endfunction
+
+  function automatic void case_reads(int f, int g, int k);
+    int s;
+    int r;
+    s = group_slice[g];
+
+    // the whole frame after the lost one wrote SCRATCH
+    if (k == DROP_CONFIG + 1) begin
+      void'(cfg_read_plain(f, SCRATCH, scratch_value(g, 1'b1)));
+    end
+    // SCRATCH and CONFIG_WRITES as the whole frame ahead left them
+    if (k == DROP_CONFIG) begin
+      void'(cfg_read_plain(f, SCRATCH, scratch_value(g, 1'b0)));
+      r = cfg_check(f, CONFIG_WRITES, R_KEPT_WRITES, 32'h0);
+      read_a[r] = 1;
+    end
+    void'(cfg_read(f, partition_address(s, OVERFLOWS), 32'd1));
+    void'(cfg_read(f, partition_address(s, LOCK_LOSSES), 32'd1));
+    void'(cfg_read(f, ERROR_FLAGS, 32'h10 << s));
+    if (k != DROP_CONFIG) begin
+      void'(cfg_read(f, DESKEW_ERRORS, 32'h0));
+      void'(cfg_read(f, TOP_STATUS, STATUS_RUNNING));
+    end
+    cfg_reads_done(f);
+  endfunction
+
+  // A calibration, one case of each kind and a second calibration, all on slice s. A configuration frame ahead of
+  // each step clears the flags and the slice's counters, and one after it reads them.
+  function automatic void plan_overflow_group(int s, int calibration_slots, int confirm_slots);
+    int g;
+    int f;
+    g = group_count;
+    group_count++;
+    group_slice[g] = s;
+    for (int k = 0; k < DROP_KINDS; k++) begin
+      held_first[g][k] = 0;
+      held_last[g][k] = -1;
+      group_status[g][k] = (k % 2 == 0) ? TOP_STATUS : partition_address(s, STATUS);
+    end
+
+    f = add_config();
+    overflow_prepare(f, g, -1, 1'b1);
+    group_clear[g][0] = f;
+    act_at(f, 0, 0, A_OVERFLOW, g);
+    void'(add_data(1));
+
+    group_first[g][0] = slot_count;
+    group_slots[g][0] = calibration_slots;
+    for (int i = 0; i < calibration_slots; i++) begin
+      void'(add_slot(s, DROP_GAP, 32'h0));
+    end
+    void'(add_data(RELOCK_FRAMES));
+    f = add_config();
+    tally_reads(f, g, 0);
+    overflow_prepare(f, g, 0, 1'b0);
+    group_clear[g][1] = f;
+    void'(add_data(1));
+
+    for (int k = 0; k < DROP_KINDS; k++) begin
+      group_case[g][k] = add_slot(s, k, 32'hDEAD_0000 | 32'(g));
+      void'(add_data(RELOCK_FRAMES));
+      f = add_config();
+      case_reads(f, g, k);
+      overflow_prepare(f, g, k + 1, 1'b0);
+      group_clear[g][k + 2] = f;
+      void'(add_data(1));
+    end
+
+    group_first[g][1] = slot_count;
+    group_slots[g][1] = confirm_slots;
+    for (int i = 0; i < confirm_slots; i++) begin
+      void'(add_slot(s, DROP_GAP, 32'h0));
+    end
+    void'(add_data(RELOCK_FRAMES));
+    f = add_config();
+    tally_reads(f, g, 1);
+    overflow_prepare(f, g, -1, 1'b0);
+    group_clear[g][DROP_KINDS + 2] = f;
+    void'(add_data(2));
+  endfunction
+
+  // two slices, the one that carries the packets and the frame type, and another
+  function automatic void plan_overflow();
+    plan_overflow_group(0, 14, 6);
+    plan_overflow_group(3, 6, 6);
+  endfunction
+
+  // word e of the expected stream as a count of frame words from frame 0, and the frame that holds it
+  function automatic int expected_frame(int e);
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_config[f] && e >= frame_forwarded[f] && e < frame_forwarded[f] + frame_words) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int expected_ordinal(int e);
+    int f;
+    f = expected_frame(e);
+    return (f < 0) ? -1 : frame_words * f + e - frame_forwarded[f];
+  endfunction
+
+  // slice s rises the given part of a core period after clk_core, from a single longer cycle
+  task automatic place_slice_phase(int s, real fraction);
+    real offset;
+    @(posedge clk_core);
+    offset = $realtime;
+    @(posedge clk_slc[s]);
+    offset = fraction * core_period - ($realtime - offset);
+    while (offset < 0.0) begin
+      offset = offset + core_period;
+    end
+    slice_period[s] = core_period + offset;
+    @(posedge clk_slc[s]);
+    slice_period[s] = core_period;
+  endtask
+
+  task automatic clean_after(int f);
+    wait_sent(f, 63);
+    wait_core(30);
+    if (st_error !== 1'b0) begin
+      fail($sformatf("st_error is set after frame %0d cleared every error flag", f));
+    end
+    watch_error_clear = 1'b1;
+  endtask
+
+  // One burst on slice s from the moment its far end is to send stream word start. A burst that overflows must
+  // show the slice unlocked on st_lock and on the status register that st_data shows, lower st_aligned, raise
+  // st_error, and the lanes must resume at a frame marker with every slice in place. carried is then the last
+  // expected word that lane 0 sent ahead of the gap.
+  task automatic overflow_burst(int s, int start, int status_address, string what, output bit dropped,
+                                output int carried);
+    int waited;
+    logic [3:0] others;
+    watch_running = 1'b0;
+    watch_error_clear = 1'b0;
+    lanes_hunt(1'b1, 1'b0);
+    while (sent[s] < start - SETTLE_EDGES - SLOW_AHEAD) begin
+      @(posedge clk_slc[s]);
+    end
+    slice_period[s] = 1.5 * core_period;
+    repeat (SLOW_AHEAD) @(posedge clk_slc[s]);
+    slice_period[s] = core_period;
+    while (sent[s] < start) begin
+      @(posedge clk_slc[s]);
+    end
+    if (sent[s] != start) begin
+      fail($sformatf("%s: the burst starts at stream word %0d, not %0d", what, sent[s], start));
+    end
+    slice_period[s] = core_period / 2.0;
+    repeat (BURST_EDGES) @(posedge clk_slc[s]);
+    slice_period[s] = 1.5 * core_period;
+    repeat (SLOW_AFTER) @(posedge clk_slc[s]);
+    slice_period[s] = core_period;
+
+    waited = 0;
+    while (st_lock[s] === 1'b1 && waited < 60) begin
+      core_tick();
+      waited++;
+    end
+    dropped = (st_lock[s] !== 1'b1);
+    carried = -1;
+    if (!dropped) begin
+      lanes_settle(what, 1'b0);
+      watch_running = 1'b1;
+      return;
+    end
+
+    others = 4'hF & ~(4'h1 << s);
+    if (st_lock !== others) begin
+      fail($sformatf("%s: st_lock %b, expected %b", what, st_lock, others));
+    end
+    waited = 0;
+    while (st_aligned === 1'b1 && waited < 20) begin
+      core_tick();
+      waited++;
+    end
+    if (st_aligned === 1'b1) begin
+      fail($sformatf("st_aligned did not fall within 20 core cycles of the lock loss after %s", what));
+    end
+    wait_core(12);
+    if (status_address == TOP_STATUS && (st_data & 32'h3F) !== 32'(others)) begin
+      fail($sformatf("%s: STATUS 0x%08x, expected 0x%0x under mask 0x3f", what, st_data, others));
+    end
+    if (status_address != TOP_STATUS && (st_data & 32'h9) !== 32'h0) begin
+      fail($sformatf("%s: partition %0d STATUS 0x%08x shows the slice locked or in reset", what, s, st_data));
+    end
+    waited = 0;
+    while (st_error !== 1'b1 && waited < 100) begin
+      core_tick();
+      waited++;
+    end
+    if (st_error !== 1'b1) begin
+      fail($sformatf("st_error did not rise within 100 core cycles after %s", what));
+    end
+    wait_resumed(what, 1500);
+    watch_running = 1'b1;
+    carried = resume_start[0] - resume_gap[0] - 1;
+  endtask
+
+  // a burst from stream word start can still be run on slice s
+  function automatic bit burst_ahead(int s, int start);
+    return sent[s] < start - SETTLE_EDGES - SLOW_AHEAD - 2;
+  endfunction
+
+  // The smallest distance ahead of the gap from which a burst drops a word, by halving the search's range or, with a
+  // guess, by widening steps from it and then halving. Each try takes the next slot that is still ahead, since an
+  // overflow costs a relock.
+  task automatic overflow_calibrate(int g, int phase, int guess, output int distance);
+    int s;
+    int slot;
+    int end_slot;
+    int below;
+    int above;
+    int step;
+    int d;
+    int tries;
+    int overflows;
+    int carried;
+    int resumed;
+    bit dropped;
+    string what;
+    s = group_slice[g];
+    slot = group_first[g][phase];
+    end_slot = slot + group_slots[g][phase];
+    below = NEAR_DISTANCE - 1;
+    above = FAR_DISTANCE + 1;
+    step = 1;
+    d = (guess < NEAR_DISTANCE) ? below + (above - below) / 2 : guess;
+    tries = 0;
+    overflows = 0;
+    distance = guess;
+    while (above - below > 1) begin
+      if (tries == MAX_TRIES) begin
+        fail($sformatf("slice %0d: no drop placed on the last word ahead of a gap within %0d tries", s, MAX_TRIES));
+        return;
+      end
+      while (slot < end_slot && !burst_ahead(s, frame_position[slot_frame[slot]][s] + frame_words - 1 - d)) begin
+        slot++;
+      end
+      if (slot == end_slot) begin
+        fail($sformatf("slice %0d: calibration frames ran out after %0d tries", s, tries));
+        return;
+      end
+      what = $sformatf("a burst on slice %0d %0d words ahead of the gap after frame %0d", s, d, slot_frame[slot]);
+      overflow_burst(s, frame_position[slot_frame[slot]][s] + frame_words - 1 - d, TOP_STATUS, what, dropped,
+                     carried);
+      tries++;
+      slot++;
+      if (dropped) begin
+        overflows++;
+        read_expect[group_tally[g][phase][0]] = 32'(overflows);
+        read_expect[group_tally[g][phase][1]] = 32'(overflows);
+        read_expect[group_tally[g][phase][2]] = 32'h10 << s;
+        resumed = expected_frame(resume_start[0]);
+        if (resumed <= slot_frame[slot - 1]) begin
+          fail($sformatf("after %s the lanes resumed in frame %0d", what, resumed));
+        end
+        note($sformatf("%s drops a word, lane 0 last sent word %0d of frame %0d", what,
+                       expected_ordinal(carried) % frame_words, expected_frame(carried)));
+        above = d;
+      end else begin
+        note($sformatf("%s keeps the lock", what));
+        below = d;
+      end
+      if (guess >= NEAR_DISTANCE && above > FAR_DISTANCE) begin
+        d = below + step;
+        step = 2 * step;
+      end else if (guess >= NEAR_DISTANCE && below < NEAR_DISTANCE) begin
+        d = above - step;
+        step = 2 * step;
+      end else begin
+        d = below + (above - below) / 2;
+      end
+      d = (d > FAR_DISTANCE) ? FAR_DISTANCE : (d < NEAR_DISTANCE) ? NEAR_DISTANCE : d;
+    end
+    if (above > FAR_DISTANCE || below < NEAR_DISTANCE) begin
+      fail($sformatf("slice %0d: no burst from %0d to %0d words ahead of a gap both dropped and kept a word", s,
+                     NEAR_DISTANCE, FAR_DISTANCE));
+      return;
+    end
+    distance = above;
+    note($sformatf("slice %0d: a burst drops the word %0d words after its start (%0d tries, %0d overflows)", s,
+                   distance, tries, overflows));
+  endtask
+
+  // one case: the burst must drop the chosen word, and the lanes must carry nothing from it on
+  task automatic overflow_case(int g, int k, int distance);
+    int s;
+    int slot;
+    int damaged;
+    int target;
+    int carried;
+    int last;
+    int resumed;
+    bit dropped;
+    string what;
+    s = group_slice[g];
+    slot = group_case[g][k];
+    damaged = damaged_frame(slot);
+    target = frame_words * damaged + drop_word(k);
+    what = $sformatf("the %s of frame %0d dropped on slice %0d", drop_name(k), damaged, s);
+    if (!burst_ahead(s, frame_position[damaged][s] + drop_word(k) - distance)) begin
+      fail($sformatf("%s: its frames had passed when the case began", what));
+      return;
+    end
+    overflow_burst(s, frame_position[damaged][s] + drop_word(k) - distance, group_status[g][k], what, dropped,
+                   carried);
+    if (!dropped) begin
+      fail($sformatf("%s: the burst from %0d words ahead kept the lock", what, distance));
+      return;
+    end
+    last = expected_ordinal(carried);
+    resumed = expected_frame(resume_start[0]);
+    note($sformatf("%s: lane 0 last sent word %0d of frame %0d, %0d words ahead of the drop, and resumed at frame %0d",
+                   what, last % frame_words, last / frame_words, target - last, resumed));
+    if (last >= target) begin
+      fail($sformatf("%s: lane 0 sent word %0d of frame %0d", what, last % frame_words, last / frame_words));
+    end
+    if (resumed <= damaged) begin
+      fail($sformatf("%s: the lanes resumed in frame %0d", what, resumed));
+    end
+    held_first[g][k] = carried + 1;
+    held_last[g][k] = resume_start[0] - 1;
+  endtask
+
+  task automatic overflow_group(int g);
+    int s;
+    int distance;
+    int later;
+    s = group_slice[g];
+    for (int x = 0; x < slice_count; x++) begin
+      slice_period[x] = core_period;
+    end
+    place_slice_phase(s, BURST_PHASE);
+    clean_after(group_clear[g][0]);
+
+    overflow_calibrate(g, 0, drop_distance[s], distance);
+    for (int x = 0; x < slice_count; x++) begin
+      drop_distance[x] = distance;
+    end
+    clean_after(group_clear[g][1]);
+
+    for (int k = 0; k < DROP_KINDS; k++) begin
+      overflow_case(g, k, distance);
+      clean_after(group_clear[g][k + 2]);
+    end
+
+    overflow_calibrate(g, 1, distance, later);
+    if (later != distance) begin
+      fail($sformatf("slice %0d: the drop moved from %0d to %0d words after the burst's start during the cases", s,
+                     distance, later));
+    end
+    clean_after(group_clear[g][DROP_KINDS + 2]);
+
+    // the words that each realignment dropped never reached the lanes afterwards
+    for (int k = 0; k < DROP_KINDS; k++) begin
+      for (int e = held_first[g][k]; e <= held_last[g][k] && e >= 0; e++) begin
+        if (lane_seen[e]) begin
+          fail($sformatf("slice %0d, %s case: lane 0 sent expected word %0d after the realignment dropped it", s,
+                         drop_name(k), e));
+          break;
+        end
+      end
+    end
+  endtask
 
   // core reset alone in mid-traffic during a partition write, from a random start
   function automatic void plan_core_reset();
