@@ -423,12 +423,15 @@
                      done_fall - release_edge));
     end else if (kind != CutBySlice && (done_first < 0 || done_first > release_edge + RestoreEdges)) begin
       fail($sformatf("%s: the result was given back %0d edges after the release", what, done_first - release_edge));
+    end else if (kind == CutBySlice && done_rise >= 0) begin
+      fail($sformatf("%s: training_done rose %0d edges after the release with no training", what,
+                     done_rise - release_edge));
     end
 
     // A slice reset leaves training_done clear when it cut the training before its end, because the training
     // that was asked for never ended. It may still be set where the reset met the train write in its transfer.
     if (kind == CutBySlice && (outcome == OutcomeNothing || outcome == OutcomeHeld && k > reference_busy_end + 1)
-        && done_start) begin
+        && done_first >= 0) begin
       fail({what, ": training_done set with no training ended"});
     end
 
