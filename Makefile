@@ -554,7 +554,7 @@ test-bench-cases: eco-source
 	bash tests/bench_cases/run.sh
 .PHONY: test-bench-cases
 
-# The functional ECO's bench cases must fail on the released RTL, in the runs that eco/NAME.release-fails lists.
+# A functional ECO's bench cases must fail on the RTL that it mends, in the runs that eco/NAME.release-fails lists.
 test-eco-cases: eco-source
 	bash tests/eco_cases/run.sh $(or $(FUNC_ECO),eco1)
 .PHONY: test-eco-cases

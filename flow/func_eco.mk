@@ -1,18 +1,21 @@
 # PATCHED SOURCES
 # A functional ECO leaves the released RTL, bench and model as they are. Its patch (eco/NAME.patch) is applied to
-# a copy of them under build/NAME/src, which the ECO's design files name.
-FUNC_ECO_NAMES := $(basename $(notdir $(wildcard eco/*.patch)))
+# a copy of them under build/NAME/src, which the ECO's design files name. The ECOs build on each other, so each
+# copy takes every patch up to its own, in the order of their names.
+FUNC_ECO_NAMES := $(sort $(basename $(notdir $(wildcard eco/*.patch))))
 FUNC_ECO_SOURCES := rtl tb model sim
 
 eco-source:
-	@for name in $(FUNC_ECO_NAMES); do \
+	@patches=""; \
+	for name in $(FUNC_ECO_NAMES); do \
+	  patches="$$patches eco/$$name.patch"; \
 	  src=build/$$name/src; \
-	  sum=$$(cat eco/$$name.patch $$(find $(FUNC_ECO_SOURCES) -type f | sort) | sha256sum | cut -c1-64); \
+	  sum=$$(cat $$patches $$(find $(FUNC_ECO_SOURCES) -type f | sort) | sha256sum | cut -c1-64); \
 	  if [[ -f $$src/.patched && $$(cat $$src/.patched) == $$sum ]]; then continue; fi; \
 	  rm -rf $$src; mkdir -p $$src; cp -r $(FUNC_ECO_SOURCES) $$src/; \
-	  patch -s -p1 -d $$src < eco/$$name.patch; \
+	  for patch in $$patches; do patch -s -p1 -d $$src < $$patch || exit 1; done; \
 	  echo $$sum > $$src/.patched; \
-	  echo "eco-source: $$src patched with eco/$$name.patch"; \
+	  echo "eco-source: $$src patched with$$patches"; \
 	done
 .PHONY: eco-source
 

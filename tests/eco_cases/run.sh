@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds the partition bench of a functional ECO's patched copy against the released RTL and runs every run of
-# the ECO's bench. Each run that eco/NAME.release-fails lists must fail there, and every other run must pass.
+# Builds the partition bench of a functional ECO's patched copy against the RTL that the ECO mends (the
+# released RTL for the first, the previous ECO's patched copy for a later one) and runs every run of the ECO's
+# bench. Each run that eco/NAME.release-fails lists must fail there, and every other run must pass.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -9,6 +10,11 @@ SRC=build/$NAME/src
 LIST=eco/$NAME.release-fails
 OUT=${OUT:-build/$NAME/cases_on_release}
 DESIGN=designs/bow_slice_$NAME.json
+PREVIOUS=$(find eco -name '*.patch' -printf '%f\n' | sed 's/\.patch$//' | sort | grep -B1 -xF -- "$NAME" | head -n -1)
+RTL=.
+if [[ -n $PREVIOUS ]]; then
+  RTL=build/$PREVIOUS/src
+fi
 for file in "$SRC/tb/bow_slice_tb.sv" "$LIST" "$DESIGN"; do
   if [[ ! -f $file ]]; then
     echo "FAIL $file is missing"
@@ -18,11 +24,11 @@ done
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
-# BENCH ON THE RELEASED RTL
+# BENCH ON THE MENDED RTL
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module bow_slice_tb -o bench \
     -j 8 --build-jobs 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$OUT/obj" \
-    -I"$SRC/tb" tests/bench_cases/cells.sv tests/eb_depths/ICGx1_ASAP7_75t_R.sv rtl/common/*.sv rtl/slice/*.sv \
+    -I"$SRC/tb" tests/bench_cases/cells.sv tests/eb_depths/ICGx1_ASAP7_75t_R.sv "$RTL"/rtl/common/*.sv "$RTL"/rtl/slice/*.sv \
     "$SRC/tb/slice_far_end.sv" "$SRC/tb/bow_slice_tb.sv" > "$OUT/build.log" 2>&1; then
   echo "FAIL the bench did not build, see $OUT/build.log"
   exit 1
@@ -48,9 +54,9 @@ for run in "${runs[@]}"; do
     expected=pass
   fi
   if [[ $verdict == "$expected" ]]; then
-    echo "PASS $run: $verdict on the released RTL, as expected"
+    echo "PASS $run: $verdict on the mended RTL, as expected"
   else
-    echo "FAIL $run: $verdict on the released RTL, expected $expected"
+    echo "FAIL $run: $verdict on the mended RTL, expected $expected"
     status=1
   fi
   if [[ $verdict == fail ]]; then
