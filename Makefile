@@ -14,7 +14,11 @@ LEVEL_OUTLINE := $(if $(filter pisgah_bow,$(LEVEL)),$(TOP_OUTLINE))
 # A base revision with spare cells (SPARES=1) lays out both levels again from synthesis of the functional ECO's
 # patched copy, the top on the compact outline, in folders of their own.
 SPARES ?=
-VARIANT := $(LEVEL)$(if $(SPARES),_spares,$(if $(LEVEL_OUTLINE),_$(LEVEL_OUTLINE),$(if $(FUNC_ECO),_$(FUNC_ECO))))
+# A metal-only fix of that base revision (METAL_ECO=eco2, with SPARES=1) builds in a folder of its own from the
+# patched copy that it names and the base revision's final databases.
+METAL_ECO ?=
+VARIANT := $(LEVEL)$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if $(LEVEL_OUTLINE),_$(LEVEL_OUTLINE),$(if \
+  $(FUNC_ECO),_$(FUNC_ECO)))))
 BUILD := build/$(VARIANT)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -29,7 +33,7 @@ $(error flow/$(LEVEL).mk is missing: LEVEL names a design with its own settings)
 endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
-ifneq ($(SPARES)$(LEVEL_OUTLINE)$(FUNC_ECO),)
+ifneq ($(METAL_ECO)$(SPARES)$(LEVEL_OUTLINE)$(FUNC_ECO),)
 include flow/$(VARIANT).mk
 endif
 # Each level pins its thread count, because the router's result depends on it.
@@ -319,8 +323,9 @@ endif
 eco: $(BUILD)/6_3_eco.odb
 
 # FILL
-# A functional ECO puts back the released fillers instead (flow/func_eco.mk).
-ifeq ($(FUNC_ECO_START),)
+# A functional ECO puts back the released fillers instead (flow/func_eco.mk), and a metal-only fix keeps them
+# (flow/metal_eco.mk).
+ifeq ($(FUNC_ECO_START)$(METAL_ECO_START),)
 FILL_FILES = $(BUILD)/6_3_eco.odb flow/scripts/load.tcl flow/scripts/fill.tcl flow/scripts/supply_connect.tcl
 $(eval $(call stamp_rule,6_4_fill,$(BUILD)/6_3_eco.odb,KIT_,$(FILL_FILES)))
 
@@ -381,7 +386,9 @@ IMAGE_SMALL_PNG := $(BUILD)/$(DESIGN_TOP)_$(IMAGE_STAGE)_small.png
 IMAGE_FILES = $(BUILD)/$(IMAGE_STAGE).odb flow/scripts/write_def.tcl flow/py/layout_image.py
 $(eval $(call stamp_rule,8_image,$(BUILD)/$(IMAGE_STAGE).odb,KIT_ FLOW_EXTRA_LEFS IMAGE_,$(IMAGE_FILES)))
 
-IMAGE_ARGS = -rd def_file=$(BUILD)/$(IMAGE_STAGE).image.def -rd tech_lef=$(KIT_TECH_LEF) \
+# A metal fix rings the spares that it used (IMAGE_MARKED).
+IMAGE_MARKED ?=
+IMAGE_ARGS = -rd def_file=$(BUILD)/$(IMAGE_STAGE).image.def -rd tech_lef=$(KIT_TECH_LEF) -rd marked="$(IMAGE_MARKED)" \
   -rd cell_lefs="$(KIT_CELL_LEFS) $(FLOW_EXTRA_LEFS)"
 $(IMAGE_PNG): $(BUILD)/8_image.stamp
 	IMAGE_DB=$(BUILD)/$(IMAGE_STAGE).odb IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).image.def \
@@ -466,15 +473,20 @@ RELEASE_SETTINGS_1.1 :=
 RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact
 RELEASE_SETTINGS_1.4 := SPARES=1
+RELEASE_SETTINGS_1.5 := SPARES=1 METAL_ECO=eco2
 RELEASE_CONFIGS_1.1 := bow_slice pisgah_bow
 RELEASE_CONFIGS_1.2 := bow_slice_eco1 pisgah_bow_eco1
 RELEASE_CONFIGS_1.3 := bow_slice_eco1 pisgah_bow_compact
 RELEASE_CONFIGS_1.4 := bow_slice_spares pisgah_bow_spares
-# Release 1.4 is a base revision laid out from synthesis, so it needs no database of release 1.1.
-RELEASE_ON_1.1 := $(if $(filter 1.4,$(RELEASE)),,1)
+RELEASE_CONFIGS_1.5 := bow_slice_eco2 pisgah_bow_eco2
+# Release 1.4 is a base revision laid out from synthesis, so it needs no database of release 1.1. Release 1.5
+# is a metal fix on release 1.4's final databases, which it builds first.
+RELEASE_ON_1.1 := $(if $(filter 1.4 1.5,$(RELEASE)),,1)
+RELEASE_BASE_1.5 := SPARES=1
 ifeq ($(RELEASE_CONFIGS_$(RELEASE)),)
-$(error RELEASE=$(RELEASE) names no release: 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE=$(RELEASE) names no release: 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
+RELEASE_BASE = $(RELEASE_BASE_$(RELEASE))
 RELEASE_SETTINGS = $(RELEASE_SETTINGS_$(RELEASE))
 RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_OUT := build/signoff
@@ -484,6 +496,11 @@ signoff:
 	@if [[ -n "$(RELEASE_ON_1.1)" ]]; then \
 	  echo "make flow LEVEL=bow_slice"; $(SUBMAKE) flow LEVEL=bow_slice; \
 	  echo "make flow LEVEL=pisgah_bow"; $(SUBMAKE) flow LEVEL=pisgah_bow; \
+	fi
+	@if [[ -n "$(RELEASE_BASE)" ]]; then \
+	  echo "make eco-source"; $(SUBMAKE) eco-source; \
+	  echo "make flow LEVEL=bow_slice $(RELEASE_BASE)"; $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_BASE); \
+	  echo "make flow LEVEL=pisgah_bow $(RELEASE_BASE)"; $(SUBMAKE) flow LEVEL=pisgah_bow $(RELEASE_BASE); \
 	fi
 	@if [[ -n "$(RELEASE_SETTINGS)" ]]; then \
 	  echo "make eco-source"; $(SUBMAKE) eco-source; \
@@ -571,7 +588,7 @@ test-handoff-sdc: $(KIT_LIBS_SS)
 .PHONY: test-handoff-sdc
 
 # FUNCTIONAL ECO
-include flow/func_eco.mk flow/func_eco_top.mk
+include flow/func_eco.mk flow/func_eco_top.mk flow/metal_eco.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 vectors:

@@ -305,7 +305,9 @@ Training
 After a write of 1 to ``CONTROL.train``, and after a core reset when the slice side holds no training result,
 the partition trains. The slice side holds the result of its last completed training, or the one that it took
 from the core side after its own reset, and gives it back after a core reset alone, with no training. A training
-that a core reset cuts short leaves the held result as it was. Training lasts 4,096
+that a core reset cuts short leaves the held result as it was. A training that a slice reset cuts short ends
+with no result: the map and the failed flags of the earlier training stay in use, and the partition does not
+train again until ``CONTROL.train`` is written. Training lasts 4,096
 ``clk_slc`` cycles from the moment that the slice side has taken its configuration. The far end sends PRBS-15
 (x^15+x^14+1) on every wire for at least 4,096 words after its reset. Each of the 19 per-wire checkers is
 self-synchronizing: it predicts each bit of the stream from the 15 bits before it.
@@ -322,6 +324,11 @@ At the end of training the failed-wire flags are stored in ``FAILED`` and the ma
 - no failed wire among 0 to 17: no remap (map 31), and a failed spare shows only in ``FAILED``;
 - exactly one failed wire among 0 to 17 and a good spare: that wire is replaced by the spare;
 - anything else: no remap, and ``STATUS.training_failed`` is set.
+
+``STATUS.training_done`` falls when a training starts and rises when its result is stored, or when the held
+result comes back after a core reset. ``STATUS.training_failed`` gives the rule above for the failed flags in
+use, so it changes only when a result is stored, and a core reset clears it until the held result comes back.
+A training that a slice reset cuts short leaves ``training_done`` at 0 and ``training_failed`` as it was.
 
 With ``CONTROL.map_override`` set, the ``MAP`` register is used in place of the trained map. Either way the map
 in use is shown in ``MAP`` and carried into ``clk_slc`` over the configuration transfer. Logical wire ``w``
@@ -615,7 +622,8 @@ and ``cfg_rsel``)
      - ``STATUS``
      - R
      - 
-     - [0] frame lock, [1] training done, [2] training failed, [3] slice side in reset, [4] busy
+     - [0] frame lock, [1] training done, [2] training failed (for the failed flags in use), [3] slice side in
+       reset, [4] busy
    * - ``0x3``
      - ``FAILED``
      - R

@@ -912,6 +912,10 @@ one where it can be seen at the ports.
   it is being read.
 - A map change keeps frame lock, and the next header is not checked, so no frame that mixes two maps is judged.
 - A failed spare alone does not fail training, because no mapped wire is lost.
+- ``STATUS.training_failed`` changes only when a training's result is stored. Up to release 1.4 a training's
+  start also cleared it, and a slice reset that then cut the training short left it at 0 while the earlier
+  training's failed flags and map stayed in use. Release 1.5 mends this with the second ECO (``eco2``), wired
+  in metal alone (Metal fix of release 1.5).
 - The partition registers its configuration inputs at its pins, so the top's wire to the farthest band has a
   cycle of its own.
 - The top starts alignment only when all four partitions report frame lock. A slice that runs 28 words past

@@ -1,9 +1,10 @@
 """An ECO's sign-off configuration against its release's.
 
 A functional ECO's configuration (signoff/LEVEL_ECO.toml) and its design file must say what the release's say,
-apart from the [frozen] table and the [[goal]] entries that only an ECO has. Paths are compared once they are
-mapped back to the release's: build/ECO/src/X is X, and NAME_ECO (a level's build folder, design file
-or flow settings) is NAME. Anything else that differs, a
+apart from the [frozen] table and the [[goal]] entries that only an ECO has. The release is the one that the
+ECO mends (BASES). Paths are compared once they are mapped back to the release's: build/ECO/src/X is X (or the
+release's own patched copy), and NAME_ECO (a level's build folder, design file or flow settings) is NAME with
+the release's suffix. Anything else that differs, a
 mode that one of them lacks for instance, is a miss, since sign-off would then judge the ECO by other rules
 than the release.
 
@@ -17,6 +18,9 @@ import tomllib
 from pathlib import Path
 
 ECO_ONLY = ("frozen", "goal")
+# The release that each ECO mends: its configurations' suffix and the sources that the ECO's copy stands for.
+# eco1 mends release 1.1, eco2 the base revision of release 1.4, which takes eco1's copy.
+BASES = {"eco1": ("", ""), "eco2": ("_spares", "build/eco1/src/")}
 
 
 def load_toml(path):
@@ -42,8 +46,9 @@ def mapped(value, eco):
     if isinstance(value, list):
         return [mapped(item, eco) for item in value]
     if isinstance(value, str):
-        value = value.replace(f"build/{eco}/src/", "")
-        return re.sub(rf"_{eco}(?=[/.]|$)", "", value)
+        suffix, sources = BASES[eco]
+        value = value.replace(f"build/{eco}/src/", sources)
+        return re.sub(rf"_{eco}(?=[/.]|$)", suffix, value)
     return value
 
 
@@ -75,7 +80,9 @@ def main():
         if not match:
             sys.exit(f"FAIL eco config: {path} is not named LEVEL_ecoN.toml")
         level, eco = match.groups()
-        release_path = args.release or path.with_name(f"{level}.toml")
+        if eco not in BASES:
+            sys.exit(f"FAIL eco config: {path} names {eco}, which mends no known release")
+        release_path = args.release or path.with_name(f"{level}{BASES[eco][0]}.toml")
         release = load_toml(release_path)
         eco_config = load_toml(path)
         for key in ECO_ONLY:

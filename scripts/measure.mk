@@ -11,7 +11,8 @@ MEASURE_CORNERS = SS FF
 MEASURE_HOLD_PREFIXES = hold eco_hold load_hold
 MEASURE_PARTITIONS = bow_slice
 MEASURE_PARTITION_CLOCKS = clk_core clk_slc
-MEASURE_PARTITION_REPORTS = build/bow_slice$(if $(SPARES),_spares,$(if $(FUNC_ECO),_$(FUNC_ECO)))/reports
+MEASURE_PARTITION_REPORTS = build/bow_slice$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if \
+  $(FUNC_ECO),_$(FUNC_ECO))))/reports
 LAYOUT_CASE_OUT = build/layout_cases
 
 # The skew schedule belongs to the top. A level with a schedule file set must have it.
@@ -21,7 +22,8 @@ MEASURE_SKEW_SCHEDULE = $(if $(filter pisgah_bow,$(LEVEL)),$(CTS_SKEW_SCHEDULE))
 MEASURE_SPARE_PARTITION := $(and $(filter bow_slice,$(LEVEL)),$(SPARES_KINDS))
 MEASURE_STEPS := hold slvt utilization clock $(if $(filter pisgah_bow,$(LEVEL)),channels floorplan) \
   $(if $(MEASURE_SPARE_PARTITION),floorplan)
-MEASURE_FLOORPLAN_ARGS = $(if $(MEASURE_SPARE_PARTITION),FLOORPLAN_CHECK_DB=$(BUILD)/4_place.odb \
+# A metal-only fix keeps its base revision's placement, which it names as MEASURE_PLACE_DB.
+MEASURE_FLOORPLAN_ARGS = $(if $(MEASURE_SPARE_PARTITION),FLOORPLAN_CHECK_DB=$(or $(MEASURE_PLACE_DB),$(BUILD)/4_place.odb) \
   CHECK_LIST="taps pins chains layers spares")
 
 .PHONY: measure measure-hold measure-slvt measure-utilization measure-channels measure-clock measure-floorplan \

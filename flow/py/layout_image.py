@@ -281,6 +281,18 @@ for box in spare_groups.values():
 if spare_groups:
     print(f"spare groups: {len(spare_groups)}")
 
+# CELLS OF A METAL FIX
+# The spares that a fix wires are ringed well beyond their size, so that they show in a small picture.
+marked_frame = layout.layer(406, 0, "spares used")
+marked = str(globals().get("marked", "")).split()
+ring = int(max(2.0, 0.8 * text_height) / dbu)
+for name in marked:
+    if name not in cells:
+        raise SystemExit(f"marked cell {name} is not in {def_file}")
+    top.shapes(marked_frame).insert(cells[name].enlarged(ring, ring))
+if marked:
+    print(f"marked cells: {len(marked)}")
+
 for name, master, box in blocks:
     shape = pya.Box(int(box.left / dbu), int(box.bottom / dbu), int(box.right / dbu), int(box.top / dbu))
     top.shapes(block_frame).insert(shape)
@@ -329,6 +341,8 @@ if labels:
     entries = [(label, unit_layers[index]) for index, (label, _, _, _) in enumerate(shown) if counts[index]]
     if blocks:
         entries.append(("partition or register file", block_fill))
+    if marked:
+        entries.append(("spare used by the metal fix", marked_frame))
     for label, layer in entries:
         top.shapes(layer).insert(pya.DBox(left, y, left + text_height, y + text_height).to_itype(dbu))
         write(legend, label, left + 1.6 * text_height, y, text_height, centre=False)
@@ -342,13 +356,14 @@ styles = {unit_layers[index]: (colour(entry[1]), colour(entry[1]), 0, 1) for ind
 styles[block_fill] = (colour("#eeeeee"), colour("#eeeeee"), 0, 1)
 styles[block_frame] = (colour("#000000"), colour("#000000"), 1, 2)
 styles[spare_frame] = (colour("#008c99"), colour("#008c99"), 1, 2)
+styles[marked_frame] = (colour("#e8002a"), colour("#e8002a"), 1, 3)
 styles[die_layer] = (colour("#000000"), colour("#000000"), 1, 2)
 styles[text_layer] = (colour("#000000"), colour("#000000"), 0, 1)
 styles[legend] = (colour("#000000"), colour("#000000"), 0, 1)
 for key, layer in port_layers.items():
     styles[layer] = (colour(key), colour(key), 0, 1)
-order = [block_fill] + unit_layers + list(port_layers.values()) + [block_frame, spare_frame, die_layer, text_layer,
-                                                                   legend]
+order = [block_fill] + unit_layers + list(port_layers.values()) + [block_frame, spare_frame, marked_frame, die_layer,
+                                                                   text_layer, legend]
 for layer in order:
     frame, fill, pattern, line_width = styles[layer]
     props = pya.LayerPropertiesNode()

@@ -1,0 +1,33 @@
+ifneq ($(METAL_ECO_START),)
+# METAL-ONLY FIX ON THE BASE REVISION'S FINAL DATABASE
+# The fix is wired from spares found by query (flow/py/metal_eco.py), the touched nets lose their wires, and
+# global and detailed routing route them again with every other wire kept. No cell, filler or tap moves, so
+# the stage stands in for routing, repair and fill, and the final stage follows it.
+METAL_ECO_FILES = $(METAL_ECO_START) $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/py/metal_eco.py flow/py/func_eco_check.py \
+  flow/py/flowdb.py flow/scripts/load.tcl flow/scripts/global_route.tcl flow/scripts/detail_route.tcl \
+  flow/scripts/eco_check.tcl flow/scripts/timing_report.tcl
+$(eval $(call stamp_rule,6_4_metal_eco,$(METAL_ECO_START) $(KIT_LIBS_FF),METAL_ECO ROUTE_ CTS_ ECO_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(METAL_ECO_FILES)))
+
+$(BUILD)/6_4_fill.odb: $(BUILD)/6_4_metal_eco.stamp
+	$(RUN) $(LOGS)/6_4_1_metal_eco_wire.log $(OR_PY) flow/py/metal_eco.py $(METAL_ECO) $(METAL_ECO_START) \
+	  $(BUILD)/6_4_1_metal_eco_wired.odb $(REPORTS)/metal_eco_changes.txt
+	GROUTE_INPUT=$(BUILD)/6_4_1_metal_eco_wired.odb GROUTE_OUTPUT=$(BUILD)/6_4_2_metal_eco_groute.odb GROUTE_REPAIR=0 \
+	  GROUTE_KEEP_WIRES=1 FLOW_CORNERS="$(REPAIR_CORNERS)" \
+	  $(RUN) $(LOGS)/6_4_2_metal_eco_groute.log $(OR_TCL) flow/scripts/global_route.tcl
+	DROUTE_INPUT=$(BUILD)/6_4_2_metal_eco_groute.odb DROUTE_OUTPUT=$(BUILD)/6_4_3_metal_eco_route.odb \
+	  DROUTE_TAG=metal_eco_route $(RUN) $(LOGS)/6_4_3_metal_eco_route.log $(OR_TCL) flow/scripts/detail_route.tcl
+	grep -qx "metal_eco_route_drc_violations 0" $(REPORTS)/metal_eco_route_figures.txt \
+	  || { echo "6_4_metal_eco: $$(cat $(REPORTS)/metal_eco_route_figures.txt)"; exit 1; }
+	$(RUN) $(LOGS)/6_4_4_metal_eco_report.log $(OR_PY) flow/py/metal_eco.py report $(METAL_ECO_START) \
+	  $(BUILD)/6_4_3_metal_eco_route.odb $(REPORTS)/metal_eco_frozen.txt
+	for mode in func shift; do \
+	  ECO_MODE=$$mode ECO_INPUT=$(BUILD)/6_4_3_metal_eco_route.odb ECO_ROUND=metal FLOW_CORNERS="$(REPAIR_CORNERS)" \
+	    $(RUN) $(LOGS)/6_4_5_metal_eco_check_$$mode.log $(OR_TCL) flow/scripts/eco_check.tcl; \
+	done
+	cp $(BUILD)/6_4_3_metal_eco_route.odb $@
+endif
+
+# The layout picture rings the spares that the fix used.
+ifneq ($(METAL_ECO_START),)
+IMAGE_MARKED = $(shell awk '$$1 == "spare_used" { print $$2 }' $(REPORTS)/metal_eco_changes.txt 2>/dev/null)
+endif
