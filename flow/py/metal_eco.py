@@ -57,8 +57,22 @@ def distance_um(block, first, second):
     return abs(x1 - x2) + abs(y1 - y2)
 
 
+def move_pin(iterm, net):
+    """Moves a pin onto a net. Spares and their tie nets are dont-touch, which bars the edit, so the flags are
+    lifted for it and set again."""
+    inst = iterm.getInst()
+    held = [obj for obj in (inst, iterm.getNet(), net) if obj is not None and obj.isDoNotTouch()]
+    for obj in held:
+        obj.setDoNotTouch(False)
+    if iterm.getNet() is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+    for obj in held:
+        obj.setDoNotTouch(True)
+
+
 def free_spare(block, kind, near):
-    """The spare of a kind nearest a cell, among those whose outputs are still open."""
+    """The spare of a kind nearest a cell, among those whose outputs are still open, within the spares' reach."""
     spares = []
     for inst in block.getInsts():
         name = flowdb.plain_name(inst)
@@ -68,7 +82,12 @@ def free_spare(block, kind, near):
             spares.append(inst)
     if not spares:
         flowdb.fail(f"no free spare {kind} is left")
-    return min(spares, key=lambda inst: distance_um(block, inst, near))
+    nearest = min(spares, key=lambda inst: distance_um(block, inst, near))
+    reach = float(flowdb.settings("SPARES_REACH_UM"))
+    if distance_um(block, nearest, near) > reach:
+        flowdb.fail(f"the nearest free spare {kind} lies {distance_um(block, nearest, near):.1f} um from "
+                    f"{flowdb.plain_name(near)}, beyond the {reach:g} um that the spares promise")
+    return nearest
 
 
 # ECO2: TRAINING_FAILED MOVES ONLY AT A TRAINING'S END
@@ -96,20 +115,21 @@ def edit_eco2(block):
     reset_pins = [pin for pin in ("A", "B") if source_net(pin_net(level, pin)).getName() == "core_rst_n"]
     launch_pin = one([pin for pin in ("A", "B") if pin not in reset_pins], "the AND2's launch input")
     launch = pin_net(level, launch_pin)
+    level_loads = [iterm for iterm in pin_net(gate, "C").getITerms() if iterm.isInputSignal()]
+    if len(level_loads) != 1:
+        flowdb.fail(f"the AND2 drives {len(level_loads)} pins, not the OA211's C alone")
 
     # training_done's next state must read the same launch level, which stays as it is.
     done_gate = driver_inst(pin_net(done, "D"), "training_done/D")
     if launch not in [iterm.getNet() for iterm in done_gate.getITerms() if iterm.isInputSignal()]:
         flowdb.fail("training_done's next state does not read the AND2's launch input")
 
-    # Spares are dont-touch, which bars a new connection, so the flag is lifted for the edit and set again.
+    # The new tie net is dont-touch, as the spares' own tie nets are, so that no repair buffers it.
     tie = free_spare(block, "TIEHI", level)
     net = odb.dbNet_create(block, "eco2_launch_hold")
-    tie.setDoNotTouch(False)
-    tie.findITerm("H").connect(net)
-    tie.setDoNotTouch(True)
-    level.findITerm(launch_pin).disconnect()
-    level.findITerm(launch_pin).connect(net)
+    net.setDoNotTouch(True)
+    move_pin(tie.findITerm("H"), net)
+    move_pin(level.findITerm(launch_pin), net)
 
     changes = [
         f"spare {flowdb.plain_name(tie)} {tie.getMaster().getName()} drives {flowdb.plain_name(level)}/{launch_pin}"
