@@ -360,3 +360,73 @@ their loads through the placement stage's tie repair, the spare gates and tie ne
 flip-flops are not. Each spare flip-flop is on its clock's root net, its output feeds only the next scan input,
 and the chains stay within one clock. OpenSTA reports no spare data pin as an unconstrained endpoint. The
 synchronizer spares are on their own dont-touch tie-high. A west-strip group of 183 sites packs into four rows.
+
+Release 1.5 wires the second functional ECO (``eco2``) in metal alone from the spares of release 1.4
+(specification, Metal fix of release 1.5). The review of the metal fix worked the edit through release 1.4's final
+partition database before any layout run, with the interface note's training and register sections, the
+specification's spare plan and the ECO's patch, and timed each way of wiring it at SS and FF in both modes with
+the released parasitics and placement estimates for the touched nets. Rows 35 to 39 are what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - The wiring step connected the spare TIEHIx1 (``spare_c2r0_TIEHIx1_19``) while it was dont-touch, so
+       OpenDB stopped the session with ODB-0369 and no fix could be built.
+     - high
+     - The step lifts the dont-touch of the spare for the connection and sets it again.
+     - The metal fix stage of the partition (``flow/metal_eco.mk``) in run bow_slice-release-1.5
+   * - 36
+     - A fix that takes a spare gate lifts its input off the group's tie net, which is dont-touch as well, so
+       OpenDB stops with ODB-0372 (``spare_c2r0_NAND2x1_3/A`` off ``spare_c2r0_lo``) even with the gate's own
+       flag cleared.
+     - medium
+     - Every pin that the wiring step moves has the dont-touch of its cell, its old net and its new net lifted
+       for the move and set again.
+     - Not by a build, because ``eco2`` lifts no spare input. The move of ``spare_c2r0_NAND2x1_3/A`` was tried
+       on a copy of release 1.4's placed database and kept both flags.
+   * - 37
+     - Two failed wires held (``STATUS.training_failed`` 1), a write to ``CONTROL.train``, then a slice reset
+       before the training ends. The interface note did not say what ``STATUS`` shows during the training or
+       after the reset abandons it, so a bench written from the note could not tell release 1.4, which shows
+       training failed 0 with the old ``FAILED`` and ``MAP``, from the fix.
+     - medium
+     - The note's training section says that training done falls when a training starts and stays 0 when a
+       slice reset abandons it, and that training failed gives the map rule for the failed flags in use and
+       changes only when a result is stored.
+     - ``bow_slice_tb +test=core_sweep`` (slice resets that cut a training with two failed wires held, the run
+       that fails on release 1.4)
+   * - 38
+     - Moving the OA211's C input onto the reset buffer's net (``net460``) leaves AND2 ``_26279_`` loading
+       ``net460`` and ``_12900_`` and driving nothing, its open output becomes an endpoint of the shift
+       reset bound, and the 33-load reset net is routed again.
+     - low
+     - The AND2's launch input moves onto a spare TIEHIx1 instead, so the AND2 passes the reset alone and
+       only ``_12900_`` and the new tie net must be routed again.
+     - The stage's report of rerouted nets and sign-off's equivalence against the patched synthesis in run
+       bow_slice-release-1.5
+   * - 39
+     - The specification's design section cited a section on the metal fix of release 1.5 that it did not
+       hold.
+     - low
+     - The section gives the edit, the spare used, the nets touched and the timing.
+     - Not covered by a check
+
+The review found no fault in the edit itself. The cone of ``u_config.training_failed`` in release 1.4's final
+database equals the patched RTL's next state for every input once the AND2's launch input is held high (all
+2^21 values of its 20 registers and ports, and 2^19 of the failed-wire flags apart), including a train write in
+the cycle in which a training's result is evaluated (training done 0, and training failed from the ended
+training). ``u_config.training_done`` keeps its gates and its reading of the launch. The launch net also feeds
+``bundle[6]``, the train bit sent to the slice side, which keeps its logic. The spare lies 8.3 um from the
+register, in the nearest group, and leaves that group's gates and flip-flops as they were. No cell, filler or
+tap moves, and no scan chain changes. The endpoint's worst slack stays at +181.1 ps setup at SS and +58.0 ps hold
+at FF, the launch path through the OA211's C input (+278.6 ps setup at SS, +98.8 ps hold at FF) goes away, and no
+other path moves by more than 3.5 ps. Should the group's TIEHIx1 be spent, the next free ones lie 14.7 um (group
+c1r0) and 17.2 um (c2r1) away, within reach, and any spare inverting gate gives a constant high, because its
+inputs are on the group's low tie.

@@ -542,6 +542,42 @@ rerouted 40 clock nets. A fix made from spares will be judged against this revis
   remap multiplexers and the marker vote into ``u_frame.rehunt`` and ``u_frame.slip``, as in release 1.1, and
   the revision is judged against release 1.1's partition at placement and global routing before routing.
 
+Metal fix of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends ``STATUS.training_failed`` (Decisions beyond the plan) in metal alone on release 1.4's final
+partition database. The RTL change is the second functional ECO (``eco/eco2.patch``), which ``make eco-source``
+applies after ``eco1`` to a copy under ``build/eco2/src``. The partition's sign-off compares the fixed layout
+with the synthesis of that copy.
+
+In release 1.4's netlist the register's next state is an OA211x2, (A1 or A2) and B and C, with A1 the inverted
+``evaluate``, A2 the map rule's verdict, B the hold term and C an AND2x2 of the reset level and not (launch and
+train). The fix needs C to be the reset level alone, so the AND2's launch input is moved onto a spare tie-high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - cells
+     - nets
+   * - AND2 ``_26279_`` input B lifted off the launch net ``_12900_``
+     - none added
+     - ``_12900_`` keeps ``training_done``'s AND3 and ``bundle[6]``'s OAI21
+   * - spare ``spare_c2r0_TIEHIx1_19`` drives that input
+     - one TIEHIx1 of group c2r0, 9.1 um from the AND2 and 8.3 um from the register
+     - new net ``eco2_launch_hold``, dont-touch as the spares' tie nets are
+
+The metal fix stage (``flow/metal_eco.mk``) finds the cells by query from the two registers, checks the cone's
+structure before it edits, takes the nearest free spare of the kind within the 18 um reach, and fails on any
+other structure. The two touched nets lose their wires, and global and detailed routing route them with every
+other wire kept. The incremental detailed route may also rip up neighbouring nets and stop on a pin of such a
+net that has no access point (DRT-1231). That net then loses its wires too, and the route is run again. No cell,
+filler or tap moves, so the base layers stay as in release 1.4, and the top keeps its own database and takes the
+fixed partition's views and GDS.
+
+The edit removes the launch path into C (+278.6 ps setup at SS, +98.8 ps hold at FF by the review's estimate)
+and leaves every other path of the register as it was. Group c2r0 keeps its 20 other spares and both flip-flops.
+
 Clocks and skew schedule
 ------------------------
 
