@@ -40,16 +40,22 @@ run_step bench_bow_slice signoff run signoff/bow_slice.toml -j 3 --only lock,des
 run_step bench_pisgah_bow signoff run signoff/pisgah_bow.toml -j 3 --only lock,design,bench,coverage,mutants \
   --out build/ci/signoff_pisgah_bow
 
-# FUNCTIONAL ECO ON THE PATCHED COPY
+# FUNCTIONAL ECOS ON THE PATCHED COPIES
 run_step eco_config bash tests/eco_config/run.sh
 run_step eco_source make eco-source
 wait_step eco_source
 if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
   run_step model_eco1 python3 -m pytest -q build/eco1/src/model
+  run_step model_eco2 python3 -m pytest -q build/eco2/src/model
   run_step bench_bow_slice_eco1 signoff run signoff/bow_slice_eco1.toml -j 3 \
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_bow_slice_eco1
   run_step bench_pisgah_bow_eco1 signoff run signoff/pisgah_bow_eco1.toml -j 3 \
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_pisgah_bow_eco1
+  # Release 1.5's metal fix: the partition on the second ECO's copy in full, and the top's bench on it.
+  run_step bench_bow_slice_eco2 signoff run signoff/bow_slice_eco2.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_bow_slice_eco2
+  run_step bench_pisgah_bow_eco2 signoff run signoff/pisgah_bow_eco2.toml -j 2 \
+    --only lock,design,bench --out build/ci/signoff_pisgah_bow_eco2
   # The base revision builds the same patched sources, whose bench runs above, so only its design files and
   # the lock are judged here.
   run_step design_spares bash -c "signoff run signoff/bow_slice_spares.toml --only lock,design \

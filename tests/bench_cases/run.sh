@@ -2,7 +2,8 @@
 # Each tests/cases/{top,slice}_*.sed breaks one RTL or bench file, and the bench run that it names must then fail.
 # Line 1 names the file, line 2 the run's plusargs, both after '# '. An optional line 3, '# source eco1', takes
 # the sources from the patched copy of that functional ECO (make eco-source) in place of the released ones. The
-# benches are built without RTL assertions, so that a case is caught by the bench's own checks.
+# benches are built without RTL assertions, so that a case is caught by the bench's own checks. They are built
+# without C++ optimization: the partition bench with its overflow and training cases took hours to compile at -O1.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -50,7 +51,7 @@ run_case() {
       tests/bench_cases/cells.sv tests/eb_depths/ICGx1_ASAP7_75t_R.sv "$dir"/src/sim/fakeregfile_*.sv \
       "$dir"/src/rtl/common/*.sv "$dir"/src/rtl/slice/*.sv "$dir"/src/rtl/top/*.sv $extra \
       "$dir/src/tb/$bench.sv" > "$dir/build.log" 2>&1 \
-    || ! make -s -C "$dir/obj" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$dir/build.log" 2>&1; then
+    || ! make -s -C "$dir/obj" -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> "$dir/build.log" 2>&1; then
     echo "FAIL $name: the bench did not build, see $dir/build.log"
     return 1
   fi
