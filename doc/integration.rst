@@ -22,6 +22,12 @@ own-checks SPARES=1`` passes at both levels, and ``signoff run --release`` passe
 table below is from that run unless it names another. Run names refer to the run table and the records in
 ``runs/``. Release 1.3's notes are in the history of this file at its release commit (656aef3).
 
+Release 1.5 mends ``STATUS.training_failed`` after a training that a slice reset cuts short (interface note,
+Training) in metal alone on release 1.4's partition (Metal fix of release 1.5, below). Its ports, pins and
+outlines are release 1.4's, its sign-off timing figures lie within 0.6 ps of release 1.4's, and of the hand-off
+files only the partition's GDS, netlist, SPEF and views and the top's GDS change. It is built and signed off on its development build (``runs/release-1.5-dev-run.rst``), and its release
+run in a clean clone has not yet been made, so these notes stay those of release 1.4.
+
 Outline, pins and layers
 ------------------------
 
@@ -583,6 +589,32 @@ their inputs off the group's tie net. Cells, their M1 shapes, taps and fill stay
 spare gate that the fix uses go to a spare TIELOx1 or TIEHIx1 of the same group. A spare flip-flop keeps its clock
 and its scan connections and takes the fix's net on its data input in place of the tie, so it stays tested by the
 chains. The fix's own sign-off keeps the base layers with ``[frozen]`` on the released database.
+
+Metal fix of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 uses one spare of the partition, in each of its four copies, and none of the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares used
+     - change
+     - layers changed
+     - spares left
+   * - ``bow_slice``
+     - ``spare_c2r0_TIEHIx1_19`` (group c2r0)
+     - drives ``_26279_/B`` over the new net ``eco2_launch_hold`` in place of ``_12900_``
+     - M2 to M6 and vias V1 to V5 (68 nets rerouted by sign-off's count), no M1 shape, cell, fill or tap
+     - 435 of 436; group c2r0 has no TIEHIx1 left, and the next lie in groups c1r0 (14.7 um) and c2r1 (17.2 um)
+   * - ``pisgah_bow``
+     - none
+     - none; the top's database is release 1.4's
+     - none
+     - 940 of 940
+
+A chip that takes release 1.5 takes the partition's new GDS inside the top's and needs no other change.
 
 Hand-off files
 --------------

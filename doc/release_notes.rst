@@ -13,11 +13,16 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - runs
      - record
      - state
+   * - 1.5
+     - not yet released
+     - development runs bow_slice-eco2-dev, pisgah_bow-eco2-dev
+     - ``runs/release-1.5-dev-run.rst``
+     - built and signed off on the development build; the clean-clone release run is open
    * - 1.4
      - 8930ea1
      - bow_slice-release-1.4, pisgah_bow-release-1.4
      - ``runs/release-1.4-run.rst``
-     - signed off, current
+     - signed off, current; the partition's ``core_sweep`` run fails the new cut-training cases
    * - 1.3
      - built at b20589a, signed off at 656aef3
      - bow_slice-release-1.3, pisgah_bow-release-1.3
@@ -38,6 +43,47 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - bow_slice-release, pisgah_bow-release
      - ``runs/release-run.rst``
      - SIGNOFF PASS at both levels, the top's own clock check missed
+
+Release 1.5
+-----------
+
+Release 1.5 mends a fault that the partition bench's new cases found on release 1.4's function. A training
+that a slice reset cuts short left ``STATUS.training_failed`` at 0 while the earlier training's failed flags and
+map stayed in use, because a training's start cleared the bit. The fault is in every release up to 1.4. Release
+1.5 sets the bit only when a training's result is stored (interface note, Training), as the second functional
+ECO ``eco/eco2.patch``, which ``make eco-source`` applies after ``eco1`` to ``build/eco2/src``.
+
+The fix is built in metal alone on release 1.4's final partition database (``METAL_ECO=eco2``,
+``flow/metal_eco.mk``; specification, Metal fix of release 1.5). One spare TIEHIx1 of group c2r0 holds the launch
+input of the AND2 that fed the register's reset term, so that term is the reset alone. No cell, filler or tap
+moves. The routing change is on M2 to M6 and their vias, and the top keeps release 1.4's database with the fixed
+partition's views and GDS. The partition's sign-off compares the layout with the synthesis of the patched copy
+and holds the base layers, ports, pins and outline to release 1.4's with ``[frozen]``.
+
+The two behaviours that no case checked are now covered: elastic-buffer overflows that drop a data header, the
+word before or after it, a marker or a configuration header, at both levels, and trainings cut short by a core
+reset alone, a slice reset alone or both resets at every point of the train write's handover, the count and the
+result's return (verification, Cases of release 1.5). Release 1.1's partition also fails one overflow case, the
+header rule that ``eco1`` mended in release 1.2.
+
+Runs and records
+~~~~~~~~~~~~~~~~
+
+The development build and its sign-off are in ``runs/release-1.5-dev-run.rst``. On it, sign-off gives SIGNOFF PASS
+for the top (``signoff/pisgah_bow_eco2.toml``, 29 checks passed) and SIGNOFF PASS for the partition
+(``signoff/bow_slice_eco2.toml``, 28 checks passed), and ``make own-checks METAL_ECO=eco2 SPARES=1`` passes at both levels. Setup,
+hold, clock and power figures are release 1.4's within 0.6 ps.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- ``make signoff RELEASE=1.5`` in a clean clone has not run to its end, so release 1.5 is not released, and
+  ``signoff run --release`` and ``make handoff RELEASE=1.5`` have not run on a release build. ``RELEASE``
+  still defaults to 1.4.
+- Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
+  ``signoff/pending`` lists.
+- The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The
+  wiring step's handling of a gate input lifted off its group's tie was tried on a copy of the database only.
 
 Release 1.4
 -----------

@@ -57,3 +57,5 @@ pisgah_bow-release-1.4-run1,1a790c2,pisgah_bow,final,0.0126,0.0,0.0035,0.0,0,279
 pisgah_bow-release-1.4-run2,45d303a,pisgah_bow,final,0.0073,0.0,0.0049,0.0,0,2797.9,second make signoff RELEASE=1.4 in the same clone (trim keeps the 20 ps register-file hold margin; stamps count the partition views); ECO in 1 round; SIGNOFF PASS at both levels; own clock check failed: clk_core skew 67.6 ps at SS (at most 60) after the round's reroute moved trimmed sinks; stopped before flat timing; runs/release-1.4-run.rst
 bow_slice-release-1.4,1a790c2,bow_slice,final,0.0354,0.0,0.0087,0.0,0,3149.0,make signoff RELEASE=1.4 in a clean clone beside the working checkout (partition built in run 1 at 1a790c2 and unchanged in runs 2 and 3); byte-equal to bow_slice-spares-dev1 (GDS and SPEF apart from their dates); SIGNOFF PASS (28 passed; lock and goals pass; setup +35.4 ps SS); signoff run --release SIGNOFF PASS; make own-checks SPARES=1 pass; runs/release-1.4-run.rst
 pisgah_bow-release-1.4,8930ea1,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,third make signoff RELEASE=1.4 in the same clone (each ECO round checked by the clock figures); ECO in 2 rounds; SIGNOFF PASS (29 passed; lock; record within tolerance of pisgah_bow-spares-dev3); signoff run --release SIGNOFF PASS; make own-checks SPARES=1 pass (clk_core 334.9/46.5 ps SS; deskew_read -1.9 ps SS and -11.3 ps FF; flat setup +19.5 ps; hold +5.1 ps); runs/release-1.4-run.rst
+bow_slice-eco2-dev,07c878d,bow_slice,final,0.0354,0.0,0.0086,0.0,0,3149.0,release 1.5's metal fix (eco2) on release 1.4's rebuilt final partition at 31e50c7 with 18be3a8's wiring step: one spare TIEHIx1 (c2r0) on the launch input of training_failed's reset AND; first incremental detailed route stopped on DRT-1231 (an untouched net's pin), the second attempt with that net cleared routed clean; 60 nets rerouted (68 by sign-off), no cell moved; SIGNOFF PASS (28 passed) with --record; own checks pass; runs/release-1.5-dev-run.rst
+pisgah_bow-eco2-dev,07c878d,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,release 1.5's top: release 1.4's rebuilt top database kept around the fixed partition's views and GDS; synthesis byte-equal to release 1.4's; SIGNOFF PASS (29 passed; frozen finds no change) with --record; own checks pass (flat setup +19.5 ps, hold +5.1 ps); runs/release-1.5-dev-run.rst

@@ -27,6 +27,20 @@ bow_slice_eco1,setup_slack_ns,0.001192
 bow_slice_eco1,synth_cells,17405
 bow_slice_eco1,timed_endpoints,16454
 bow_slice_eco1,wire_length_um,79471
+bow_slice_eco2,bench_latency_cycles,8
+bow_slice_eco2,cell_area_um2,3149.05
+bow_slice_eco2,core_area_um2,4446.78
+bow_slice_eco2,die_area_um2,4766
+bow_slice_eco2,excepted_endpoints,3152
+bow_slice_eco2,exceptions,24
+bow_slice_eco2,hold_slack_ns,0.008601
+bow_slice_eco2,max_delays_ns,3.832
+bow_slice_eco2,period_ns,0.888
+bow_slice_eco2,power_mw,9.45211
+bow_slice_eco2,setup_slack_ns,0.03536
+bow_slice_eco2,synth_cells,17417
+bow_slice_eco2,timed_endpoints,16526
+bow_slice_eco2,wire_length_um,81131.6
 bow_slice_spares,bench_latency_cycles,8
 bow_slice_spares,cell_area_um2,3149.05
 bow_slice_spares,core_area_um2,4446.78
@@ -83,6 +97,20 @@ pisgah_bow_eco1,setup_slack_ns,0.014816
 pisgah_bow_eco1,synth_cells,13429
 pisgah_bow_eco1,timed_endpoints,19018
 pisgah_bow_eco1,wire_length_um,169090
+pisgah_bow_eco2,bench_throughput_gbps,575.51
+pisgah_bow_eco2,cell_area_um2,2806.64
+pisgah_bow_eco2,core_area_um2,37830.7
+pisgah_bow_eco2,die_area_um2,38934.6
+pisgah_bow_eco2,excepted_endpoints,5806
+pisgah_bow_eco2,exceptions,17
+pisgah_bow_eco2,hold_slack_ns,0.005051
+pisgah_bow_eco2,max_delays_ns,3.777
+pisgah_bow_eco2,period_ns,0.888
+pisgah_bow_eco2,power_mw,155.759
+pisgah_bow_eco2,setup_slack_ns,0.019531
+pisgah_bow_eco2,synth_cells,13429
+pisgah_bow_eco2,timed_endpoints,19174
+pisgah_bow_eco2,wire_length_um,154395
 pisgah_bow_spares,bench_throughput_gbps,575.51
 pisgah_bow_spares,cell_area_um2,2824.64
 pisgah_bow_spares,core_area_um2,37830.7

@@ -9,15 +9,22 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 
 ![top of release 1.4, placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-release-1.4-small.png)
 
-**Status: release 1.4 is signed off.** Release 1.4 is a new base revision of both levels with spare cells for
-later fixes in metal alone (specification, Spare cells and Base revision of release 1.4). The partition is
-synthesized again from the RTL with the functional ECO `eco/eco1.patch` in it, so its function is release
-1.2's, and both levels are laid out again from synthesis with spare groups placed after global placement. The
-top keeps release 1.3's netlist, compact outline and pins, and both levels keep release 1.3's ports, pin shapes
-and outlines. `make signoff RELEASE=1.4` in a clean clone, last run at commit 8930ea1, gives SIGNOFF
-PASS at both levels in both modes (runs bow_slice-release-1.4 and pisgah_bow-release-1.4, record
-`runs/release-1.4-run.rst`). The project's own checks pass, `signoff run --release` passes on the same
-databases, and `signoff/pending` is empty. What each release changed, and what stays open, is in the
+**Status: release 1.4 is signed off, and release 1.5, which mends a fault that new bench cases found in it, is
+built and signed off on its development build but not yet released.** Release 1.4 is a new base revision of
+both levels with spare cells for later fixes in metal alone (specification, Spare cells and Base revision of
+release 1.4). Its partition is synthesized from the RTL with the functional ECO `eco/eco1.patch` in it, so its
+function is release 1.2's, and both levels keep release 1.3's ports, pin shapes and outlines. `make signoff
+RELEASE=1.4` in a clean clone, last run at commit 8930ea1, gave SIGNOFF PASS at both levels in both modes (runs
+bow_slice-release-1.4 and pisgah_bow-release-1.4, record `runs/release-1.4-run.rst`).
+
+The partition bench's new cases (verification, Cases of release 1.5) show that in every release up to 1.4 a
+training cut short by a slice reset leaves `STATUS.training_failed` at 0 while the earlier failed flags stay in
+use, so release 1.4's partition configuration now fails its `core_sweep` run, as `signoff/pending` lists.
+Release 1.5 mends it with `eco/eco2.patch`, wired in metal alone on release 1.4's final partition database from
+one spare tie-high (specification, Metal fix of release 1.5). On the development build (runs bow_slice-eco2-dev
+and pisgah_bow-eco2-dev, record `runs/release-1.5-dev-run.rst`) sign-off gives SIGNOFF PASS for the top and
+SIGNOFF PASS for the partition (28 and 29 checks passed), and the own checks pass. `make signoff RELEASE=1.5` in a clean clone has
+not yet run to its end. What each release changed, and what stays open, is in the
 [release notes](doc/release_notes.rst).
 
 ## Targets and results
@@ -56,7 +63,8 @@ counted apart from the function's cells, and shares are given with the spares in
 | flat timing across the hierarchy | slack >= 0 | setup +19.5 ps at SS, hold +5.1 ps at FF in both modes | `make own-checks` in release 1.4 |
 | scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains, the spare flip-flops in them; four-state pass at both levels | `make own-checks` in release 1.4 |
 | floorplan and scan check | outline, strips, taps, keep-outs, pins, orientation, chains, channels, register groups and spares to the plan | every item passes at both levels | `make own-checks` in release 1.4 |
-| coverage | 90% of lines and branches | partition 100%, 100%; top 98.53%, 97.56% | release 1.4 |
+| coverage | 90% of lines and branches | partition 100%, 100% (release 1.5's bench: 409 lines, 169 branches); top 99.06%, 97.92% (with the overflow cases) | partition `signoff run --only lock,design,bench,coverage,mutants` on release 1.5's configuration; top pisgah_bow-eco2-dev |
+| metal fix of release 1.5 | metal alone from the spares, release 1.4's goals | one TIEHIx1 of partition group c2r0; no cell moved; 68 nets rerouted on M2 to M6; partition setup +35.4 ps at SS, hold +8.6 ps at FF; top unchanged (+19.5 ps, +5.1 ps) | bow_slice-eco2-dev, pisgah_bow-eco2-dev (development build, not a release run) |
 
 The figures of release 1.3 and the change of each are in `runs/release-1.4-run.rst` (Before and after).
 
@@ -96,9 +104,10 @@ repository.
     make ci
 
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, the counter saturation
-test, `signoff run --only lock,design,bench,coverage,mutants` on both levels and on both of the ECO's
-configurations (on the patched copy), `signoff run --only lock,design` on both configurations of the spare
-revision, the check that each ECO configuration says what its release's does apart from its `[frozen]` table and
+test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.5's partition (the second ECO's
+patched copy) and on the top of releases 1.1 and 1.2, `signoff run --only lock,design,bench` on the partition of
+releases 1.1 and 1.2 and on release 1.5's top, `signoff run --only lock,design` on both configurations of the
+spare revision, the check that each ECO configuration says what its release's does apart from its `[frozen]` table and
 goals (`tests/eco_config`, with its bad copies), the hand-off SDC check on its bad inputs (`tests/handoff_sdc`),
 the partition's flow through global placement with the flow's own checks, once as released and once with its
 spare stage and the spare floorplan check, the floorplan and scan check with its bad inputs, the compact top's
@@ -108,5 +117,5 @@ partition. `make model` runs the Murphi models and `make test-bench-cases` the b
 outside CI.
 
 `make signoff` rebuilds release 1.4 from a clean checkout to GDS and runs `signoff run` and the project's own
-checks on it. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
+checks on it, and `make signoff RELEASE=1.5` builds release 1.4 and then release 1.5's metal fix on it. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
 levels, which doc/integration.rst lists. The release notes say how earlier releases are rebuilt.
