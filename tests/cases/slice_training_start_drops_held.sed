@@ -1,4 +1,4 @@
 # rtl/slice/config_receive.sv
 # +test=core_sweep +seed=12 +ppm=-280 +verilator+rand+reset+2 +verilator+seed+12
-# source eco1
+# source eco2
 /^  \/\/ HELD RESULT/,/held_valid <= 1'b0;/ s/if (!rst_n) begin/if (!rst_n || prbs_restart) begin/
