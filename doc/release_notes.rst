@@ -71,15 +71,17 @@ Runs and records
 
 The development build and its sign-off are in ``runs/release-1.5-dev-run.rst``. On it, sign-off gives SIGNOFF PASS
 for the top (``signoff/pisgah_bow_eco2.toml``, 29 checks passed) and SIGNOFF PASS for the partition
-(``signoff/bow_slice_eco2.toml``, 28 checks passed), and ``make own-checks METAL_ECO=eco2 SPARES=1`` passes at both levels. Setup,
-hold, clock and power figures are release 1.4's within 0.6 ps.
+(``signoff/bow_slice_eco2.toml``, 28 checks passed), ``signoff run --release`` passes on the same databases at
+both levels, and ``make own-checks METAL_ECO=eco2 SPARES=1`` passes at both levels. Setup, hold, clock and
+power figures are release 1.4's within 0.6 ps. The bench's cut-training sweeps took every edge after those
+runs, and the partition's bench, coverage and mutants checks pass with them.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
 - ``make signoff RELEASE=1.5`` in a clean clone has not run to its end, so release 1.5 is not released, and
-  ``signoff run --release`` and ``make handoff RELEASE=1.5`` have not run on a release build. ``RELEASE``
-  still defaults to 1.4.
+  ``signoff run --release --record`` and ``make handoff RELEASE=1.5`` have not run on a release build.
+  ``RELEASE`` still defaults to 1.4.
 - Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
   ``signoff/pending`` lists.
 - The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The

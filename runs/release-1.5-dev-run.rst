@@ -43,7 +43,14 @@ missing the clock check and the second passing. Its GDS was not compared byte fo
    release 1.4's goals among them). An earlier run of the partition's configuration passed
    every check but ``power`` and ``ir``, whose compiler was killed for memory while bench builds ran beside it,
    and ``record``, which had no row yet.
-4. ``make own-checks METAL_ECO=eco2 SPARES=1`` passed at both levels: layout and clock figures, the floorplan
+4. ``signoff run --release`` at 07c878d on the same databases: the top gives SIGNOFF PASS with 30 checks passed,
+   ``record`` among them, and the partition SIGNOFF PASS with 29, both
+   within the recorded figures.
+5. The cut-training sweeps with a slice reset or both resets then took every edge (db59810), which made
+   ``core_sweep`` 564 us long. ``signoff run --only lock,design,bench,coverage,mutants`` on the partition's
+   configuration passes with it (every run, 100% of lines and branches, 28 of 30 and 20 of 20 mutants). The
+   sign-off runs above used the bench before that change, and gate-level simulation has not run with it.
+6. ``make own-checks METAL_ECO=eco2 SPARES=1`` passed at both levels: layout and clock figures, the floorplan
    check (on release 1.4's placement, which the fix keeps) with its spare item, the interface check, scan shift
    through all chains, four-state reset and flat timing (setup +19.5 ps at SS, hold +5.1 ps at FF).
 
@@ -158,6 +165,7 @@ What is open
 
 - ``make signoff RELEASE=1.5`` in a clean clone has not run to its end. Its first run (at 31e50c7) rebuilt
   release 1.4's partition and was killed for memory in the top's ECO stage while the development runs shared the
-  machine, and its second was still in that stage when this record was written.
-- ``signoff run --release`` has not run on release 1.5.
+  machine. Its second rebuilt release 1.4's top (the ECO stage in two rounds again) and was in the partition's
+  metal fix stage when this record was written.
+- Gate-level simulation has not run with the per-edge cut-training sweeps.
 - The later version of the wiring step has not been routed (run 1 above).

@@ -23,7 +23,8 @@ use, so release 1.4's partition configuration now fails its `core_sweep` run, as
 Release 1.5 mends it with `eco/eco2.patch`, wired in metal alone on release 1.4's final partition database from
 one spare tie-high (specification, Metal fix of release 1.5). On the development build (runs bow_slice-eco2-dev
 and pisgah_bow-eco2-dev, record `runs/release-1.5-dev-run.rst`) sign-off gives SIGNOFF PASS for the top and
-SIGNOFF PASS for the partition (28 and 29 checks passed), and the own checks pass. `make signoff RELEASE=1.5` in a clean clone has
+SIGNOFF PASS for the partition (28 and 29 checks passed), `signoff run --release` passes on the same databases, and
+the own checks pass. `make signoff RELEASE=1.5` in a clean clone has
 not yet run to its end. What each release changed, and what stays open, is in the
 [release notes](doc/release_notes.rst).
 
