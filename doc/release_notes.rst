@@ -73,8 +73,7 @@ The development build and its sign-off are in ``runs/release-1.5-dev-run.rst``. 
 for the top (``signoff/pisgah_bow_eco2.toml``, 29 checks passed) and SIGNOFF PASS for the partition
 (``signoff/bow_slice_eco2.toml``, 28 checks passed), ``signoff run --release`` passes on the same databases at
 both levels, and ``make own-checks METAL_ECO=eco2 SPARES=1`` passes at both levels. Setup, hold, clock and
-power figures are release 1.4's within 0.6 ps. The bench's cut-training sweeps took every edge after those
-runs, and the partition's bench, coverage and mutants checks pass with them.
+power figures are release 1.4's within 0.6 ps.
 
 What stays open
 ~~~~~~~~~~~~~~~

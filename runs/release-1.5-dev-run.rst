@@ -46,10 +46,11 @@ missing the clock check and the second passing. Its GDS was not compared byte fo
 4. ``signoff run --release`` at 07c878d on the same databases: the top gives SIGNOFF PASS with 30 checks passed,
    ``record`` among them, and the partition SIGNOFF PASS with 29, both
    within the recorded figures.
-5. The cut-training sweeps with a slice reset or both resets then took every edge (db59810), which made
-   ``core_sweep`` 564 us long. ``signoff run --only lock,design,bench,coverage,mutants`` on the partition's
-   configuration passes with it (every run, 100% of lines and branches, 28 of 30 and 20 of 20 mutants). The
-   sign-off runs above used the bench before that change, and gate-level simulation has not run with it.
+5. A version of the bench whose slice-reset and both-resets sweeps took every edge (db59810) passed on release
+   1.5's partition, but no longer failed on release 1.4's function, most likely because the longer sweep of both
+   resets changed the result held before the slice-reset sweeps (not traced). CI showed it (``core_sweep`` passing under
+   the pending rows of releases 1.1 to 1.4), and the change was withdrawn. The sign-off runs above used the bench
+   as it stands.
 6. ``make own-checks METAL_ECO=eco2 SPARES=1`` passed at both levels: layout and clock figures, the floorplan
    check (on release 1.4's placement, which the fix keeps) with its spare item, the interface check, scan shift
    through all chains, four-state reset and flat timing (setup +19.5 ps at SS, hold +5.1 ps at FF).
@@ -167,5 +168,4 @@ What is open
   release 1.4's partition and was killed for memory in the top's ECO stage while the development runs shared the
   machine. Its second rebuilt release 1.4's top (the ECO stage in two rounds again) and was in the partition's
   metal fix stage when this record was written.
-- Gate-level simulation has not run with the per-edge cut-training sweeps.
 - The later version of the wiring step has not been routed (run 1 above).

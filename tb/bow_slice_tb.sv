@@ -2431,8 +2431,7 @@ module bow_slice_tb;
              core_period_ps, slc_ppm);
 
     // WATCHDOG
-    // The cut-training cases of core_sweep take about 564 us, every other run less than 400 us.
-    limit_ps = test_name == "core_sweep" ? 800_000_000 : 400_000_000;
+    limit_ps = 400_000_000;
     fork
       begin
         #(limit_ps);

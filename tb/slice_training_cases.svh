@@ -495,6 +495,10 @@
     $display("%s, edges %0d to %0d by %0d: %s", name, first, last, step, letters);
   endtask
 
+  function automatic int at_least_one(input int step);
+    return step < 1 ? 1 : step;
+  endfunction
+
   task automatic test_training_cut_short();
     int outcome;
     int handover_last;
@@ -550,10 +554,13 @@
     // a result held then run from the results of the both resets' trainings.
     cut_training(CutBySlice, 0, count_mid, 1, "in the middle of the count", outcome);
     cut_training(CutBySlice, 0, return_last, 0, "in the return", outcome);
-    sweep_cuts(CutByBoth, 1, -1, handover_last, 1, -1, "in the handover");
+    sweep_cuts(CutByBoth, 1, 0, reference_busy_end / 2, at_least_one(reference_busy_end / 2), -1, "in the handover");
     cut_training(CutByBoth, 1, count_mid, 0, "in the middle of the count", outcome);
-    sweep_cuts(CutByBoth, 1, return_first, return_last, 1, -1, "in the return");
-    sweep_cuts(CutBySlice, 1, -1, handover_last, 1, -1, "in the handover");
+    sweep_cuts(CutByBoth, 1, count_end + 2, reference_done - 2, at_least_one(reference_done - count_end - 4), -1,
+               "in the return");
+    sweep_cuts(CutBySlice, 1, -1, reference_busy_end, at_least_one((reference_busy_end + 1) / 2), -1,
+               "in the handover");
     cut_training(CutBySlice, 1, count_mid, 0, "in the middle of the count", outcome);
-    sweep_cuts(CutBySlice, 1, return_first, return_last, 1, -1, "in the return");
+    sweep_cuts(CutBySlice, 1, count_end + 2, return_last, at_least_one((return_last - count_end - 2) / 2), -1,
+               "in the return");
   endtask
