@@ -81,6 +81,10 @@ What stays open
 - ``make signoff RELEASE=1.5`` in a clean clone has not run to its end, so release 1.5 is not released, and
   ``signoff run --release --record`` and ``make handoff RELEASE=1.5`` have not run on a release build.
   ``RELEASE`` still defaults to 1.4.
+- CI takes longer than its 20-minute aim: 1,925 s in a trial on a clean clone with a layout run beside it, most
+  of it the single 90 MB C++ file of the partition bench of release 1.5, which sign-off's bench, coverage and
+  mutants checks each compile (18 minutes for that file). That trial failed the two partition configurations
+  whose ``core_sweep`` no longer failed under their pending rows, which the withdrawn per-edge sweeps caused.
 - Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
   ``signoff/pending`` lists.
 - The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The
