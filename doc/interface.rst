@@ -213,7 +213,7 @@ connects ``slcN_data`` to ``sl_data``, ``clk_slcN`` and ``rst_slcN_n`` (each thr
      - out
      - 1
      - ``clk_core``
-     - one-cycle pulse for each error that a partition counter counts
+     - one-cycle pulse in each cycle in which a partition counter counts, however many count in that cycle
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -337,6 +337,17 @@ in use is shown in ``MAP`` and carried into ``clk_slc`` over the configuration t
 The two ends' reset releases must lie within 2,000 words of each other, so that every checker's window lies
 inside the far end's training.
 
+A training that a ``CONTROL.train`` packet starts in band has no reset to mark it at the far end, so the far end
+of that slice must switch to PRBS-15 from the word after its own copy of the packet's frame slot, and send it for
+at least 4,160 words. That covers the 4,096 words of the training and up to 64 words from the slice pins to the
+training's start (the partition's latency, up to 28 words between the slices' deskew writes, the packet's CRC
+check and the transfer into ``clk_slc``). The slice then loses frame lock at the marker that its next frame
+would have carried, and the top realigns. The packet is taken only when it is read before that realignment, so
+it must stand in word 30 of its frame or earlier (the marker is word 0). The rest of that configuration frame is
+dropped with the deskew buffer. When the slice is slice 0, the words that it carries after the packet are PRBS-15
+and are read as packets until the realignment, so they count in ``CONFIG_CRC_ERRORS``, and one that passes the
+CRC by chance (one in 65,536) is taken as a packet.
+
 With ``CONTROL.prbs_live`` set, the checkers run on the live stream at any time. Each wire's mismatches and zero
 runs then set its bit in ``PRBS_ERRORS``, and the map and ``FAILED`` are left alone.
 
@@ -396,14 +407,18 @@ start at the wrong word, as follows.
 - When every payload word carries it, the slice can lock on a payload word, move by a word at each skip word, or
   not lock at all.
 
+Frame lock has no fixed bound in time. A wire locks on the third marker after its hunt meets the frame marker,
+and each false candidate that its hunt takes before that costs it one frame.
+
 Every loss of frame lock and every failed alignment increments ``LOCK_LOSSES`` once. Markers that arrive in the
 word after a failed alignment belong to the same attempt and start no alignment of their own, so markers spread
 over three words count once for each attempt.
 
 The partition writes words into its elastic buffer from the marker word that completes frame lock until the
 lock is lost. An elastic-buffer overflow is counted in ``OVERFLOWS`` and in ``LOCK_LOSSES``, and every wire hunts
-again. A change of the map in use keeps the lock. The header that follows it is not checked, so no frame that
-mixes two maps is judged.
+again. A change of the map in use keeps the lock when the newly mapped wire is locked (``WIRE_LOCK``). A change
+onto a wire that is not locked drops the frame lock, which ``LOCK_LOSSES`` counts. The header that follows a
+change is not checked, so no frame that mixes two maps is judged.
 
 Forwarding at the top
 ---------------------
@@ -463,11 +478,12 @@ Each lane block is 66 bits, ``lnK_hdr`` and ``lnK_data``, sent one per ``clk_ser
      - ``{48'hB53A_5CA3_C59D, 8'dK, 8'h4B}`` for lane K
      - no
 
-After ``rst_ser_n`` ends, every lane counts slots from 0. Each slot whose number is a multiple of 32 (the first
-one included) carries a lane marker block. Any other slot carries a data block when the FIFOs hold one, and an
-idle block otherwise. All eight lanes count their slots together. The eight FIFOs are written and read together,
-so every slot carries the same type of block on all eight lanes, and the data blocks of one slot are the eight
-parts of one aligned word. Resets do not change this.
+After ``rst_ser_n`` ends, every lane counts slots from 0. Each slot whose number is a multiple of 32 (the first one
+included) carries a lane marker block. The pins show slot 0's lane marker at the sixth rising ``clk_ser`` edge
+after ``rst_ser_n`` rises (the third in test mode), with idle blocks before it. Any other slot carries a data block
+when the FIFOs hold one, and an idle block otherwise. All eight lanes count their slots together. The eight FIFOs
+are written and read together, so every slot carries the same type of block on all eight lanes, and the data blocks
+of one slot are the eight parts of one aligned word. Resets do not change this.
 
 Data blocks are scrambled with the self-synchronous scrambler x^58+x^39+1 in line order:
 ``out[i] = in[i] ^ out[i-39] ^ out[i-58]``, over the stream of data blocks only. The scrambler is cleared to zero
@@ -509,17 +525,20 @@ partition. Bits 3:0 select the register.
 Writes into a partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition registers are written in ``clk_core`` through the partition's ``cfg_`` port and taken into ``clk_slc``
-by a request and acknowledge transfer, which takes 6 to 8 core cycles from the write's arrival at the
-partition's port register. ``sts_busy`` rises in the second cycle after
-the write and falls when the transfer has ended. The top keeps a busy flag for each partition, set by its own write
-and by ``sts_busy``, and drops a write that arrives for a busy partition and counts it in ``CONFIG_DROPPED``. The
+Partition registers are written in ``clk_core`` through the partition's ``cfg_`` port and taken into ``clk_slc`` by
+a request and acknowledge transfer, which takes 6 to 8 core cycles from the write's arrival at the partition's port
+register. ``sts_busy`` rises in the second cycle after the write and falls when the transfer has ended. Counted
+from the ``clk_core`` edge that samples ``cfg_valid``, ``sts_busy`` is low from the eighth cycle on, or from the
+ninth when a synchronizer of the transfer resolves a near-coincident edge of the two clocks late. The partition
+bench sees the eighth cycle in every sample. The top keeps a busy flag for each partition, set by its own write and
+by ``sts_busy``, and drops a write that arrives for a busy partition and counts it in ``CONFIG_DROPPED``. The
 sender must space writes to one partition at least 16 payload words apart.
 
-A partition accepts a ``cfg_valid`` at any time into its ``clk_core`` registers, and the transfer then carries
-the latest register values, so of two writes in one transfer the later wins. A write while the slice side is in
-reset is kept in ``clk_core`` and taken into ``clk_slc`` by the reload after that reset (``sts_busy`` stays high
-until then).
+A partition accepts a ``cfg_valid`` at any time into its ``clk_core`` registers, and the transfer then carries the
+latest register values, so of two writes in one transfer the later wins. A train command is the exception. It is
+carried to the slice side even when a later write in the same transfer has train at 0. A write while the slice side
+is in reset is kept in ``clk_core`` and taken into ``clk_slc`` by the reload after that reset (``sts_busy`` stays
+high until then).
 
 Registers
 ---------
@@ -617,7 +636,7 @@ and ``cfg_rsel``)
      - RW
      - 31
      - [4:0] logical wire replaced by the spare, 31 for none. Writes set the override value; reads give the map
-       in use. Values 18 to 30 mean none.
+       in use. Values 18 to 30 mean none, and with ``map_override`` set they read back as written.
    * - ``0x2``
      - ``STATUS``
      - R
@@ -686,7 +705,8 @@ both sides are out of reset.
    * - ``rst_slcN_n``
      - partition N's ``clk_slc`` side: aligners, lock, checkers, the elastic buffer's write side
      - the map and failed flags stay in ``clk_core`` and are reloaded into ``clk_slc`` before the aligners start,
-       with no training; the elastic buffer's read side drops what it holds, and a slice reset in frame lock
+       with no training, except that a ``CONTROL.train`` written during the reset starts a training after the
+       reload; the elastic buffer's read side drops what it holds, and a slice reset in frame lock
        counts once in ``LOCK_LOSSES``; the top realigns, dropping what the deskew buffer holds and counting
        nothing
    * - ``rst_ser_n``
@@ -724,6 +744,10 @@ Where requests meet
      - the clear wins, and the count is lost; the clearing packet itself is not counted in ``CONFIG_WRITES``
    * - write 1 to an ``ERROR_FLAGS`` bit in the cycle that the same error occurs
      - the flag stays set
+   * - bad CRC or dropped write in the packet before a write of 1 to ``ERROR_FLAGS``, or before
+       ``clear_counters``
+     - a packet's CRC error or drop takes effect one cycle later than a write would, so it meets the write of the
+       next packet in the same cycle. The flag stays set, and the count is lost
    * - write and read of one deskew entry
      - a word is read only on an edge after the one that wrote it. The deskew macros are never read at the entry
        that the same edge writes, and no entry is overwritten before it is read, because more than 48 unread
@@ -735,7 +759,8 @@ Where requests meet
    * - ``MAP`` written while ``map_override`` is 0
      - kept as the override value, no effect on the map in use
    * - realignment request while a configuration frame is forwarded
-     - the rest of the frame is dropped with the deskew buffer, and packets already taken are kept
+     - the four packets after the one that requests it are still taken, and the rest of the frame is dropped
+       with the deskew buffer
    * - reset of one domain during a transfer between clocks
      - the transfer is dropped on both sides, as the resets table says
 
@@ -746,14 +771,18 @@ Scan replaces every functional flip-flop. Each partition has four chains and the
 stays in one clock domain. In shift mode (``test_mode`` 1, ``scan_en`` 1) each chain shifts one bit per
 ``clk_test`` cycle from its ``scan_in`` bit to its ``scan_out`` bit. Clock gates are enabled by ``scan_en``.
 
+With ``test_mode`` at 1 only scan shift is defined. What the ports show in capture (``scan_en`` 0) is free, because
+a 10 ns reset lasts only two ``clk_test`` cycles, fewer than the flush handshakes need, and from some start states
+``eb_valid`` then shows a word that never reached the pins.
+
 Figures
 -------
 
 - ``FIGURE latency_cycles`` (partition bench): ``clk_core`` edges from the ``clk_slc`` edge that samples a word at
   the pins to the edge that writes it into the deskew macro (the first ``clk_core`` edge after ``eb_valid``), at
-  minimum elastic-buffer fill, with every wire at a lag of 0. At most 11. At the top the slice wires pass one
+  minimum elastic-buffer fill, with every wire at a lag of 0. At most 10. At the top the slice wires pass one
   more register in the west strip (``slice_input``), so from the top's ``slcN_data`` pins the same count is one
-  more.
-- ``FIGURE throughput_gbps`` (top bench): with every slice offered continuous data frames at 1.125 GHz +300 ppm
-  and one skip word per 1,024 words, the data blocks on the eight lanes over at least 8,192 core cycles, times 64
-  bits, divided by the time. At least 575.4 Gb/s.
+  more, at most 11.
+- ``FIGURE throughput_gbps`` (top bench): with every slice offered continuous data frames at 1.125 GHz +300 ppm and
+  a skip word after every 15th frame, the fewest that the skip rule allows, the data blocks on the eight lanes over
+  at least 8,192 core cycles, times 64 bits, divided by the time. At least 575.4 Gb/s.
