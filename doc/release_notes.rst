@@ -62,9 +62,9 @@ and holds the base layers, ports, pins and outline to release 1.4's with ``[froz
 
 The two behaviours that no case checked are now covered: elastic-buffer overflows that drop a data header, the
 word before or after it, a marker or a configuration header, at both levels, and trainings cut short by a core
-reset alone, a slice reset alone or both resets at every point of the train write's handover, the count and the
-result's return (verification, Cases of release 1.5). Release 1.1's partition also fails one overflow case, the
-header rule that ``eco1`` mended in release 1.2.
+reset alone, a slice reset alone or both resets at every edge of the train write's handover and of the result's
+return and at points of the count (verification, Cases of release 1.5). Release 1.1's partition also fails one
+overflow case, the header rule that ``eco1`` mended in release 1.2.
 
 Runs and records
 ~~~~~~~~~~~~~~~~
@@ -81,10 +81,8 @@ What stays open
 - ``make signoff RELEASE=1.5`` in a clean clone has not run to its end, so release 1.5 is not released, and
   ``signoff run --release --record`` and ``make handoff RELEASE=1.5`` have not run on a release build.
   ``RELEASE`` still defaults to 1.4.
-- CI takes longer than its 20-minute aim: 1,925 s in a trial on a clean clone with a layout run beside it, most
-  of it the single 90 MB C++ file of the partition bench of release 1.5, which sign-off's bench, coverage and
-  mutants checks each compile (18 minutes for that file). That trial failed the two partition configurations
-  whose ``core_sweep`` no longer failed under their pending rows, which the withdrawn per-edge sweeps caused.
+- CI has not been timed as a whole with the present partition bench (29 MB of C++). Sign-off's partition
+  check of release 1.5 with bench, coverage and mutants takes 392 s (verification, Results on release 1.5).
 - Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
   ``signoff/pending`` lists.
 - The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The

@@ -47,10 +47,26 @@ missing the clock check and the second passing. Its GDS was not compared byte fo
    ``record`` among them, and the partition SIGNOFF PASS with 29, both
    within the recorded figures.
 5. A version of the bench whose slice-reset and both-resets sweeps took every edge (db59810) passed on release
-   1.5's partition, but no longer failed on release 1.4's function, most likely because the longer sweep of both
-   resets changed the result held before the slice-reset sweeps (not traced). CI showed it (``core_sweep`` passing under
-   the pending rows of releases 1.1 to 1.4), and the change was withdrawn. The sign-off runs above used the bench
-   as it stands.
+   1.5's partition but no longer failed on release 1.4's function, and CI found ``core_sweep`` passing under the
+   pending rows of releases 1.1 to 1.4. The sweeps were cut back to a few points (c740d97), and the sign-off runs
+   above used a bench with those few points. A trace of the per-edge version on release 1.4's function later gave the cause. Each
+   both-resets point ends in a full training of the result that its far end gives, the other of wires 2 and 11
+   and wire 6, so the 26 points of the both-resets sweeps left wire 6 held. The slice-reset sweeps then started
+   from it, with ``training_failed``, ``FAILED`` and ``MAP`` reading 0, 0x40 and 6, where clearing
+   ``training_failed`` at a train launch changes nothing. The only slice-reset points with wires 2 and 11 held
+   came after the cut training had ended, which the fault does not touch. From the trace, with the state printed
+   at the start of each point (the bench's held result, then the partition's registers)::
+
+       TRACE slice reset in the handover (edge -1), held: wire 6 remapped: before the point at 454817616 ps:
+         bench held wire 6 remapped; dut training_failed 0 training_done 1 failed_wires 00040 trained_map 6
+         held_valid 1 held_failed 00040
+       slice reset in the handover, result held, edges -1 to 8 by 1: HHHHHHHHHH
+       slice reset in the return, result held, edges 4095 to 4109 by 1: HHHHHHHHCCCCCCC
+
+   The sweeps now take every edge again, and every point with a result held starts from its own completed
+   training of wires 2 and 11, checked before the cut (verification, Trainings cut short). On release 1.4's
+   function 19 points fail, each a slice reset that abandons the training: ``training_failed`` falls at the train
+   launch and stays 0 after the reset, with ``FAILED`` 0x804 and the slice side's held result in use.
 6. ``make own-checks METAL_ECO=eco2 SPARES=1`` passed at both levels: layout and clock figures, the floorplan
    check (on release 1.4's placement, which the fix keeps) with its spare item, the interface check, scan shift
    through all chains, four-state reset and flat timing (setup +19.5 ps at SS, hold +5.1 ps at FF).
@@ -169,3 +185,5 @@ What is open
   machine. Its second rebuilt release 1.4's top (the ECO stage in two rounds again) and was in the partition's
   metal fix stage when this record was written.
 - The later version of the wiring step has not been routed (run 1 above).
+- Gate-level simulation and the partition's sign-off have not run with the restored cut-training sweeps (run 5
+  above).

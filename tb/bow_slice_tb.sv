@@ -281,12 +281,16 @@ module bow_slice_tb;
     build_frame_table(file_name);
   endtask
 
+  // The frame length as a variable, so that the simulator keeps the loops over a frame's words rolled at each of
+  // the many inlined calls of the frame table instead of copying their bodies 64 times.
+  int frame_words = 64;
+
   task automatic build_frame_table(input string file_name);
     logic [15:0] payload_crc [MaxFrames];
     logic [15:0] crc;
     int previous;
     for (int f = 0; f < frame_count; f++) begin
-      for (int k = 0; k < 64; k++) begin
+      for (int k = 0; k < frame_words; k++) begin
         if (forwarded[64 * f + k][131:129] != 0 || (k == 0) != forwarded[64 * f + k][128]) begin
           fail($sformatf("%s: line %0d has the wrong marker flag", file_name, 64 * f + k));
           return;
@@ -298,7 +302,7 @@ module bow_slice_tb;
       end
       frame_is_data[f] = forwarded[64 * f + 1][0] == 1'b0;
       crc = 16'hFFFF;
-      for (int k = 2; k < 64; k++) begin
+      for (int k = 2; k < frame_words; k++) begin
         crc = crc16_word(crc, forwarded[64 * f + k][127:0]);
       end
       payload_crc[f] = crc;
@@ -2431,7 +2435,8 @@ module bow_slice_tb;
              core_period_ps, slc_ppm);
 
     // WATCHDOG
-    limit_ps = 400_000_000;
+    // The cut trainings of core_sweep take about 830 us, every other run less than 400 us.
+    limit_ps = test_name == "core_sweep" ? 1_200_000_000 : 400_000_000;
     fork
       begin
         #(limit_ps);

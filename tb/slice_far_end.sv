@@ -78,11 +78,15 @@ module slice_far_end (
     return random_state;
   endfunction
 
+  // The wire count as a variable, so that the simulator keeps the loops of bytes_equal and restart rolled at
+  // each of their many inlined calls from the bench instead of copying their bodies 19 times.
+  int wires = 19;
+
   // A set may hold a stuck wire, so a word is classified by most of its wires.
   function automatic int bytes_equal(input logic [151:0] word, input logic [7:0] value);
     int count;
     count = 0;
-    for (int w = 0; w < 19; w++) begin
+    for (int w = 0; w < wires; w++) begin
       count += int'(word[8*w +: 8] == value);
     end
     return count;
@@ -189,7 +193,7 @@ module slice_far_end (
   task automatic restart();
     active = 1;
     wire_bits = 0;
-    for (int w = 0; w < 19; w++) begin
+    for (int w = 0; w < wires; w++) begin
       slip_history[w] = '0;
       if (own_prbs_at[w] >= 0) begin
         own_state[w] = own_start(own_prbs_at[w]);

@@ -17,6 +17,7 @@
   localparam int OutcomeNothing = 8;       // no result and no training
 
   localparam int ReloadPoint = -100;       // in the reload that follows both resets, with no train write
+  localparam int NoFullWatch = -101;       // a row of points none of which has the full watch
   localparam int RestoreEdges = 40;        // core reset release to the result given back, as check_restore allows
   localparam int ShortWatchEdges = 200;    // a training's start lowers STATUS.training_done well within this
   // A training's end shows on sts_rdata between these many core cycles before and after the end of the
@@ -25,6 +26,10 @@
   // the status register.
   localparam int DoneEarlyEdges = 8;
   localparam int DoneLateEdges = 12;
+
+  // A point with a result held starts from a completed training with wires 2 and 11 failed, so that
+  // STATUS.training_failed is set and a cut that moves it shows.
+  localparam int HeldResult = ResultTwoWires;
 
   int held_result;                         // result that the slice side holds
   int reference_busy_end;                  // edges from a train write's edge to the first one with sts_busy low
@@ -134,8 +139,9 @@
   endtask
 
   // A full training from a train write, measured at the ports: the transfer's end on sts_busy, training_done on
-  // sts_rdata in every cycle, and the transfer that then carries the chosen map.
-  task automatic measure_training(input int result, input string what);
+  // sts_rdata in every cycle, and the transfer that then carries the chosen map. The reference training gives the
+  // edges of the points.
+  task automatic measure_training(input int result, input bit reference, input string what);
     longint write_edge;
     longint busy_end;
     longint done_edge;
@@ -180,10 +186,12 @@
                      busy_end - write_edge, done_edge - write_edge));
       return;
     end
-    reference_busy_end = int'(busy_end - write_edge);
-    reference_done = int'(done_edge - write_edge);
+    if (reference) begin
+      reference_busy_end = int'(busy_end - write_edge);
+      reference_done = int'(done_edge - write_edge);
+    end
     $display("%s: from the train write, transfer end seen at edge %0d, training_done at edge %0d (%0d after the %s",
-             what, reference_busy_end, reference_done, reference_done - reference_busy_end,
+             what, busy_end - write_edge, done_edge - write_edge, done_edge - busy_end,
              $sformatf("transfer end, 4,096 clk_slc cycles being %0d edges), map transfer from edge %0d to %0d",
                        count_end, map_busy_start - write_edge, map_busy_end - write_edge));
     if (done_edge < busy_end + count_end - DoneEarlyEdges || done_edge > busy_end + count_end + DoneLateEdges) begin
@@ -224,9 +232,42 @@
     return k > reference_done ? after_end : before_end | after_end;
   endfunction
 
+  // STATUS, FAILED and MAP before a cut, against the state that the point starts from: the held result of a
+  // completed training, or the training that runs after both resets with nothing held.
+  task automatic read_start_state(input bit held, output bit as_intended, output string seen);
+    logic [31:0] status;
+    logic [31:0] failed_now;
+    logic [31:0] map_now;
+    read_register(RegStatus, status);
+    read_register(RegFailed, failed_now);
+    read_register(RegMap, map_now);
+    seen = $sformatf("STATUS %h, FAILED %h, MAP %0d", status, failed_now, map_now);
+    if (held) begin
+      as_intended = held_result == HeldResult && (status & 32'h1E) == 32'h6
+                    && failed_now == {13'd0, result_failed(HeldResult)} && map_now == 32'(result_map(HeldResult));
+    end else begin
+      as_intended = (status & 32'h1E) == 32'h0 && failed_now == 0 && map_now == NoMap;
+    end
+  endtask
+
+  // Every point with a result held starts from its own: a point that left another result, or a training cut
+  // short, is followed by a full training of the held result before the next cut.
+  task automatic start_from_held(input string what);
+    bit as_intended;
+    string seen;
+    read_start_state(1, as_intended, seen);
+    if (!as_intended) begin
+      measure_training(HeldResult, 0, {what, ": training of the held result"});
+      read_start_state(1, as_intended, seen);
+    end
+    if (!as_intended) begin
+      fail($sformatf("%s: %s before the cut, expected the held result with training_done 1", what, seen));
+    end
+  endtask
+
   // One training cut short by the given resets, asserted in the core cycle that starts k edges after the edge that
-  // samples a train write (k = -1: the cycle before it, so that the write meets the reset). With held, the slice
-  // side holds the result of an earlier training, and the cut training's far end would give the other result.
+  // samples a train write (k = -1: the cycle before it, so that the write meets the reset). With held, the point
+  // starts from a completed training of the held result, and the cut training's far end would give wire 6.
   // Without, both resets come first, and a train write restarts the training that follows them, on a far end
   // that gives wire 14.
   task automatic cut_training(input int kind, input bit held, input int k, input bit full_watch,
@@ -256,11 +297,12 @@
     allowed = allowed_outcomes(kind, held, k);
     what = $sformatf("%s %s%s, %s", kind_name(kind), point,
                      k == ReloadPoint ? string'("") : $sformatf(" (edge %0d)", k),
-                     held ? {"held: ", result_name(held_result)} : string'("nothing held"));
+                     held ? {"held: ", result_name(HeldResult)} : string'("nothing held"));
 
     // setup
     if (held) begin
-      cut_result = held_result == ResultTwoWires ? ResultWire6 : ResultTwoWires;
+      cut_result = ResultWire6;
+      start_from_held(what);
     end else begin
       cut_result = ResultWire14;
       sb_go_loose();
@@ -268,9 +310,15 @@
       apply_reset(1, 1, 10000, 0, 0, 300);
       held_result = ResultNone;
       if (k != ReloadPoint) begin
+        bit as_intended;
+        string seen;
         wait_core(4);
         wait_busy_clear({what, ": reload after both resets"});
         wait_core(48);
+        read_start_state(0, as_intended, seen);
+        if (!as_intended) begin
+          fail($sformatf("%s: %s before the cut, expected a training running with nothing held", what, seen));
+        end
       end
     end
     first_cycle_map = cut_result == ResultWire14 ? 14 : 6;
@@ -472,37 +520,57 @@
     held_result = expected;
   endtask
 
-  // Cuts at edges first, first + step and so on up to last, with the full watch at edge full_at. Once the cut
-  // training's result is in use, every later point must give it too.
-  task automatic sweep_cuts(input int kind, input bit held, input int first, input int last, input int step,
-                            input int full_at, input string point);
+  // POINTS OF THE CUTS
+  // Each row is cut at every edge from first to last, with the full watch at edge full_at. All rows run through
+  // the one call of cut_training below, because the simulator copies a task's body to every call.
+  typedef struct {
+    int    kind;
+    bit    held;
+    int    first;
+    int    last;
+    int    full_at;
+    string point;
+  } CutRange;
+
+  CutRange cut_ranges [$];
+
+  function automatic void add_cuts(input int kind, input bit held, input int first, input int last, input int full_at,
+                                   input string point);
+    cut_ranges.push_back('{kind, held, first, last, full_at, point});
+  endfunction
+
+  // Once the cut training's result is in use at an edge of a row, every later edge of the row must give it too.
+  task automatic run_cuts();
     int outcome;
     string letters;
     string name;
     bit ended;
-    name = $sformatf("%s %s, %s", kind_name(kind), point, held ? string'("result held") : string'("nothing held"));
-    letters = "";
-    ended = 0;
-    for (int k = first; k <= last; k += step) begin
-      cut_training(kind, held, k, k == full_at, point, outcome);
-      letters = {letters, outcome_letter(outcome)};
-      if (ended && outcome != OutcomeCut) begin
-        fail($sformatf("%s, edge %0d: %s after the cut training's result at an earlier edge", name, k,
-                       outcome_name(outcome)));
+    for (int row = 0; row < cut_ranges.size(); row++) begin
+      name = $sformatf("%s %s, %s", kind_name(cut_ranges[row].kind), cut_ranges[row].point,
+                       cut_ranges[row].held ? string'("result held") : string'("nothing held"));
+      letters = "";
+      ended = 0;
+      for (int k = cut_ranges[row].first; k <= cut_ranges[row].last; k++) begin
+        cut_training(cut_ranges[row].kind, cut_ranges[row].held, k, k == cut_ranges[row].full_at,
+                     cut_ranges[row].point, outcome);
+        letters = {letters, outcome_letter(outcome)};
+        if (ended && outcome != OutcomeCut) begin
+          fail($sformatf("%s, edge %0d: %s after the cut training's result at an earlier edge", name, k,
+                         outcome_name(outcome)));
+        end
+        ended |= outcome == OutcomeCut;
       end
-      ended |= outcome == OutcomeCut;
+      if (cut_ranges[row].last > cut_ranges[row].first) begin
+        $display("%s, edges %0d to %0d: %s", name, cut_ranges[row].first, cut_ranges[row].last, letters);
+      end
     end
-    $display("%s, edges %0d to %0d by %0d: %s", name, first, last, step, letters);
   endtask
 
-  function automatic int at_least_one(input int step);
-    return step < 1 ? 1 : step;
-  endfunction
-
   task automatic test_training_cut_short();
-    int outcome;
     int handover_last;
+    int count_start;
     int count_mid;
+    int count_near_end;
     int return_first;
     int return_last;
 
@@ -530,37 +598,38 @@
     // crossed back about two edges before training_done shows on sts_rdata. The return is swept from two edges
     // before the first to one edge after the second shows, which leaves two edges of margin after the crossing and
     // one for the phase of the two clocks, which differs from case to case.
-    measure_training(ResultTwoWires, "full training");
+    measure_training(HeldResult, 1, "full training");
     handover_last = reference_busy_end + 1;
+    count_start = reference_busy_end + 4;
     count_mid = count_end / 2;
+    count_near_end = count_end - 12;
     return_first = count_end - 2;
     return_last = reference_done + 1;
 
     // core reset alone
-    sweep_cuts(CutByCore, 1, -1, handover_last, 1, -1, "in the handover");
-    cut_training(CutByCore, 1, reference_busy_end + 4, 0, "near the start of the count", outcome);
-    cut_training(CutByCore, 1, count_mid, 1, "in the middle of the count", outcome);
-    cut_training(CutByCore, 1, count_end - 12, 0, "near the end of the count", outcome);
-    sweep_cuts(CutByCore, 1, return_first, return_last, 1, return_last, "in the return");
-    cut_training(CutByCore, 0, ReloadPoint, 0, "in the reload after both resets", outcome);
-    sweep_cuts(CutByCore, 0, -1, handover_last, 1, -1, "in the handover");
-    cut_training(CutByCore, 0, reference_busy_end + 4, 0, "near the start of the count", outcome);
-    cut_training(CutByCore, 0, count_mid, 0, "in the middle of the count", outcome);
-    cut_training(CutByCore, 0, count_end - 12, 0, "near the end of the count", outcome);
-    sweep_cuts(CutByCore, 0, return_first, return_last, 1, -1, "in the return");
+    add_cuts(CutByCore, 1, -1, handover_last, -1, "in the handover");
+    add_cuts(CutByCore, 1, count_start, count_start, NoFullWatch, "near the start of the count");
+    add_cuts(CutByCore, 1, count_mid, count_mid, count_mid, "in the middle of the count");
+    add_cuts(CutByCore, 1, count_near_end, count_near_end, NoFullWatch, "near the end of the count");
+    add_cuts(CutByCore, 1, return_first, return_last, return_last, "in the return");
+    add_cuts(CutByCore, 0, ReloadPoint, ReloadPoint, NoFullWatch, "in the reload after both resets");
+    add_cuts(CutByCore, 0, -1, handover_last, -1, "in the handover");
+    add_cuts(CutByCore, 0, count_start, count_start, NoFullWatch, "near the start of the count");
+    add_cuts(CutByCore, 0, count_mid, count_mid, NoFullWatch, "in the middle of the count");
+    add_cuts(CutByCore, 0, count_near_end, count_near_end, NoFullWatch, "near the end of the count");
+    add_cuts(CutByCore, 0, return_first, return_last, NoFullWatch, "in the return");
 
-    // slice reset alone and both resets, at fewer points
-    // Both resets clear what was held, so they run from the result of the case before, and the slice resets with
-    // a result held then run from the results of the both resets' trainings.
-    cut_training(CutBySlice, 0, count_mid, 1, "in the middle of the count", outcome);
-    cut_training(CutBySlice, 0, return_last, 0, "in the return", outcome);
-    sweep_cuts(CutByBoth, 1, 0, reference_busy_end / 2, at_least_one(reference_busy_end / 2), -1, "in the handover");
-    cut_training(CutByBoth, 1, count_mid, 0, "in the middle of the count", outcome);
-    sweep_cuts(CutByBoth, 1, count_end + 2, reference_done - 2, at_least_one(reference_done - count_end - 4), -1,
-               "in the return");
-    sweep_cuts(CutBySlice, 1, -1, reference_busy_end, at_least_one((reference_busy_end + 1) / 2), -1,
-               "in the handover");
-    cut_training(CutBySlice, 1, count_mid, 0, "in the middle of the count", outcome);
-    sweep_cuts(CutBySlice, 1, count_end + 2, return_last, at_least_one((return_last - count_end - 2) / 2), -1,
-               "in the return");
+    // slice reset alone
+    add_cuts(CutBySlice, 1, -1, handover_last, -1, "in the handover");
+    add_cuts(CutBySlice, 1, count_mid, count_mid, NoFullWatch, "in the middle of the count");
+    add_cuts(CutBySlice, 1, return_first, return_last, NoFullWatch, "in the return");
+    add_cuts(CutBySlice, 0, count_mid, count_mid, count_mid, "in the middle of the count");
+    add_cuts(CutBySlice, 0, return_last, return_last, NoFullWatch, "in the return");
+
+    // both resets
+    add_cuts(CutByBoth, 1, -1, handover_last, -1, "in the handover");
+    add_cuts(CutByBoth, 1, count_mid, count_mid, NoFullWatch, "in the middle of the count");
+    add_cuts(CutByBoth, 1, return_first, return_last, NoFullWatch, "in the return");
+
+    run_cuts();
   endtask
