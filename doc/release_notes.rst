@@ -81,8 +81,6 @@ What stays open
 - ``make signoff RELEASE=1.5`` in a clean clone has not run to its end, so release 1.5 is not released, and
   ``signoff run --release --record`` and ``make handoff RELEASE=1.5`` have not run on a release build.
   ``RELEASE`` still defaults to 1.4.
-- CI has not been timed as a whole with the present partition bench (29 MB of C++). Sign-off's partition
-  check of release 1.5 with bench, coverage and mutants takes 392 s (verification, Results on release 1.5).
 - Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
   ``signoff/pending`` lists.
 - The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The
