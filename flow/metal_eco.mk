@@ -43,6 +43,12 @@ $(BUILD)/6_4_fill.odb: $(BUILD)/6_4_metal_eco.stamp
 	cp $(BUILD)/6_4_3_metal_eco_route.odb $@
 endif
 
+# Sign-off proves the fixed layout against synthesis of the patched copy and simulates that netlist, which the
+# layout itself never reads, so the level's flow builds it.
+ifneq ($(METAL_ECO_START),)
+final: $(BUILD)/1_synth.v
+endif
+
 # The layout picture rings the spares that the fix used.
 ifneq ($(METAL_ECO_START),)
 IMAGE_MARKED = $(shell awk '$$1 == "spare_used" { print $$2 }' $(REPORTS)/metal_eco_changes.txt 2>/dev/null)
