@@ -463,12 +463,12 @@ flow all: final views handoff image
 # SIGN-OFF
 # The release that RELEASE names from committed files to GDS, the sign-off command on the release's
 # configurations side by side (each log under build/signoff) and the project's own scripts on the release's
-# databases. Release 1.4, the default, lays both levels out again from the patched sources with spare cells and
-# builds no earlier release. Releases 1.1 to 1.3 build every level of release 1.1, the partition first, then what
+# databases. Release 1.5, the default, lays release 1.4 out from the patched sources with spare cells and then
+# wires its metal fix; release 1.4 alone builds no earlier release. Releases 1.1 to 1.3 build every level of release 1.1, the partition first, then what
 # the release adds to it (the partition's functional ECO on its released database, the top kept around it in
 # release 1.2 or built again on the compact outline in release 1.3). Sub-makes are announced by one short line
 # each, because their environment options would bury the log.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RELEASE_SETTINGS_1.1 :=
 RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact
@@ -490,7 +490,8 @@ RELEASE_BASE = $(RELEASE_BASE_$(RELEASE))
 RELEASE_SETTINGS = $(RELEASE_SETTINGS_$(RELEASE))
 RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_OUT := build/signoff
-# Flags for both sign-off runs, such as --record after a change that moves the recorded figures, or --release.
+# Flags for both sign-off runs: --release, or --record after a change that moves the recorded figures (sign-off
+# refuses the two together).
 SIGNOFF_FLAGS ?=
 signoff:
 	@if [[ -n "$(RELEASE_ON_1.1)" ]]; then \

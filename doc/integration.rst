@@ -25,8 +25,11 @@ table below is from that run unless it names another. Run names refer to the run
 Release 1.5 mends ``STATUS.training_failed`` after a training that a slice reset cuts short (interface note,
 Training) in metal alone on release 1.4's partition (Metal fix of release 1.5, below). Its ports, pins and
 outlines are release 1.4's, its sign-off timing figures lie within 0.6 ps of release 1.4's, and of the hand-off
-files only the partition's GDS, netlist, SPEF and views and the top's GDS change. It is built and signed off on its development build (``runs/release-1.5-dev-run.rst``), and its release
-run in a clean clone has not yet been made, so these notes stay those of release 1.4.
+files only the partition's GDS, netlist, SPEF and views and the top's GDS change. Release 1.5 is signed off:
+``make signoff RELEASE=1.5`` in a clean clone at 4edb31a and ``signoff run --release`` on its databases give
+SIGNOFF PASS at both levels, and the own checks pass (runs bow_slice-release-1.5 and pisgah_bow-release-1.5,
+record ``runs/release-1.5-run.rst``). ``make handoff`` builds release 1.5 by default. Its figures equal the
+tables below, which are release 1.4's, apart from those that Metal fix of release 1.5 gives.
 
 Outline, pins and layers
 ------------------------

@@ -14,15 +14,15 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - record
      - state
    * - 1.5
-     - not yet released
-     - development runs bow_slice-eco2-dev, pisgah_bow-eco2-dev
-     - ``runs/release-1.5-dev-run.rst``
-     - built and signed off on the development build; the clean-clone release run is open
+     - 4edb31a
+     - bow_slice-release-1.5, pisgah_bow-release-1.5
+     - ``runs/release-1.5-run.rst``
+     - signed off, current
    * - 1.4
      - 8930ea1
      - bow_slice-release-1.4, pisgah_bow-release-1.4
      - ``runs/release-1.4-run.rst``
-     - signed off, current; the partition's ``core_sweep`` run fails the new cut-training cases
+     - signed off; the partition's ``core_sweep`` run fails the cut-training cases
    * - 1.3
      - built at b20589a, signed off at 656aef3
      - bow_slice-release-1.3, pisgah_bow-release-1.3
@@ -69,18 +69,24 @@ overflow case, the header rule that ``eco1`` mended in release 1.2.
 Runs and records
 ~~~~~~~~~~~~~~~~
 
-The development build and its sign-off are in ``runs/release-1.5-dev-run.rst``. On it, sign-off gives SIGNOFF PASS
-for the top (``signoff/pisgah_bow_eco2.toml``, 29 checks passed) and SIGNOFF PASS for the partition
-(``signoff/bow_slice_eco2.toml``, 28 checks passed), ``signoff run --release`` passes on the same databases at
-both levels, and ``make own-checks METAL_ECO=eco2 SPARES=1`` passes at both levels. Setup, hold, clock and
-power figures are release 1.4's within 0.6 ps.
+``make signoff RELEASE=1.5`` in a clean clone at 4edb31a (runs bow_slice-release-1.5 and pisgah_bow-release-1.5,
+record ``runs/release-1.5-run.rst``) built release 1.4 and the metal fix from committed files. ``signoff run
+--release`` on its databases gives SIGNOFF PASS for the partition (``signoff/bow_slice_eco2.toml``, 29 checks
+passed) and for the top (``signoff/pisgah_bow_eco2.toml``, 30 checks passed), ``lock`` and ``record`` among
+them, and ``make own-checks SPARES=1 METAL_ECO=eco2`` passes at both levels. ``signoff run --record`` on the same
+databases wrote the development build's figures again, unchanged. ``make handoff RELEASE=1.5`` gathered the
+hand-off files. Setup, hold, clock and power figures are release 1.4's within 0.6 ps. ``RELEASE`` defaults to
+1.5. The development build is in ``runs/release-1.5-dev-run.rst``.
+
+The sign-off step of that ``make signoff`` was run by hand: sign-off refuses ``--release`` and ``--record`` in one
+run, which the first try passed it, so the two runs were started apart on the same databases from the same
+commit. A first run of the clone had failed the partition's ``size``, ``equiv``, ``gatesim`` and ``record``
+checks and the own checks, because the metal fix's flow did not build the synthesis of the patched copy, which
+only sign-off and the own checks read. Since 4edb31a the flow builds it.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- ``make signoff RELEASE=1.5`` in a clean clone has not run to its end, so release 1.5 is not released, and
-  ``signoff run --release --record`` and ``make handoff RELEASE=1.5`` have not run on a release build.
-  ``RELEASE`` still defaults to 1.4.
 - Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
   ``signoff/pending`` lists.
 - The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The

@@ -5,8 +5,8 @@ Release 1.5 mends ``STATUS.training_failed`` after a training that a slice reset
 Metal fix of release 1.5). The fault was found by the new cut-training cases of the partition bench on release
 1.4's function (Pisgah-BoW verification, Cases of release 1.5). The RTL change is ``eco/eco2.patch``, and the
 layout change is the metal fix stage ``flow/metal_eco.mk`` on release 1.4's final partition database. This record
-covers the development build of both levels of release 1.5 and its sign-off. The ``make signoff RELEASE=1.5`` of a
-clean clone, which makes the release, has not yet run to its end.
+covers the development build of both levels of release 1.5 and its sign-off. The release build is
+``runs/release-1.5-run.rst``.
 
 Runs
 ----
@@ -177,13 +177,9 @@ Timing is sign-off's.
 ``runs/bow_slice-eco2-dev.png`` is the partition of this run with the spare that the fix used ringed, in group
 c2r0 near the south-east corner beside the configuration logic.
 
-What is open
-------------
+What followed
+-------------
 
-- ``make signoff RELEASE=1.5`` in a clean clone has not run to its end. Its first run (at 31e50c7) rebuilt
-  release 1.4's partition and was killed for memory in the top's ECO stage while the development runs shared the
-  machine. Its second rebuilt release 1.4's top (the ECO stage in two rounds again) and was in the partition's
-  metal fix stage when this record was written.
-- The later version of the wiring step has not been routed (run 1 above).
-- Gate-level simulation and the partition's sign-off have not run with the restored cut-training sweeps (run 5
-  above).
+The release build, ``make signoff RELEASE=1.5`` in a clean clone, is recorded in ``runs/release-1.5-run.rst``. It
+routed the later version of the wiring step for the first time, with the same edit, and its sign-off ran the
+partition's bench, coverage, mutants and gate-level simulation with the restored cut-training sweeps.

@@ -59,3 +59,5 @@ bow_slice-release-1.4,1a790c2,bow_slice,final,0.0354,0.0,0.0087,0.0,0,3149.0,mak
 pisgah_bow-release-1.4,8930ea1,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,third make signoff RELEASE=1.4 in the same clone (each ECO round checked by the clock figures); ECO in 2 rounds; SIGNOFF PASS (29 passed; lock; record within tolerance of pisgah_bow-spares-dev3); signoff run --release SIGNOFF PASS; make own-checks SPARES=1 pass (clk_core 334.9/46.5 ps SS; deskew_read -1.9 ps SS and -11.3 ps FF; flat setup +19.5 ps; hold +5.1 ps); runs/release-1.4-run.rst
 bow_slice-eco2-dev,07c878d,bow_slice,final,0.0354,0.0,0.0086,0.0,0,3149.0,release 1.5's metal fix (eco2) on release 1.4's rebuilt final partition at 31e50c7 with 18be3a8's wiring step: one spare TIEHIx1 (c2r0) on the launch input of training_failed's reset AND; first incremental detailed route stopped on DRT-1231 (an untouched net's pin), the second attempt with that net cleared routed clean; 60 nets rerouted (68 by sign-off), no cell moved; SIGNOFF PASS (28 passed) with --record; own checks pass; runs/release-1.5-dev-run.rst
 pisgah_bow-eco2-dev,07c878d,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,release 1.5's top: release 1.4's rebuilt top database kept around the fixed partition's views and GDS; synthesis byte-equal to release 1.4's; SIGNOFF PASS (29 passed; frozen finds no change) with --record; own checks pass (flat setup +19.5 ps, hold +5.1 ps); runs/release-1.5-dev-run.rst
+bow_slice-release-1.5,4edb31a,bow_slice,final,0.0354,0.0,0.0086,0.0,0,3149.0,make signoff RELEASE=1.5 in a clean clone (64bcd94 for release 1.4's layout; 2f0f5db from the metal fix's stage on; 4edb31a for the eco2 copy's synthesis and sign-off); same spare and 60 rerouted nets as bow_slice-eco2-dev (second route attempt after DRT-1231); signoff run --release SIGNOFF PASS (29 passed; lock; record); --record rows unchanged; own checks pass; runs/release-1.5-run.rst
+pisgah_bow-release-1.5,4edb31a,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,release 1.5's top in the same clone: release 1.4's rebuilt top kept around the fixed partition's views and GDS (ECO stage of release 1.4 again in two rounds); signoff run --release SIGNOFF PASS (30 passed; lock; record; frozen finds no change); own checks pass (flat setup +19.5 ps at SS; hold +5.1 ps at FF); runs/release-1.5-run.rst
