@@ -2465,6 +2465,7 @@ module bow_slice_tb;
       end
       default:        fail({"unknown test ", test_name});
     endcase
+    test_alignment();
 
     if (sb_words == 0) begin
       fail("no word was forwarded");
@@ -2487,8 +2488,9 @@ module bow_slice_tb;
     $finish;
   end
 
-  // OVERFLOW AND TRAINING CASES
+  // OVERFLOW, TRAINING AND ALIGNMENT CASES
   `include "slice_overflow_cases.svh"
   `include "slice_training_cases.svh"
+  `include "slice_align_cases.svh"
 
 endmodule

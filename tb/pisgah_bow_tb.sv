@@ -2372,7 +2372,40 @@ module pisgah_bow_tb;
     void'(cfg_check(f, CONFIG_WRITES, R_WRITES, 32'h0));
     cfg_reads_done(f);
     void'(add_data(2));
+    f = plan_override_in_band();
     act_after_frame(f + 2, A_NOTE, 0, 0, 0.0, "end of traffic");
+  endfunction
+
+  // A map override sent in band onto a spare that locked on its own. Slice 1's data and DBI wires lag 0 to 7 bits
+  // and its spare, which carries a copy of logical wire 12, lags 13 bits, so the spare presents its marker a word
+  // after the rest. One configuration frame writes MAP = 12 and then CONTROL.map_override, placed so that the
+  // change reaches the slice in the next data frame, and a later one clears the override. Every word must reach
+  // the lanes right, and slice 1 must keep its lock and count no loss.
+  localparam int OVERRIDE_LAGS [19] = '{4, 2, 7, 3, 0, 0, 4, 7, 3, 1, 1, 7, 5, 1, 2, 6, 3, 4, 13};
+
+  function automatic int plan_override_in_band();
+    int f;
+    for (int w = 0; w < wire_count; w++) begin
+      wire_lag[1][w] = OVERRIDE_LAGS[w];
+    end
+    spare_copy[1] = 12;
+    note("slice 1 wire lags in bits: 4 2 7 3 0 0 4 7 3 1 1 7 5 1 2 6 3 4 13, wire 12 copied onto the spare");
+    for (int step = 0; step < 2; step++) begin
+      f = add_config();
+      cfg_pad(f, 20);
+      cfg_write(f, partition_address(1, MAP), 32'd12);
+      cfg_pad(f, 42);
+      cfg_write(f, partition_address(1, CONTROL), step == 0 ? 32'h1 : 32'h0);
+      void'(add_data(2));
+      f = add_config();
+      void'(cfg_read(f, partition_address(1, MAP), step == 0 ? 32'd12 : 32'd31));
+      void'(cfg_read(f, partition_address(1, LOCK_LOSSES), 32'h0));
+      void'(cfg_read(f, partition_address(1, CRC_ERRORS), 32'h0));
+      void'(cfg_read(f, partition_address(1, WIRE_LOCK), 32'h7FFFF));
+      cfg_reads_done(f);
+      void'(add_data(2));
+    end
+    return f;
   endfunction
 
   // row 6 of the review for the serial side, and serial resets swept over a FIFO crossing
