@@ -362,8 +362,15 @@ bits, counted from the oldest bit of the window. An offset of 0 gives the byte t
   it matches becomes the candidate. A candidate holds only in a word in which most mapped wires (10 of 18) see
   the marker pattern at one of these offsets, in that word and the one before it or in that word and the one
   after it. Any other candidate misses at its next marker position, so the wire never locks on it, and the
-  marker pattern there is payload. A candidate that misses its marker before the wire locks is not followed by
-  a candidate in the next word.
+  marker pattern there is payload.
+- The aligner hunts from its reset and while it waits for the configuration, and never takes a match in a word
+  that follows one in which it was hunting and saw the marker pattern at a hunt offset. A marker and a free
+  header byte can carry the pattern in two consecutive words, so a hunt that starts between them passes over the
+  header and takes the next frame's marker.
+- A wire resumes its hunt at the second word after the marker position at which its candidate missed, its lock
+  was lost or its rehunt fell due. At offsets 8 to 15 it holds off the word in between, and below offset 8 its
+  window is already a word ahead of its aligned byte. The hunt therefore never takes the same word again at
+  once. It also passes over the header after a lost marker, and over the marker after a corrupted skip word.
 - At the candidate offset, a skip word is recognized only where a marker is due, that is between frames, and
   is left out of the count. Elsewhere the skip pattern is payload. The wire locks after three markers at the same
   offset with 63 non-skip words between each pair.
@@ -377,8 +384,20 @@ they are locked but present them in two consecutive words, the wires of the earl
 o - 8, which delays them by one word, so that all present the marker in the later word. When they span more than
 two words, or a wire of the earlier word is already below offset 8, the alignment fails. Every mapped wire whose
 candidate's word had the marker pattern on fewer than 16 mapped wires then hunts again after its own next
-marker, and the other wires keep their candidates. When no such wire exists, every wire hunts again after its
-own next marker.
+marker, and the other wires keep their candidates. The unmapped wire goes with them when its candidate's word
+had the pattern on fewer than 16 mapped wires. When no mapped wire is of this kind, every wire hunts again after
+its own next marker. ``WIRE_LOCK`` shows a wire that is sent to hunt again as unlocked from then on.
+
+Exactly one physical wire is unmapped: the spare, or the wire that it replaces. In frame lock the partition keeps
+that wire's markers in the slice's word, from its second marker on, so that a change of the map in use finds
+every locked wire in place:
+
+- A marker of the unmapped wire one word before the slice's moves it from offset o to o - 8.
+- A marker one word after the slice's moves every mapped wire from o to o - 8. The moved wires present their last
+  word again in one cycle, and that word is not written, so the forwarded stream stays whole and the lock is
+  kept. From then on the slice's words reach the elastic buffer one ``clk_slc`` cycle later.
+- A marker anywhere else, or one that a move cannot reach because a wire to be moved is below offset 8, sends
+  the unmapped wire to hunt again after its own next marker.
 
 The wires cannot tell a payload with the marker pattern in word 63 of every frame on one wire from a wire that
 leads the rest by a word, so the far end must not send the marker pattern in payload word 63 of every frame on
@@ -403,9 +422,11 @@ start at the wrong word, as follows.
   hunt meets it first lock on it. When some mapped wires lack the pattern there, the alignment fails and every
   wire hunts again after its own next marker, until all take the marker.
 - When every mapped wire carries the pattern in that word, the slice can lock on it and forward frames that start
-  there. Each skip word then drops the frame lock, and the slice can lock on the same word again.
-- When every payload word carries it, the slice can lock on a payload word, move by a word at each skip word, or
-  not lock at all.
+  there. The next skip word drops the frame lock, and the hunts then pass over that word and take the marker.
+- When every payload word carries it, a hunt takes the first of a run of matches that follows a word without the
+  pattern, which is the marker after a skip word or payload word 2 after the header. With a skip word in every
+  gap the slice therefore locks on the marker. With fewer skip words it can lock on a payload word, and each skip
+  word moves that lock by a word or drops it.
 
 Frame lock has no fixed bound in time. A wire locks on the third marker after its hunt meets the frame marker,
 and each false candidate that its hunt takes before that costs it one frame.
@@ -416,9 +437,9 @@ over three words count once for each attempt.
 
 The partition writes words into its elastic buffer from the marker word that completes frame lock until the
 lock is lost. An elastic-buffer overflow is counted in ``OVERFLOWS`` and in ``LOCK_LOSSES``, and every wire hunts
-again. A change of the map in use keeps the lock when the newly mapped wire is locked (``WIRE_LOCK``). A change
-onto a wire that is not locked drops the frame lock, which ``LOCK_LOSSES`` counts. The header that follows a
-change is not checked, so no frame that mixes two maps is judged.
+again. A change of the map in use keeps the lock when ``WIRE_LOCK`` shows the newly mapped wire locked. A change
+onto a wire that is not locked loses the lock, which ``LOCK_LOSSES`` counts, and the slice aligns again with that
+wire mapped. The header that follows a change is not checked, so no frame that mixes two maps is judged.
 
 Forwarding at the top
 ---------------------

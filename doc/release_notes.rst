@@ -13,6 +13,11 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - runs
      - record
      - state
+   * - 1.6
+     - not yet built
+     - 
+     - 
+     - function mended (``eco/eco3.patch``) and checked on RTL; layout, sign-off and release run open
    * - 1.5
      - 4edb31a
      - bow_slice-release-1.5, pisgah_bow-release-1.5
@@ -43,6 +48,36 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - bow_slice-release, pisgah_bow-release
      - ``runs/release-run.rst``
      - SIGNOFF PASS at both levels, the top's own clock check missed
+
+Release 1.6
+-----------
+
+Release 1.6 mends three alignment faults that new cases of the partition bench found on release 1.5's function,
+on legal slice input (verification, Cases of release 1.6). The faults are in every release up to 1.5:
+
+- A map change in frame lock onto a wire whose marker lies a word before or after the slice's puts that wire's
+  byte in the wrong word, and the next marker drops the lock. Frame lock and the move from o to o - 8 were decided
+  on the mapped wires only, so the unmapped wire kept the offset of its own first match.
+- A marker lost on a wire whose free header byte carries the marker pattern, a slice reset released between a
+  marker and its header, or a candidate that misses next to a marker, lets the hunt take the header, so that wire
+  is forwarded a word late with every frame counted in ``CRC_ERRORS``.
+- The marker pattern on 10 to 17 mapped wires in one payload word, with a skip word after every third frame, holds
+  the slice out of frame lock, because a wire that missed its marker took the same word again at once.
+
+The mend is the third functional ECO, ``eco/eco3.patch``, which ``make eco-source`` applies after ``eco2`` to
+``build/eco3/src``. In frame lock the partition keeps the unmapped wire in the slice's word, moving it, or every
+mapped wire, back a word, a hunt never takes a match in the word after one in which it saw the pattern, and a wire
+that loses its candidate or lock resumes its hunt at the second word after its marker position (interface note,
+Alignment and frame lock; specification, Decisions). It adds six flip-flops in ``frame_sync`` and changes the
+next-state logic of five registers of each wire's aligner. The partition bench, coverage (100% of lines and
+branches) and mutants (27 of 30 and 17 of 20) pass on it, and so does the top bench with the override sent in
+band. Three of the mutant survivors lie in the new logic for the unmapped wire and have no case yet.
+
+The release is to be laid out as a functional ECO on release 1.5's final partition database, with the top kept
+around the new partition's views and its clock trim brought to every scheduled sink. None of that is built yet:
+``signoff/bow_slice_eco3.toml`` and ``signoff/pisgah_bow_eco3.toml`` hold the release's configurations, which CI
+runs through lock, design, bench, coverage and mutants, and their design files name release 1.5's flows until
+the release's own exist.
 
 Release 1.5
 -----------

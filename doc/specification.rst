@@ -146,7 +146,8 @@ fill. With every wire at a lag of 0 each aligner locks at offset 8, which takes 
 partition spends five ``clk_slc`` edges from the pins to the entry write (input register, window, aligned byte,
 remap and DBI, entry). Two synchronizer edges and the read into the ``eb_`` registers follow in ``clk_core``, and
 the top writes the macro on the next edge. The partition bench measures 8 cycles, and 9 when the write position
-resolves a cycle late in the synchronizer or when the wires straddle a byte boundary and move 8 bits older.
+resolves a cycle late in the synchronizer or when the wires, the unmapped one included, straddle a byte boundary
+and the earlier ones move 8 bits older.
 
 Memories
 --------
@@ -914,19 +915,35 @@ one where it can be seen at the ports.
 - Frame lock is decided on locked wires only, in the word in which the last wire presents its marker. Markers
   spread over more than two words, or an early wire already below offset 8, is a failed alignment, counted in
   ``LOCK_LOSSES``. It sends on only the wires whose candidate's word had the marker pattern on fewer than 16
-  mapped wires, so that wires on the frame marker are not moved to a payload word that most wires share.
-  When every candidate's word had it on 16 or more, every wire hunts again after its own next marker. A
-  payload word with the marker pattern on 16 or more wires in every frame can still hold the slice, as a payload
-  of marker patterns would.
+  mapped wires, the unmapped wire included, so that wires on the frame marker are not moved to a payload word
+  that most wires share. When every mapped candidate's word had it on 16 or more, every wire hunts again after
+  its own next marker. A wire sent on shows no lock from then on, so neither a later attempt nor a map change
+  takes it for a placed wire. A payload word with the marker pattern on 16 or more wires in every frame can still
+  hold the slice, as a payload of marker patterns would.
+- In frame lock the unmapped wire is held in the slice's word from its second marker on, so that a map change
+  finds it there. A marker of it one word early moves it back a word. A marker one word late moves the 18 mapped
+  wires back a word instead, because a wire that lags 8 bits or more beyond mapped wires at offsets 8 to 15
+  would need an offset of 16 or more. The moved wires repeat one word, which is not written, so the move costs
+  one ``clk_slc`` cycle of latency and no data, where a window one byte longer would cost 152 flip-flops. A
+  marker anywhere else sends the wire to hunt again. The three decisions are registers of their own, which
+  every aligner combines with its ``slip`` and ``rehunt`` inputs, so that the paths from the vote into
+  ``u_frame.slip`` and ``u_frame.rehunt`` gain no logic.
+- A wire whose candidate misses, whose lock is lost, or which is sent to hunt again, resumes its hunt at the
+  second word after its marker position. A wire locked on a payload word counts the skip word of the next gap
+  as payload, so it misses one word before that payload word, and a hunt from the next word would take the
+  same word at once and hold the slice out of lock. After a lost marker the next word is the header, which may
+  carry the pattern in a free byte. Below offset 8 the window is already a word ahead of the aligned byte, so
+  only a wire at offsets 8 to 15 holds off the word in between. A wire cannot tell a corrupted skip word from a
+  corrupted marker, so after a corrupted skip word it passes over the marker as well and locks a frame later.
 - A wire that carries the marker pattern in payload word 63 of every frame passes the vote there, because most
   wires see the marker in the next word, and locks one word ahead of the rest, exactly as a wire that leads by a
-  word. Every rule that we tried breaks an equally legitimate stream. Sending a wire that repeats the pattern in
-  the next word to hunt again loops forever when a leading wire repeats the pattern in a free header byte of
-  every frame, and it misses a word-63 wire that lags 8 bits more than the rest, which locks with them in one
-  word. Preferring the later of two matches moves a wire that repeats the pattern in a free header byte onto its
-  header even with no lag at all. Using the skip words, which show the misplaced wire, would need a memory per
-  wire that the released layout lacks. The interface note therefore forbids the pattern in word 63 of every frame,
-  and states what the partition does with it.
+  word. A wire that leads by a word and carries the pattern in a free header byte shows the same two consecutive
+  matches with most wires on the later one. Only the skip words tell the two apart, and that would need a memory
+  per wire that the released layout lacks. The hunt therefore takes the earlier of two consecutive matches: it
+  never takes a match in a word that follows one in which it was hunting and saw the pattern, so a hunt that
+  starts between a marker and its header, after a reset or a missed candidate, passes over the header. The vote keeps counting the pattern in a word and the word before, because a wire that lags 8 bits or
+  more beyond most wires presents its marker in the word after theirs. The interface note forbids the pattern in
+  word 63 of every frame, and states what the partition does with it.
 - A payload word with the marker pattern on every mapped wire in every frame, or in every payload word, is
   beyond what the partition can forward, and the interface note forbids it. Such a word differs from a marker
   only in its place relative to the header and the skip words, and rejecting it would need the same memory per
@@ -946,7 +963,8 @@ one where it can be seen at the ports.
 - Every crossing freezes the peer first: each side stops sampling as soon as it sees the other side's reset,
   and the registers that the peer samples are cleared four cycles later, so a Gray position never jumps while
   it is being read.
-- A map change keeps frame lock, and the next header is not checked, so no frame that mixes two maps is judged.
+- A map change onto a locked wire keeps frame lock, and the next header is not checked, so no frame that mixes
+  two maps is judged. A change onto a wire that is not locked loses the lock, and the slice aligns again.
 - A failed spare alone does not fail training, because no mapped wire is lost.
 - ``STATUS.training_failed`` changes only when a training's result is stored. Up to release 1.4 a training's
   start also cleared it, and a slice reset that then cut the training short left it at 0 while the earlier

@@ -19,8 +19,8 @@ from pathlib import Path
 
 ECO_ONLY = ("frozen", "goal")
 # The release that each ECO mends: its configurations' suffix and the sources that the ECO's copy stands for.
-# eco1 mends release 1.1, eco2 the base revision of release 1.4, which takes eco1's copy.
-BASES = {"eco1": ("", ""), "eco2": ("_spares", "build/eco1/src/")}
+# eco1 mends release 1.1, eco2 the base revision of release 1.4, which takes eco1's copy, and eco3 release 1.5.
+BASES = {"eco1": ("", ""), "eco2": ("_spares", "build/eco1/src/"), "eco3": ("_eco2", "build/eco2/src/")}
 
 
 def load_toml(path):

@@ -7,26 +7,26 @@ deskews the four slices in eight 64x64 register-file macros, consumes in-band co
 each 64-bit lane block and queues it in one of eight 128x64 rate-match FIFO macros for the PCS transmit units.
 It is built in ASAP7 at a 1.125 GHz core clock.
 
-![top of release 1.4, placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-release-1.4-small.png)
+![top of release 1.5 (its layout is release 1.4's), placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-release-1.4-small.png)
 
-**Status: release 1.4 is signed off, and release 1.5, which mends a fault that new bench cases found in it, is
-built and signed off on its development build but not yet released.** Release 1.4 is a new base revision of
-both levels with spare cells for later fixes in metal alone (specification, Spare cells and Base revision of
-release 1.4). Its partition is synthesized from the RTL with the functional ECO `eco/eco1.patch` in it, so its
-function is release 1.2's, and both levels keep release 1.3's ports, pin shapes and outlines. `make signoff
-RELEASE=1.4` in a clean clone, last run at commit 8930ea1, gave SIGNOFF PASS at both levels in both modes (runs
-bow_slice-release-1.4 and pisgah_bow-release-1.4, record `runs/release-1.4-run.rst`).
+**Status: release 1.5 is signed off. Release 1.6, which mends three alignment faults that new bench cases found in
+it, has its function built and checked on RTL, and its layout is not yet built.** Release 1.5 is release 1.4 with
+the training status fix of `eco/eco2.patch` wired in metal alone on the partition's final database from one spare
+tie-high, and the top kept around the fixed partition's views (specification, Metal fix of release 1.5). `make
+signoff RELEASE=1.5` in a clean clone at 4edb31a built both levels from committed files, and `signoff run
+--release` on its databases gives SIGNOFF PASS at both levels in both modes, 29 and 30 checks passed with `lock`
+and `record` among them, and the own checks pass (runs bow_slice-release-1.5 and pisgah_bow-release-1.5, record
+`runs/release-1.5-run.rst`). The sign-off step of that run was started by hand on the same databases, because
+sign-off refuses `--release` and `--record` in one run. `RELEASE` defaults to 1.5.
 
-The partition bench's new cases (verification, Cases of release 1.5) show that in every release up to 1.4 a
-training cut short by a slice reset leaves `STATUS.training_failed` at 0 while the earlier failed flags stay in
-use, so release 1.4's partition configuration now fails its `core_sweep` run, as `signoff/pending` lists.
-Release 1.5 mends it with `eco/eco2.patch`, wired in metal alone on release 1.4's final partition database from
-one spare tie-high (specification, Metal fix of release 1.5). On the development build (runs bow_slice-eco2-dev
-and pisgah_bow-eco2-dev, record `runs/release-1.5-dev-run.rst`) sign-off gives SIGNOFF PASS for the top and
-SIGNOFF PASS for the partition (28 and 29 checks passed), `signoff run --release` passes on the same databases, and
-the own checks pass. `make signoff RELEASE=1.5` in a clean clone has
-not yet run to its end. What each release changed, and what stays open, is in the
-[release notes](doc/release_notes.rst).
+The partition bench's alignment cases (verification, Cases of release 1.6) show that in every release up to 1.5
+a map change onto a wire that lags the slice by a word, a hunt that starts between a marker and a header whose
+free byte carries the marker pattern, and the pattern on 10 to 17 mapped wires in one payload word with sparse
+skip words give wrong data or no frame lock, so the bench runs `lags`, `faults_early` and `faults_late` of every
+earlier partition configuration and the top's `writes` run fail, as `signoff/pending` lists. Release 1.6 mends
+them with `eco/eco3.patch`, whose bench, coverage and mutants CI runs at both levels. Its layout, a functional ECO
+on release 1.5's partition with the top's clock trim brought to every scheduled sink, is the next work. What each
+release changed, and what stays open, is in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
@@ -34,17 +34,19 @@ Sign-off figures are from `signoff run`, and the others from the flow's own repo
 checks (`make own-checks SPARES=1`), at SS (0.63 V, 100 C) for setup and SS and FF for hold, with extracted
 parasitics, 5% derates and the SDC's uncertainty. The macros have typical-only Liberty (derated 10%), and the
 top is timed on the partition's views, so every top timing figure is an estimate. Run names refer to
-`runs/runs.csv` and the records beside it. Every figure below is of release 1.4, the `make signoff RELEASE=1.4`
-of a clean clone at 8930ea1 (runs bow_slice-release-1.4 and pisgah_bow-release-1.4), with its `signoff run` on
-the release's configurations and `make own-checks SPARES=1`, unless the row names another run. Spare cells are
+`runs/runs.csv` and the records beside it. Every figure below is of release 1.5, the `make signoff RELEASE=1.5`
+of a clean clone at 4edb31a (runs bow_slice-release-1.5 and pisgah_bow-release-1.5), with `signoff run --release`
+on the release's configurations and `make own-checks SPARES=1 METAL_ECO=eco2`, unless the row names another run.
+Release 1.5's layout is release 1.4's apart from the partition's metal fix, and its figures equal release 1.4's
+(run bow_slice-release-1.4 and pisgah_bow-release-1.4) unless the row gives both. Spare cells are
 counted apart from the function's cells, and shares are given with the spares in and, in brackets, without.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed (spares configuration); `--release` passes | bow_slice-release-1.4 |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed (spares configuration); `--release` passes | pisgah_bow-release-1.4 |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS with `--release`, 29 checks passed (configuration `bow_slice_eco2`) | bow_slice-release-1.5 |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS with `--release`, 30 checks passed (configuration `pisgah_bow_eco2`) | pisgah_bow-release-1.5 |
 | core clock, setup at SS | 0.888 ns, slack >= 0; release 1.4's goal for the partition at least +10 ps in both modes | partition +35.4 ps functional (+40.1 ps register to register), +466.3 ps shift (+1.2 ps in release 1.3); top +19.5 ps register to register, +97.4 ps at the scan outputs | release 1.4 |
-| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.7 ps at FF, +35.1 ps at SS; top +5.1 ps at FF, +24.3 ps at SS | release 1.4 |
+| hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.6 ps at FF, +35.0 ps at SS (+8.7 and +35.1 ps in release 1.4); top +5.1 ps at FF, +24.3 ps at SS | release 1.5 |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check, release 1.4 |
 | latency, slice pins to deskew write | <= 11 core cycles | 8 in the partition (9 at worst phase), one more from the top's pins | `bow_slice_tb +test=basic`, release 1.4 |
 | interface | release 1.3's ports, pin shapes and outlines | both hand-off LEFs equal release 1.3's in every port, pin shape and outline (`make check-interface`) | release 1.4 |
@@ -64,8 +66,8 @@ counted apart from the function's cells, and shares are given with the spares in
 | flat timing across the hierarchy | slack >= 0 | setup +19.5 ps at SS, hold +5.1 ps at FF in both modes | `make own-checks` in release 1.4 |
 | scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains, the spare flip-flops in them; four-state pass at both levels | `make own-checks` in release 1.4 |
 | floorplan and scan check | outline, strips, taps, keep-outs, pins, orientation, chains, channels, register groups and spares to the plan | every item passes at both levels | `make own-checks` in release 1.4 |
-| coverage | 90% of lines and branches | partition 100%, 100% (release 1.5's bench: 409 lines, 169 branches); top 99.06%, 97.92% (with the overflow cases) | partition `signoff run --only lock,design,bench,coverage,mutants` on release 1.5's configuration; top pisgah_bow-eco2-dev |
-| metal fix of release 1.5 | metal alone from the spares, release 1.4's goals | one TIEHIx1 of partition group c2r0; no cell moved; 68 nets rerouted on M2 to M6; partition setup +35.4 ps at SS, hold +8.6 ps at FF; top unchanged (+19.5 ps, +5.1 ps) | bow_slice-eco2-dev, pisgah_bow-eco2-dev (development build, not a release run) |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | release 1.6's partition 100% of lines and branches, 27 of 30 and 17 of 20 mutants (survivors 12, 17, 23, 90, 91 and 99; 23, 90 and 99 lie in the mend's unmapped-wire logic and have no case yet); release 1.5's partition 100%, 100%, 28 of 30 and 20 of 20; top 99.06%, 97.92%, 30 of 30 and 19 of 20 | partition `signoff run --only lock,design,bench,coverage,mutants` on `bow_slice_eco3` in the commit that adds `eco/eco3.patch`, and on `bow_slice_eco2` at 2f0f5db; top pisgah_bow-eco2-dev |
+| metal fix of release 1.5 | metal alone from the spares, release 1.4's goals | one TIEHIx1 of partition group c2r0; no cell moved; 68 nets rerouted on M2 to M6; partition setup +35.4 ps at SS, hold +8.6 ps at FF; top unchanged (+19.5 ps, +5.1 ps) | bow_slice-release-1.5, pisgah_bow-release-1.5 |
 
 The figures of release 1.3 and the change of each are in `runs/release-1.4-run.rst` (Before and after).
 
@@ -105,9 +107,9 @@ repository.
     make ci
 
 This runs the lock comparison, the model's self-checks, the elastic-buffer depth test, the counter saturation
-test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.5's partition (the second ECO's
-patched copy) and on the top of releases 1.1 and 1.2, `signoff run --only lock,design,bench` on the partition of
-releases 1.1 and 1.2 and on release 1.5's top, `signoff run --only lock,design` on both configurations of the
+test, `signoff run --only lock,design,bench,coverage,mutants` on release 1.6's partition and top (the third ECO's
+patched copy), `signoff run --only lock,design,bench` on the partition and the top of releases 1.1, 1.2 and 1.5,
+`signoff run --only lock,design` on both configurations of the
 spare revision, the check that each ECO configuration says what its release's does apart from its `[frozen]` table and
 goals (`tests/eco_config`, with its bad copies), the hand-off SDC check on its bad inputs (`tests/handoff_sdc`),
 the partition's flow through global placement with the flow's own checks, once as released and once with its
@@ -117,6 +119,6 @@ layout and simulation scripts on their bad inputs, and `signoff run --early` on 
 partition. `make model` runs the Murphi models and `make test-bench-cases` the benches' bad inputs, both
 outside CI.
 
-`make signoff` rebuilds release 1.4 from a clean checkout to GDS and runs `signoff run` and the project's own
-checks on it, and `make signoff RELEASE=1.5` builds release 1.4 and then release 1.5's metal fix on it. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
+`make signoff` rebuilds release 1.5 from a clean checkout to GDS, release 1.4 first and then the metal fix on it,
+and runs `signoff run` and the project's own checks on it. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
 levels, which doc/integration.rst lists. The release notes say how earlier releases are rebuilt.
