@@ -70,8 +70,8 @@ mapped wire, back a word, a hunt never takes a match in the word after one in wh
 that loses its candidate or lock resumes its hunt at the second word after its marker position (interface note,
 Alignment and frame lock; specification, Decisions). It adds six flip-flops in ``frame_sync`` and changes the
 next-state logic of five registers of each wire's aligner. The partition bench, coverage (100% of lines and
-branches) and mutants (27 of 30 and 17 of 20) pass on it, and so does the top bench with the override sent in
-band. Three of the mutant survivors lie in the new logic for the unmapped wire and have no case yet.
+branches) and mutants (28 of 30 and 19 of 20) pass on it, and so does the top bench with the override sent in
+band.
 
 The release is to be laid out as a functional ECO on release 1.5's final partition database, with the top kept
 around the new partition's views and its clock trim brought to every scheduled sink. None of that is built yet:

@@ -227,12 +227,15 @@
 
   // ALIGNMENT ATTEMPTS AT THE PORTS
   // With cfg_rsel at WIRE_LOCK, every time at which all mapped wires show their lock is an alignment attempt,
-  // and an attempt that sts_lock does not follow is a failed alignment.
+  // and an attempt that sts_lock does not follow is a failed alignment. The spare's bit is followed too, for a
+  // fall or for no lock where sts_lock rises.
   bit          align_watch = 0;
   int          align_attempts;
   int          align_rises;
+  int          align_spare_drops;
   bit          align_all_before;
   logic        align_lock_before;
+  logic        align_spare_before;
 
   always @(negedge clk_core) begin
     bit all_locked;
@@ -240,8 +243,10 @@
       all_locked = sts_rdata[17:0] == 18'h3FFFF;
       align_attempts += int'(all_locked && !align_all_before);
       align_rises += int'(sts_lock && !align_lock_before);
+      align_spare_drops += int'(!sts_rdata[18] && (align_spare_before || (sts_lock && !align_lock_before)));
       align_all_before = all_locked;
       align_lock_before = sts_lock;
+      align_spare_before = sts_rdata[18];
     end
   end
 
@@ -253,16 +258,28 @@
   // is mended, locks again on its own while the slice stays locked, and comes back with CONTROL = 0. MAP and then
   // CONTROL are written in consecutive cycles. Every forwarded word must stay right, the lock must be kept, and
   // LOCK_LOSSES must count the slice reset alone.
+  //
+  // Forms 3 and 4 have the lags of form 0 and the marker pattern in payload word 53 on data wires 0 to 11 in
+  // every frame, with no skip word, and release the reset at word 2, so that those wires take word 53 first and
+  // the alignment fails once. In form 3 the spare copies wire 2 or 0, one of those wires, and the wire goes onto
+  // the spare. One of its markers is then corrupted, so it takes word 53 alone while the slice stays locked and
+  // must be sent to hunt again there. It must be unlocked four frames on and locked on the marker later, before
+  // it is mapped back with CONTROL = 0. In form 4 the spare
+  // copies wire 14, which lacks the pattern, so its candidate is the marker, which every mapped wire saw. It must
+  // keep its lock through the failed alignment and show it when sts_lock rises.
   localparam int AlignLags [18] = '{4, 2, 7, 3, 0, 0, 4, 7, 3, 1, 1, 7, 5, 1, 2, 6, 3, 4};
-  localparam int AlignMapTrials = 5;
-  localparam int AlignMapForm [AlignMapTrials] = '{0, 1, 1, 1, 2};
-  localparam int AlignMapWire [AlignMapTrials] = '{12, 13, 16, 17, 9};
-  localparam int AlignSpareLag [AlignMapTrials] = '{13, 6, 6, 6, 11};
+  localparam int AlignMapTrials = 8;
+  localparam int AlignMapForm [AlignMapTrials] = '{0, 1, 1, 1, 2, 3, 3, 4};
+  localparam int AlignMapWire [AlignMapTrials] = '{12, 13, 16, 17, 9, 2, 0, 14};
+  localparam int AlignSpareLag [AlignMapTrials] = '{13, 6, 6, 6, 11, 13, 13, 5};
+  localparam logic [18:0] AlignMapPatternWires = 19'h00FFF;
+  localparam int AlignMapPatternWord = 53;
 
   // steps after the lock
   localparam int StepWireLock = 0;         // WIRE_LOCK shows the wires of align_step_mask as align_step_value
   localparam int StepMap = 1;              // MAP and CONTROL written, three frames followed with the lock kept
   localparam int StepFault = 2;            // the wire of the case stuck at 0 or mended
+  localparam int StepLoseMarker = 3;       // one bit flipped in the next marker of the wire of the case
 
   // MARKER PATTERN IN A FREE HEADER BYTE
   // Data wire 7 carries the marker pattern on the line in every header, and in payload word 63 of every frame
@@ -311,6 +328,9 @@
   int          align_release_frame;
   int          align_release_word;
   int          align_bound;              // markers after the release within which forwarding restarts
+  bit          align_count_attempts;     // alignment attempts followed at WIRE_LOCK during the restart
+  int          align_failures;           // failed alignments expected there, -1 for any
+  bit          align_spare_kept;         // the spare keeps its lock from its first one
   int          align_frames;             // clean frames followed from the restart
   int          align_step_count;
   int          align_step_kind [8];
@@ -344,6 +364,9 @@
     align_release_frame = 0;
     align_release_word = 20;
     align_bound = 5;
+    align_count_attempts = 0;
+    align_failures = -1;
+    align_spare_kept = 0;
     align_frames = 2;
     align_step_count = 0;
     case (kind)
@@ -351,10 +374,26 @@
         form = AlignMapForm[t];
         align_step_wire = AlignMapWire[t];
         align_what = $sformatf("map change onto the spare at lag %0d for wire %0d, data and DBI wires at %s",
-                               AlignSpareLag[t], align_step_wire, form == 0 ? string'("0 to 7")
-                               : form == 1 ? string'("8 to 15") : string'("8 to 15 but wires 5 and 9"));
+                               AlignSpareLag[t], align_step_wire, form == 1 ? string'("8 to 15")
+                               : form == 2 ? string'("8 to 15 but wires 5 and 9") : string'("0 to 7"));
+        if (form >= 3) begin
+          align_assert_word = 50;
+          align_release_word = 2;
+          align_bound = 8;
+          align_count_attempts = 1;
+          align_failures = 1;
+          align_spare_kept = form == 4;
+          align_what = {align_what, $sformatf(", pattern in payload word %0d on wires 0 to 11, %s",
+                                              AlignMapPatternWord, form == 3 ? string'("wire relocks alone")
+                                              : string'("spare on the marker"))};
+        end
         align_add_step(StepWireLock, AllWires, AllWires);
         align_add_step(StepMap, '0, MapOverride);
+        if (form == 3) begin
+          align_add_step(StepLoseMarker, '0, '0);
+          align_add_step(StepWireLock, 19'(1) << align_step_wire, '0);
+          align_add_step(StepWireLock, 19'(1) << align_step_wire, 19'(1) << align_step_wire);
+        end
         if (form == 2) begin
           align_add_step(StepFault, '0, FaultStuck0);
           align_add_step(StepWireLock, 19'(1) << align_step_wire, '0);
@@ -399,6 +438,7 @@
         align_release_frame = 0;
         align_release_word = 2;
         align_bound = 8;
+        align_count_attempts = 1;
         align_what = $sformatf("pattern in payload word %0d on %0d mapped wires, skip after every third frame",
                                AlignPayloadWord[t], AlignPayloadWires[t]);
       end
@@ -421,12 +461,18 @@
       AlignMapChange: begin
         form = AlignMapForm[t];
         for (int w = 0; w < 18; w++) begin
-          u_far_end.lag[w] = AlignLags[w] + (form == 0 || (form == 2 && (w == 5 || w == 9)) ? 0 : 8);
+          u_far_end.lag[w] = AlignLags[w] + (form == 0 || form >= 3 || (form == 2 && (w == 5 || w == 9)) ? 0 : 8);
         end
         u_far_end.lag[18] = AlignSpareLag[t];
         u_far_end.spare_source = align_step_wire;
         u_far_end.skip_mode = SkipSparse;
-        build = t == 0;
+        if (form >= 3) begin
+          // A skip word would move a candidate on word 53 to the marker, and clk_slc runs slow in this run.
+          align_pattern_wires = AlignMapPatternWires;
+          align_pattern_word = AlignMapPatternWord;
+          u_far_end.skip_mode = SkipNone;
+        end
+        build = t == 0 || form >= 3;
       end
       AlignHeaderPattern: begin
         // set 0 has every wire at 0 to 7 bits; sets 1 and 2 straddle the byte boundary with wire 7 late or early
@@ -533,13 +579,15 @@
         align_next_frame = u_far_end.newest_index / 64 + 1;
         #(10000);
         align_setup(kind, t);
-        if (kind == AlignPayloadPattern) begin
+        if (align_count_attempts) begin
           @(negedge clk_core);
           cfg_rsel = RegWireLock;
           align_attempts = 0;
           align_rises = 0;
+          align_spare_drops = 0;
           align_all_before = 0;
           align_lock_before = 0;
+          align_spare_before = 0;
           align_watch = 1;
         end
         wait (u_far_end.newest_index % (64 * align_release_frames) == 64 * align_release_frame + align_release_word);
@@ -549,9 +597,18 @@
       align_restart(start_index, align_bound, align_frames, align_what);
       if (align_watch) begin
         align_watch = 0;
-        $display("%s: %0d alignment attempts, %0d rises of sts_lock", align_what, align_attempts, align_rises);
+        $display("%s: %0d alignment attempts, %0d rises of sts_lock, spare unlocked %0d times", align_what,
+                 align_attempts, align_rises, align_spare_drops);
         loss_min += align_attempts - align_rises;
         loss_max += align_attempts - align_rises;
+        if (align_failures >= 0 && align_attempts - align_rises != align_failures) begin
+          fail($sformatf("%s: %0d failed alignments at WIRE_LOCK, expected %0d", align_what,
+                         align_attempts - align_rises, align_failures));
+        end
+        if (align_spare_kept && align_spare_drops != 0) begin
+          fail($sformatf("%s: WIRE_LOCK showed the spare unlocked %0d times after its lock", align_what,
+                         align_spare_drops));
+        end
       end
 
       // map changes, and the wire on the spare broken and mended
@@ -583,6 +640,10 @@
             cfg_valid = 1'b0;
             wait_busy_clear(align_what);
             wait_frames(3, 400, align_what);
+          end
+          StepLoseMarker: begin
+            u_far_end.corrupt_marker_wire = align_step_wire;
+            u_far_end.corrupt_left = 1;
           end
           default: set_fault(align_step_wire, int'(align_step_value[s]));
         endcase

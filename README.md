@@ -66,7 +66,7 @@ counted apart from the function's cells, and shares are given with the spares in
 | flat timing across the hierarchy | slack >= 0 | setup +19.5 ps at SS, hold +5.1 ps at FF in both modes | `make own-checks` in release 1.4 |
 | scan shift, four-state reset | every chain flushes; outputs known after reset | 20 of 20 chains, the spare flip-flops in them; four-state pass at both levels | `make own-checks` in release 1.4 |
 | floorplan and scan check | outline, strips, taps, keep-outs, pins, orientation, chains, channels, register groups and spares to the plan | every item passes at both levels | `make own-checks` in release 1.4 |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | release 1.6's partition 100% of lines and branches, 27 of 30 and 17 of 20 mutants (survivors 12, 17, 23, 90, 91 and 99; 23, 90 and 99 lie in the mend's unmapped-wire logic and have no case yet); release 1.5's partition 100%, 100%, 28 of 30 and 20 of 20; top 99.06%, 97.92%, 30 of 30 and 19 of 20 | partition `signoff run --only lock,design,bench,coverage,mutants` on `bow_slice_eco3` in the commit that adds `eco/eco3.patch`, and on `bow_slice_eco2` at 2f0f5db; top pisgah_bow-eco2-dev |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | release 1.6's partition 100% of lines and branches, 28 of 30 and 19 of 20 mutants (survivors 12, 17 and 91, none in the mend's logic); release 1.5's partition 100%, 100%, 28 of 30 and 20 of 20; top 99.06%, 97.92%, 30 of 30 and 19 of 20 | partition `signoff run --only lock,design,bench,coverage,mutants` on `bow_slice_eco3` with the unmapped-wire trials of the `lags` run, and on `bow_slice_eco2` at 2f0f5db; top pisgah_bow-eco2-dev |
 | metal fix of release 1.5 | metal alone from the spares, release 1.4's goals | one TIEHIx1 of partition group c2r0; no cell moved; 68 nets rerouted on M2 to M6; partition setup +35.4 ps at SS, hold +8.6 ps at FF; top unchanged (+19.5 ps, +5.1 ps) | bow_slice-release-1.5, pisgah_bow-release-1.5 |
 
 The figures of release 1.3 and the change of each are in `runs/release-1.4-run.rst` (Before and after).
