@@ -124,6 +124,12 @@ What stays open
 
 - Releases 1.1 to 1.4 stay buildable, and their partition configurations now fail the new cases, as
   ``signoff/pending`` lists.
+- The own clock check now judges every pin of a scheduled group, where it judged the group's mean up to
+  release 1.5's run. On the top of releases 1.4 and 1.5 two of the eight ``deskew_read`` clock pins lie beyond
+  the 15 ps at FF (9.3 and 3.3 ps), because the clock trim judges at SS only, so their own checks now fail there,
+  as ``signoff/pending`` lists. Release 1.6's trim is to judge every scheduled pin at SS and FF. The change of
+  that script also redoes the top's ECO stage of releases 1.4 and 1.5 in their next build, since each round's
+  check runs it.
 - The spare plan has now been used once, for a tie-high. A fix that needs spare gates has not been built. The
   wiring step's handling of a gate input lifted off its group's tie was tried on a copy of the database only.
 

@@ -339,7 +339,8 @@ foreach clock_name [lsort [dict keys $domains]] {
 }
 
 # SCHEDULED OFFSETS
-# An offset is the mean arrival of its group less the mean of its domain's unscheduled sinks.
+# A pin's offset is its arrival less the mean of its domain's unscheduled sinks, and every pin of a group must
+# lie within the tolerance of the group's target. The group's mean is reported beside the pins.
 dict for {group entry} $groups {
   set clock_name [dict get $entry clock]
   set target [dict get $entry target]
@@ -356,16 +357,31 @@ dict for {group entry} $groups {
     item "offset_$group" 0 "$clock_name has no unscheduled sink to measure the offset from"
     continue
   }
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [lindex $pin 1]
+  set offsets {}
+  set worst ""
+  set misses 0
+  foreach pin [lsort -index 0 $pins] {
+    lassign $pin name arrival
+    set offset [expr {$arrival - $base}]
+    lappend offsets $offset
+    set error [expr {abs($offset - $target)}]
+    if {$worst eq "" || $error > abs([lindex $worst 1] - $target)} {
+      set worst [list $name $offset]
+    }
+    set beyond ""
+    if {$error > $offset_tolerance} {
+      incr misses
+      set beyond [format ", %.1f ps beyond the tolerance" [expr {$error - $offset_tolerance}]]
+    }
+    say [format "  %-44s offset %.1f ps%s" $name $offset $beyond]
   }
-  set achieved [expr {[mean $arrivals] - $base}]
-  say [format "FIGURE offset_%s_ps_%s %.1f" $group $corner $achieved]
-  item "offset_$group" [expr {abs($achieved - $target) <= $offset_tolerance}] \
-    [format "%.1f ps against a target of %.1f over %d sinks, pins %.1f to %.1f ps (within %.0f)" $achieved \
-       $target [llength $pins] [expr {[tcl::mathfunc::min {*}$arrivals] - $base}] \
-       [expr {[tcl::mathfunc::max {*}$arrivals] - $base}] $offset_tolerance]
+  say [format "FIGURE offset_%s_ps_%s %.1f" $group $corner [mean $offsets]]
+  say [format "FIGURE offset_%s_worst_ps_%s %.1f" $group $corner [lindex $worst 1]]
+  set detail [format "%.1f ps against a target of %.1f over %d sinks, %d beyond %.0f ps, worst at %s" \
+    [lindex $worst 1] $target [llength $pins] $misses $offset_tolerance [lindex $worst 0]]
+  append detail [format ", pins %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$offsets] \
+    [tcl::mathfunc::max {*}$offsets] [mean $offsets]]
+  item "offset_$group" [expr {$misses == 0}] $detail
 }
 
 if {![dict size $domains]} {

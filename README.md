@@ -60,7 +60,7 @@ counted apart from the function's cells, and shares are given with the spares in
 | hold-buffer area | < 8% partition, < 10% top | partition 145.0 um2, 4.60% (4.69%); top 151.7 um2, 5.40% (5.64%) | release 1.4 |
 | insertion and skew | 350/600 ps, 80 ps (clk_core 40/60/100 ps); release 1.4 aims at 10 ps under the top's 350 ps | partition clk_core 120.2/13.5 ps, clk_slc 236.5/34.0 ps; top clk_core 334.9/46.5 ps (45.1 ps at FF), clk_ser 233.1/45.9 ps, clk_slcN 292.1/32.9 ps at worst; through the hierarchy clk_core 359.7/60.0 ps, clk_slcN 337.1/50.1 ps at worst; flat clk_core 348.4 ps at partition registers, 60.9 ps of skew | release 1.4 (`make own-checks`) |
 | clock slew at TT | <= 60 ps | partition 37.6 ps; top 29.1 ps | release 1.4 |
-| skew schedule offset | within 15 ps of its target; release 1.4 aims at 5 ps inside | deskew_read -1.9 ps at SS, -11.3 ps at FF (target 0, derived again from routed slack in run pisgah_bow-spares-dev2); the aim of 5 ps inside is met at SS and missed at FF (3.7 ps inside), where the clock trim, which judges at SS only, leaves the read clocks early | pisgah_bow-release-1.4 |
+| skew schedule offset | each pin within 15 ps of its target; release 1.4 aims at 5 ps inside | deskew_read pins -12.2 to +5.1 ps at SS (mean -1.9) and -24.3 to -5.2 ps at FF (mean -11.3), target 0 (derived again from routed slack in run pisgah_bow-spares-dev2); missed at FF by the rclk of u_deskew1.u_ram_lo (9.3 ps beyond) and of u_deskew0.u_ram_hi (3.3 ps beyond), where the clock trim, which judges at SS only, leaves the read clocks early; the own check judged the group's mean until release 1.5's run and now judges each pin (`signoff/pending`); release 1.6's trim is to judge every pin at SS and FF | pisgah_bow-release-1.4 (per-pin figures read on its database) |
 | static IR drop | 1% partition, 2% top, 3% per rail in total | partition 0.311% VDD, 0.332% VSS; top 1.038% VDD, 0.729% VSS | release 1.4 |
 | DRC, LVS, routing | no violation beyond a stock block's | 0 DRC violations beyond the stock markers, LVS by tracing clean, 0 routing violations at both levels (register files and partitions taken as their LEF pins inside) | release 1.4 |
 | flat timing across the hierarchy | slack >= 0 | setup +19.5 ps at SS, hold +5.1 ps at FF in both modes | `make own-checks` in release 1.4 |
