@@ -15,8 +15,10 @@ the training status fix of `eco/eco2.patch` wired in metal alone on the partitio
 tie-high, and the top kept around the fixed partition's views (specification, Metal fix of release 1.5). `make
 signoff RELEASE=1.5` in a clean clone at 4edb31a built both levels from committed files, and `signoff run
 --release` on its databases gives SIGNOFF PASS at both levels in both modes, 29 and 30 checks passed with `lock`
-and `record` among them, and the own checks pass (runs bow_slice-release-1.5 and pisgah_bow-release-1.5, record
-`runs/release-1.5-run.rst`). The sign-off step of that run was started by hand on the same databases, because
+and `record` among them, and the own checks of that commit pass (runs bow_slice-release-1.5 and
+pisgah_bow-release-1.5, record `runs/release-1.5-run.rst`). The own clock check has since judged every scheduled
+pin instead of each group's mean, and two of the top's `deskew_read` pins miss it at FF, as `signoff/pending`
+lists. The sign-off step of that run was started by hand on the same databases, because
 sign-off refuses `--release` and `--record` in one run. `RELEASE` defaults to 1.5.
 
 The partition bench's alignment cases (verification, Cases of release 1.6) show that in every release up to 1.5
