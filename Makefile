@@ -17,8 +17,12 @@ SPARES ?=
 # A metal-only fix of that base revision (METAL_ECO=eco2, with SPARES=1) builds in a folder of its own from the
 # patched copy that it names and the base revision's final databases.
 METAL_ECO ?=
-VARIANT := $(LEVEL)$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if $(LEVEL_OUTLINE),_$(LEVEL_OUTLINE),$(if \
-  $(FUNC_ECO),_$(FUNC_ECO)))))
+# A revision (REVISION=eco3) builds each level in a folder of its own from the patched copy that it names, with
+# the settings of flow/LEVEL_REVISION.mk: release 1.6 lays the partition out again from synthesis with spare
+# cells, and keeps release 1.5's routed top around it.
+REVISION ?=
+VARIANT := $(LEVEL)$(if $(REVISION),_$(REVISION),$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if \
+  $(LEVEL_OUTLINE),_$(LEVEL_OUTLINE),$(if $(FUNC_ECO),_$(FUNC_ECO))))))
 BUILD := build/$(VARIANT)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -33,7 +37,7 @@ $(error flow/$(LEVEL).mk is missing: LEVEL names a design with its own settings)
 endif
 include flow/platform.mk
 include flow/$(LEVEL).mk
-ifneq ($(METAL_ECO)$(SPARES)$(LEVEL_OUTLINE)$(FUNC_ECO),)
+ifneq ($(REVISION)$(METAL_ECO)$(SPARES)$(LEVEL_OUTLINE)$(FUNC_ECO),)
 include flow/$(VARIANT).mk
 endif
 # Each level pins its thread count, because the router's result depends on it.
@@ -220,8 +224,9 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/6_1_groute.stamp
 
 groute: $(BUILD)/6_1_groute.odb
 
-# A functional ECO takes its routed database from its own stage (flow/func_eco.mk).
-ifeq ($(FUNC_ECO_START),)
+# A functional ECO takes its routed database from its own stage (flow/func_eco.mk), and a level kept with ECO
+# rounds its released one (flow/func_eco_top.mk).
+ifeq ($(FUNC_ECO_START)$(KEEP_ROUTED),)
 DROUTE_FILES = $(BUILD)/6_1_groute.odb flow/scripts/load.tcl flow/scripts/detail_route.tcl
 $(eval $(call stamp_rule,6_2_route,$(BUILD)/6_1_groute.odb,ROUTE_ KIT_ FLOW_THREADS,$(DROUTE_FILES)))
 
@@ -242,29 +247,42 @@ route: $(BUILD)/6_2_route.odb
 # the repairs (flow/scripts/eco_clock.tcl); the round's check times the functional and shift modes.
 # A level that a functional ECO leaves as it is keeps its released database instead (flow/func_eco_top.mk).
 ifeq ($(FUNC_ECO_KEEP),)
-CLOCK_TRIM_FILES = $(if $(filter clock,$(ECO_MODES)),flow/scripts/eco_clock.tcl $(CTS_SKEW_SCHEDULE) $(ECO_CLOCK_PARTITION_REPORT))
+# A trim that judges the scheduled pins at more corners than SS (ECO_CLOCK_OFFSET_CORNERS) reads the partition's
+# clock figures at each of them, beside its SS report.
+CLOCK_OFFSET_REPORTS = $(foreach corner,$(filter-out SS,$(ECO_CLOCK_OFFSET_CORNERS)),$(dir \
+  $(ECO_CLOCK_PARTITION_REPORT))clock_$(corner).txt)
+CLOCK_TRIM_FILES = $(if $(filter clock,$(ECO_MODES)),flow/scripts/eco_clock.tcl $(CTS_SKEW_SCHEDULE) \
+  $(ECO_CLOCK_PARTITION_REPORT)$(if $(CLOCK_OFFSET_REPORTS), $(CLOCK_OFFSET_REPORTS)))
 ECO_FILES = $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/scripts/load.tcl flow/scripts/eco.tcl \
   flow/scripts/eco_check.tcl flow/scripts/load_hold.tcl flow/scripts/global_route.tcl flow/scripts/detail_route.tcl \
   flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl$(if $(CLOCK_TRIM_FILES), $(CLOCK_TRIM_FILES))$(if \
   $(ECO_CHECK_CLOCK), scripts/clock_figures.tcl $(CTS_SKEW_SCHEDULE))$(if \
   $(FUNC_ECO_REPAIR), $(FUNC_ECO_REPAIR) $(FUNC_ECO_EXTRACT) $(FUNC_ECO_START))
-$(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF) $(ECO_CLOCK_PARTITION_REPORT),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
+$(eval $(call stamp_rule,6_3_eco,$(BUILD)/6_2_route.odb $(KIT_LIBS_FF) $(ECO_CLOCK_PARTITION_REPORT) $(CLOCK_OFFSET_REPORTS),ECO_ ROUTE_ CTS_ KIT_ FLOW_SDC FLOW_SHIFT_SDC FLOW_THREADS,$(ECO_FILES)))
 
-# The partition's clock figures at SS, for the trim's partition pins. A partition whose own clock figures miss
-# a limit still writes them; the own checks report that miss.
+# The partition's clock figures at SS, and at the trim's other corners, for the trim's partition pins. A
+# partition whose own clock figures miss a limit still writes them; the own checks report that miss.
 ifneq ($(ECO_CLOCK_PARTITION_REPORT),)
 # PARTITION_SETTINGS names the partition's variant that the level is built around.
+CLOCK_PARTITION_CORNERS = $(strip SS $(filter-out SS,$(ECO_CLOCK_OFFSET_CORNERS)))
 $(ECO_CLOCK_PARTITION_REPORT): build/bow_slice$(PARTITION_SUFFIX)/6_final.odb
-	rm -f $@
-	@echo "make measure-clock LEVEL=bow_slice $(PARTITION_SETTINGS) MEASURE_CORNERS=SS"; \
-	$(SUBMAKE) measure-clock LEVEL=bow_slice $(PARTITION_SETTINGS) MEASURE_CORNERS=SS || test -s $@
+	rm -f $@ $(CLOCK_OFFSET_REPORTS)
+	@echo "make measure-clock LEVEL=bow_slice $(PARTITION_SETTINGS) MEASURE_CORNERS=\"$(CLOCK_PARTITION_CORNERS)\""; \
+	$(SUBMAKE) measure-clock LEVEL=bow_slice $(PARTITION_SETTINGS) MEASURE_CORNERS="$(CLOCK_PARTITION_CORNERS)" \
+	  || test -s $@
+
+ifneq ($(CLOCK_OFFSET_REPORTS),)
+$(CLOCK_OFFSET_REPORTS): $(ECO_CLOCK_PARTITION_REPORT)
+	@test -s $@ || { echo "$@ is missing: the partition's clock figures did not run at every corner"; exit 1; }
+endif
 endif
 
 ECO_CHANGES := $(BUILD)/6_3_eco_changes.txt
 # The round's reroute moves clock sinks that its trim had placed, by up to 11 ps beyond the trim's window on the
 # base revision's top. A level may therefore check the rerouted round with the project's clock figures at SS
-# (ECO_CHECK_CLOCK, on the func check's extraction), so that a miss starts the next round, whose trim works on
-# the rerouted extraction.
+# (ECO_CHECK_CLOCK, on the func check's extraction), and also at the other corners at which its trim judges the
+# scheduled pins (ECO_CLOCK_OFFSET_CORNERS), so that a miss starts the next round, whose trim works on the
+# rerouted extraction.
 # A round that changes no cell goes on from its routed input: the ECO sessions write their database after the
 # extraction, which drops the router's patches (thousands of Min_Area misses at sign-off).
 # A level may go on past an ECO that leaves misses (FLOW_ECO_MISSES = continue), so that its layout reaches
@@ -300,10 +318,12 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	      $(RUN) $(LOGS)/6_3_eco_$${round}_check_$$mode.log $(OR_TCL) flow/scripts/eco_check.tcl || failed=1; \
 	  done; \
 	  $(if $(ECO_CHECK_CLOCK),cp $(BUILD)/6_3_eco_check_func_$$round.spef $${input%.odb}.spef; \
-	    MEASURE_DB=$$input MEASURE_OUT=$(BUILD)/6_3_eco_$${round}_clock_check FLOW_CORNER=SS \
-	      $(RUN) $(LOGS)/6_3_eco_$${round}_check_clock.log $(OR_TCL) scripts/clock_figures.tcl \
-	      || { echo "ECO CHECK FAIL clock round $$round: the clock figures miss at SS" \
-	        | tee -a $(LOGS)/6_3_eco_$${round}_check_clock.log; failed=1; }; ) \
+	    for corner in SS $(filter-out SS,$(ECO_CLOCK_OFFSET_CORNERS)); do \
+	      MEASURE_DB=$$input MEASURE_OUT=$(BUILD)/6_3_eco_$${round}_clock_check FLOW_CORNER=$$corner \
+	        $(RUN) $(LOGS)/6_3_eco_$${round}_check_clock_$$corner.log $(OR_TCL) scripts/clock_figures.tcl \
+	        || { echo "ECO CHECK FAIL clock round $$round: the clock figures miss at $$corner" \
+	          | tee -a $(LOGS)/6_3_eco_$${round}_check_clock_$$corner.log; failed=1; }; \
+	    done; ) \
 	  if [[ $$failed = 0 ]]; then passed=1; break; fi; \
 	  if [[ $$changed = 0 ]]; then break; fi; \
 	done; \
@@ -474,17 +494,22 @@ RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact
 RELEASE_SETTINGS_1.4 := SPARES=1
 RELEASE_SETTINGS_1.5 := SPARES=1 METAL_ECO=eco2
+RELEASE_SETTINGS_1.6 := REVISION=eco3
 RELEASE_CONFIGS_1.1 := bow_slice pisgah_bow
 RELEASE_CONFIGS_1.2 := bow_slice_eco1 pisgah_bow_eco1
 RELEASE_CONFIGS_1.3 := bow_slice_eco1 pisgah_bow_compact
 RELEASE_CONFIGS_1.4 := bow_slice_spares pisgah_bow_spares
 RELEASE_CONFIGS_1.5 := bow_slice_eco2 pisgah_bow_eco2
+RELEASE_CONFIGS_1.6 := bow_slice_eco3 pisgah_bow_eco3
 # Release 1.4 is a base revision laid out from synthesis, so it needs no database of release 1.1. Release 1.5
-# is a metal fix on release 1.4's final databases, which it builds first.
-RELEASE_ON_1.1 := $(if $(filter 1.4 1.5,$(RELEASE)),,1)
+# is a metal fix on release 1.4's final databases, which it builds first. Release 1.6 keeps release 1.4's routed
+# top and is frozen against release 1.5's final databases, so it builds both first. RELEASE_BASE lists the
+# earlier builds in order, the settings of each joined by '+'.
+RELEASE_ON_1.1 := $(if $(filter 1.4 1.5 1.6,$(RELEASE)),,1)
 RELEASE_BASE_1.5 := SPARES=1
+RELEASE_BASE_1.6 := SPARES=1 SPARES=1+METAL_ECO=eco2
 ifeq ($(RELEASE_CONFIGS_$(RELEASE)),)
-$(error RELEASE=$(RELEASE) names no release: 1.1, 1.2, 1.3, 1.4 or 1.5)
+$(error RELEASE=$(RELEASE) names no release: 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 RELEASE_BASE = $(RELEASE_BASE_$(RELEASE))
 RELEASE_SETTINGS = $(RELEASE_SETTINGS_$(RELEASE))
@@ -498,11 +523,12 @@ signoff:
 	  echo "make flow LEVEL=bow_slice"; $(SUBMAKE) flow LEVEL=bow_slice; \
 	  echo "make flow LEVEL=pisgah_bow"; $(SUBMAKE) flow LEVEL=pisgah_bow; \
 	fi
-	@if [[ -n "$(RELEASE_BASE)" ]]; then \
+	@for base in $(RELEASE_BASE); do \
+	  settings=$${base//+/ }; \
 	  echo "make eco-source"; $(SUBMAKE) eco-source; \
-	  echo "make flow LEVEL=bow_slice $(RELEASE_BASE)"; $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_BASE); \
-	  echo "make flow LEVEL=pisgah_bow $(RELEASE_BASE)"; $(SUBMAKE) flow LEVEL=pisgah_bow $(RELEASE_BASE); \
-	fi
+	  echo "make flow LEVEL=bow_slice $$settings"; $(SUBMAKE) flow LEVEL=bow_slice $$settings; \
+	  echo "make flow LEVEL=pisgah_bow $$settings"; $(SUBMAKE) flow LEVEL=pisgah_bow $$settings; \
+	done
 	@if [[ -n "$(RELEASE_SETTINGS)" ]]; then \
 	  echo "make eco-source"; $(SUBMAKE) eco-source; \
 	  echo "make flow LEVEL=bow_slice $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_SETTINGS); \
@@ -607,7 +633,7 @@ own-checks:
 	echo "make measure LEVEL=bow_slice"; $(SUBMAKE) measure LEVEL=bow_slice || status=1; \
 	echo "make measure LEVEL=pisgah_bow"; $(SUBMAKE) measure LEVEL=pisgah_bow || status=1; \
 	echo "make sims"; $(SUBMAKE) sims || status=1; \
-	if [[ -n "$(SPARES)" ]]; then \
+	if [[ -n "$(SPARES)$(REVISION)" ]]; then \
 	  echo "make check-interface LEVEL=bow_slice"; $(SUBMAKE) check-interface LEVEL=bow_slice || status=1; \
 	  echo "make check-interface LEVEL=pisgah_bow"; $(SUBMAKE) check-interface LEVEL=pisgah_bow || status=1; \
 	fi; \

@@ -61,7 +61,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/bow_slice_eco2.mk",
+    "config": "flow/bow_slice_eco3.mk",
     "sdc": [
       "constraints/bow_slice.func.sdc"
     ]

@@ -105,7 +105,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/pisgah_bow_eco2.mk",
+    "config": "flow/pisgah_bow_eco3.mk",
     "sdc": [
       "constraints/pisgah_bow.func.sdc"
     ]

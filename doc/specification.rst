@@ -579,6 +579,38 @@ fixed partition's views and GDS.
 The edit removes the launch path into C (+278.6 ps setup at SS, +98.8 ps hold at FF by the review's estimate)
 and leaves every other path of the register as it was. Group c2r0 keeps its 20 other spares and both flip-flops.
 
+Layout of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 lays the partition out again from synthesis of the patched copy with ``eco3`` (``build/eco3/src``),
+with the settings and spare cells of release 1.4's base revision (``flow/bow_slice_eco3.mk``), and keeps release
+1.4's routed top around it (``flow/pisgah_bow_eco3.mk``). A functional ECO on release 1.5's final partition
+database, as release 1.2 made, was the alternative. It was not taken, for three reasons:
+
+- The patched synthesis holds six registers that the database lacks (``u_frame.move``,
+  ``u_frame.repeat_delay[1:0]``, ``u_frame.spare_marker_previous``, ``u_frame.spare_rehunt`` and
+  ``u_frame.spare_slip``), and the ``hold_off`` and ``locked`` registers of all 19 aligners change their inferred
+  kind (a synchronous reset, an enable), so their 38 instance names change too. The functional ECO stage patches
+  the data inputs of registers that both netlists hold under one name, and its comparison of the two syntheses
+  stops at the first new register (``u_frame.spare_slip``). Each new register would have needed a spare
+  flip-flop renamed into it and the scan chains stitched again.
+- The stage copies the whole cone of each changed register. The cones of the changed registers (``hold_off``,
+  ``locked``, ``rehunt_pending`` and ``slip_hold`` of every aligner, and ``write``, ``write_marker`` and the new
+  registers of ``frame_sync``) hold 4,406 of the patched netlist's 13,560 combinational cells, because they run
+  through the candidate compare and the marker vote. Less the cells that it could share with the database, that
+  share of the alignment logic would have been added as new cells beside a layout with +35.4 ps of setup at SS.
+- Synthesis grows by 192 cells (17,417 to 17,609), and the partition's base run takes about half an hour on this
+  machine, with the flow's own timing closure and spares placed afresh.
+
+Outline, pins, pin order and power pins stay release 1.3's: the new abstract equals release 1.4's byte for byte,
+and the interface check holds it to the record. The top's own synthesis of the patched copy equals release 1.4's
+byte for byte. With both comparisons passed, release 1.4's routed top before fill stands in for the top's routing
+(``KEEP_ROUTED``, ``flow/func_eco_top.mk``), and the ECO rounds repair it with the new partition's timing views
+and trim its clock with every scheduled pin judged at SS and FF (Clock trim on the routed top). Fill, the final
+database, views and hand-off then run as for any level. The ``[frozen]`` tables of both configurations hold ports,
+pins, pin order and outline against release 1.5's final databases. The partition keeps release 1.4's goal of at
+least +10 ps of setup at SS in both modes.
+
 Clocks and skew schedule
 ------------------------
 
@@ -674,11 +706,12 @@ than 340 ps:
   else gets a buffer of its own beside it.
 
 Resizing keeps each net's extracted network, so its effect is timed exactly; a leaf net that gets a new driver
-keeps its extracted wire capacitance as a lumped load. Functional setup and hold are repaired once more after
-the trim, and the round's reroute and its check of both modes at SS and FF follow. The trim's cells are named
-``clktrim_<N>``; they are clock tree cells, not hold buffers. The session judges at SS only, and the clock figures
-at FF are measured afterwards. A partition pin that shares its net with a pin that gets a buffer keeps the value
-that it had before, because the buffer cuts the net's extracted network in the session.
+keeps its extracted wire capacitance as a lumped load. Functional setup and hold are repaired once more after the
+trim, and the round's reroute and its check of both modes at SS and FF follow. The trim's cells are named
+``clktrim_<N>``; they are clock tree cells, not hold buffers. The window is judged at SS only, and the clock
+figures at FF are measured afterwards, apart from the scheduled pins below. A partition pin that shares its net
+with a pin that gets a buffer keeps the value that it had before, because the buffer cuts the net's extracted
+network in the session.
 
 The session keeps a lifted leaf's extracted wire on the leaf buffer's net, which then drives only the added
 buffer beside it, so counting that wire as a lumped load on the new net as well put it on both stages, and the
@@ -692,6 +725,29 @@ took ``clk_core`` from the trim's 46.7 ps to 67.6 ps of skew at SS. Each round o
 therefore checked by the project's clock figures at SS as well (``ECO_CHECK_CLOCK``), and a miss starts the next
 round, whose trim works on the rerouted extraction (46.5 ps after the second round, ``runs/release-1.4-run.rst``).
 The stage keeps its second round for these two causes.
+
+The window holds each scheduled pin at SS only, and the project's clock figures judge every pin at SS and FF. On
+release 1.4's top the eight ``deskew_read`` pins lay at -12.2 to +5.1 ps from the domain's mean at SS and at -24.3
+to -5.2 ps at FF, so two of them missed their target at FF. The extracted wires are the same at every corner,
+while an LVT buffer's delay falls by 37 to 50% from SS to FF, the most for a weak buffer into a heavy load. The
+domain's mean falls by 39% (322 to 196 ps), but a read clock that ends in such a buffer falls further: the BUFx2
+in front of ``u_deskew1.u_ram_lo`` takes 84.4 ps at SS and 39.3 ps at FF into the macro's 25 fF clock pin.
+
+A top that sets ``ECO_CLOCK_OFFSET_CORNERS`` (SS and FF) therefore ends the trim with a step for the scheduled
+pins of the trimmed clock, measured as the clock figures measure them. A pin's offset at each of those corners is
+its late arrival less the mean of the domain's unscheduled sinks there, with the partition pins counted with the
+partition's mean insertion at the same corner (its clock figures beside the SS report). A pin further than
+``ECO_CLOCK_OFFSET_AIM`` from its target at either corner has the buffers that drive it alone sized, singly and in
+pairs, to the masters of the trim list that bring its worse corner nearest the target. A pin that is still early
+at its worse corner then gets a buffer beside it, at most two, so that its old driver sees a light load, and a
+buffer that brings no gain is taken out again. A pin whose net was cut counts the wire delay that the net had
+before the cut, because the cut nets lose their extracted networks in the session. No pin may pass the window's
+top at SS. The round's clock check (``ECO_CHECK_CLOCK``) then runs the clock figures at each of those corners as
+well as at SS, and the partition's clock figures are measured at each of them for the trim. Release 1.6 sets
+both corners with an aim of 5 ps; releases up to 1.5 leave the setting unset, and with it unset the trim writes
+the same database as before. On a copy of release 1.4's routed top, with an aim of 5 ps and a full reroute in
+each round, the step brought every read clock within 9.2 ps of its target at both corners in two rounds
+(``runs/offset-trial-run.rst``).
 
 Skew schedule
 ~~~~~~~~~~~~~

@@ -14,3 +14,19 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	  || { echo "6_3_eco: $(PARTITION_LEF) differs from the released $(FUNC_ECO_RELEASE_LEF)"; exit 1; }
 	cp $(FUNC_ECO_KEEP) $@
 endif
+
+# LEVEL KEPT WITH ECO ROUNDS
+# A top kept around a partition that was laid out again takes its released routed database, before fill, as its
+# routed stage (KEEP_ROUTED), with the same two comparisons. The ECO rounds then repair and trim it with the new
+# partition's timing views.
+ifneq ($(KEEP_ROUTED),)
+KEEP_ROUTED_FILES = $(KEEP_ROUTED) $(KEEP_ROUTED_SYNTH) $(BUILD)/1_synth.v $(KEEP_ROUTED_LEF) $(PARTITION_LEF)
+$(eval $(call stamp_rule,6_2_route,$(BUILD)/1_synth.v $(KEEP_ROUTED),KEEP_ROUTED,$(KEEP_ROUTED_FILES)))
+
+$(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
+	@cmp -s $(KEEP_ROUTED_SYNTH) $(BUILD)/1_synth.v \
+	  || { echo "6_2_route: $(BUILD)/1_synth.v differs from the released $(KEEP_ROUTED_SYNTH)"; exit 1; }
+	@cmp -s $(KEEP_ROUTED_LEF) $(PARTITION_LEF) \
+	  || { echo "6_2_route: $(PARTITION_LEF) differs from the released $(KEEP_ROUTED_LEF)"; exit 1; }
+	cp $(KEEP_ROUTED) $@
+endif

@@ -11,8 +11,8 @@ MEASURE_CORNERS = SS FF
 MEASURE_HOLD_PREFIXES = hold eco_hold load_hold
 MEASURE_PARTITIONS = bow_slice
 MEASURE_PARTITION_CLOCKS = clk_core clk_slc
-MEASURE_PARTITION_REPORTS = build/bow_slice$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if \
-  $(FUNC_ECO),_$(FUNC_ECO))))/reports
+MEASURE_PARTITION_REPORTS = build/bow_slice$(if $(REVISION),_$(REVISION),$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if \
+  $(FUNC_ECO),_$(FUNC_ECO)))))/reports
 LAYOUT_CASE_OUT = build/layout_cases
 
 # The skew schedule belongs to the top. A level with a schedule file set must have it.

@@ -4,10 +4,10 @@
 # parasitics estimated from placement.
 # A functional ECO (FUNC_ECO) or another outline of the top (TOP_OUTLINE) is simulated from a folder that links
 # each level's build under the level's name.
-SIMS_PARTITION = bow_slice$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if $(FUNC_ECO),_$(FUNC_ECO))))
-SIMS_TOP = pisgah_bow$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if $(TOP_OUTLINE),_$(TOP_OUTLINE),$(if \
-  $(FUNC_ECO),_$(FUNC_ECO)))))
-SIMS_SET = $(if $(METAL_ECO),$(METAL_ECO),$(if $(SPARES),spares,$(subst $(eval) ,-,$(strip $(FUNC_ECO) $(TOP_OUTLINE)))))
+SIMS_PARTITION = bow_slice$(if $(REVISION),_$(REVISION),$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if $(FUNC_ECO),_$(FUNC_ECO)))))
+SIMS_TOP = pisgah_bow$(if $(REVISION),_$(REVISION),$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if $(TOP_OUTLINE),_$(TOP_OUTLINE),$(if \
+  $(FUNC_ECO),_$(FUNC_ECO))))))
+SIMS_SET = $(if $(REVISION),$(REVISION),$(if $(METAL_ECO),$(METAL_ECO),$(if $(SPARES),spares,$(subst $(eval) ,-,$(strip $(FUNC_ECO) $(TOP_OUTLINE))))))
 SIMS_OUT ?= build/$(if $(SIMS_SET),$(SIMS_SET)/)sims
 SIMS_BUILD ?= build$(if $(SIMS_SET),/$(SIMS_SET)/levels)
 ifneq ($(SIMS_SET),)

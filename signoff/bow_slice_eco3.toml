@@ -1,9 +1,8 @@
 include = "signoff/bow_slice.limits.toml"
 design = "designs/bow_slice_eco3.json"
 
-# The partition of release 1.6: release 1.5's final database with the alignment fixes of eco3 added as a
-# functional ECO, against the synthesis of the patched copy. Its layout is not built yet, and the design file
-# names release 1.5's flow, whose final database it will start from.
+# The partition of release 1.6: laid out again from synthesis of the patched copy with eco3, with the settings
+# and spare cells of release 1.4's base revision, on the same outline, pins and pin order.
 [files]
 synth = "build/bow_slice_eco3/1_synth.v"
 odb = "build/bow_slice_eco3/6_final.odb"
@@ -11,8 +10,8 @@ gds = "build/bow_slice_eco3/6_final.gds"
 
 [frozen]
 start = "build/bow_slice_eco2/6_final.odb"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "an ECO on the signed-off partition of release 1.5: its pins, outline and clock tree stay as the top uses them, and no released cell moves"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the partition of release 1.5 laid out again: its ports, pins, pin order and outline stay as the top uses them, so that the top keeps its routed database"
 
 [[mode]]
 name = "func"

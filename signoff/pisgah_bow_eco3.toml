@@ -1,9 +1,8 @@
 include = "signoff/pisgah_bow.limits.toml"
 design = "designs/pisgah_bow_eco3.json"
 
-# The top of release 1.6: release 1.5's top around the partition's alignment fixes of eco3, with the clock trim
-# that brings every scheduled sink within its offset. Its layout is not built yet, and the design file names
-# release 1.5's flow, whose final database it will start from.
+# The top of release 1.6: the routed top of releases 1.4 and 1.5 kept around the partition laid out again with
+# eco3, repaired with its timing views, with the clock trim that brings every scheduled sink within its offset.
 [files]
 synth = "build/pisgah_bow_eco3/1_synth.v"
 odb = "build/pisgah_bow_eco3/6_final.odb"

@@ -484,6 +484,345 @@ foreach leaf $leaves {
   }
 }
 
+# SCHEDULED PINS
+# With ECO_CLOCK_OFFSET_CORNERS set, every scheduled pin of the clock is then brought to its target at each of
+# those corners, as the project's clock figures measure it: the pin's late arrival at the corner less the mean
+# of the domain's unscheduled sinks, the partition pins with the partition's mean insertion at that corner. The
+# window above is judged at SS alone, and because the extracted wires are the same at every corner while the
+# cells are not, a pin on target at SS can lie well off it at FF.
+# A pin further from its target than ECO_CLOCK_OFFSET_AIM at any corner has the buffers that drive it alone
+# sized to the masters of the trim list that bring its worse corner nearest the target, and a pin that is then
+# still early at its worse corner gets up to two buffers beside it. No pin may pass the window's top at SS.
+set offset_corners {}
+if {[info exists ::env(ECO_CLOCK_OFFSET_CORNERS)]} {
+  set offset_corners $::env(ECO_CLOCK_OFFSET_CORNERS)
+}
+if {[llength $offset_corners]} {
+  if {![info exists ::env(ECO_CLOCK_OFFSET_AIM)]} {
+    error "clock trim: ECO_CLOCK_OFFSET_CORNERS is set without ECO_CLOCK_OFFSET_AIM"
+  }
+  set offset_aim $::env(ECO_CLOCK_OFFSET_AIM)
+  foreach corner $offset_corners {
+    if {$corner ni $corners} {
+      error "clock trim: scheduled pins are judged at $corner, which the session has not loaded ($corners)"
+    }
+  }
+
+  # A session with several corners gives arrival_max_rise of the slowest one only, so each corner's late
+  # arrival is read from the pin's own paths.
+  proc corner_arrival {name corner} {
+    global trim_clock
+    set pin [get_pins $name]
+    get_property $pin arrival_max_rise
+    set value ""
+    set paths [[lindex [sta::Pin_vertices $pin] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [split [$path tag]] index scene edge clock
+      if {$scene eq $corner && $clock eq $trim_clock} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$value eq "" || $arrival > $value} {
+          set value $arrival
+        }
+      }
+    }
+    $paths finish
+    if {$value eq ""} {
+      error "clock trim: no arrival of $trim_clock at $name at $corner"
+    }
+    return $value
+  }
+
+  # The domain's sinks as the clock figures take them: clock pins of cells that pass no clock on, and the
+  # partitions' clock pins.
+  set scheduled_pins {}
+  set base_pins {}
+  set partition_clock_pins {}
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set clock_names {}
+    foreach clock [get_property $pin clocks] {
+      lappend clock_names [get_name $clock]
+    }
+    if {$trim_clock ni $clock_names} continue
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $pin]
+    if {[get_property $inst ref_name] eq "bow_slice"} {
+      if {[get_property $pin lib_pin_name] eq $trim_clock} {
+        lappend partition_clock_pins $name
+      }
+      continue
+    }
+    if {![get_property $pin is_clock] && ![get_property $pin is_register_clock]} continue
+    set passes 0
+    foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+      if {[llength [get_property $output clocks]]} {
+        set passes 1
+      }
+    }
+    if {$passes} continue
+    set target ""
+    foreach entry $targets {
+      if {[regexp -- [lindex $entry 0] [string map {"\\" ""} $name]]} {
+        set target [lindex $entry 1]
+        break
+      }
+    }
+    if {$target eq ""} {
+      lappend base_pins $name
+    } else {
+      lappend scheduled_pins [list $name $target]
+    }
+  }
+
+  # Mean partition insertion at each corner, from the partition's clock figures beside the SS report.
+  set corner_partition_mean {}
+  if {[llength $partition_clock_pins]} {
+    foreach corner $offset_corners {
+      set file [file join [file dirname $partition_report] clock_$corner.txt]
+      if {$partition_report eq "" || ![file exists $file]} {
+        error "clock trim: the partition's clock figures at $corner ($file) are missing"
+      }
+      set handle [open $file r]
+      foreach row [split [read $handle] "\n"] {
+        if {[regexp "^FIGURE ${trim_clock}_insertion_mean_ps_$corner (\\S+)\$" $row -> value]} {
+          dict set corner_partition_mean $corner $value
+        }
+      }
+      close $handle
+      if {![dict exists $corner_partition_mean $corner]} {
+        error "clock trim: $file gives no mean insertion of $trim_clock at $corner"
+      }
+    }
+  }
+
+  say [format "scheduled pins: %d of %s, judged at %s against %d unscheduled sinks and %d partition pins" \
+    [llength $scheduled_pins] $trim_clock $offset_corners [llength $base_pins] [llength $partition_clock_pins]]
+
+  proc corner_base {corner} {
+    global base_pins partition_clock_pins corner_partition_mean
+    set values {}
+    foreach name $base_pins {
+      lappend values [corner_arrival $name $corner]
+    }
+    foreach name $partition_clock_pins {
+      lappend values [expr {[corner_arrival $name $corner] + [dict get $corner_partition_mean $corner]}]
+    }
+    return [mean $values]
+  }
+
+  # A pin whose net was cut for a buffer beside it counts the wire delay that its net had before the cut. The
+  # cut nets lose their extracted networks in the session, and the buffer stands where the wire ended.
+  set wire_delays {}
+  proc pin_offsets {name target bases} {
+    global offset_corners wire_delays
+    set offsets {}
+    foreach corner $offset_corners base $bases {
+      set wire 0.0
+      if {[dict exists $wire_delays $name $corner]} {
+        set wire [dict get $wire_delays $name $corner]
+      }
+      lappend offsets [expr {[corner_arrival $name $corner] + $wire - $base - $target}]
+    }
+    return $offsets
+  }
+
+  # The worse corner's distance from the target, with a pin past the window's top at SS ruled out.
+  proc pin_error {name target bases} {
+    global top wire_delays
+    set error 0.0
+    foreach offset [pin_offsets $name $target $bases] {
+      set error [tcl::mathfunc::max $error [expr {abs($offset)}]]
+    }
+    set wire 0.0
+    if {[dict exists $wire_delays $name SS]} {
+      set wire [dict get $wire_delays $name SS]
+    }
+    if {[arrival $name] + $wire - $target > $top} {
+      set error [expr {$error + 1000}]
+    }
+    return $error
+  }
+
+  proc offsets_text {offsets} {
+    global offset_corners
+    set text {}
+    foreach corner $offset_corners offset $offsets {
+      lappend text [format "%.1f ps at %s" $offset $corner]
+    }
+    return [join $text ", "]
+  }
+
+  # The buffers from the pin up to the first net that it shares.
+  proc private_chain {name} {
+    set chain {}
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    while {[llength $chain] < 4} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {[llength [$net getITerms]] != 2 || $driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![get_property [lib_cell [[$inst getMaster] getName]] is_buffer]} break
+      lappend chain [$inst getName]
+      set iterm [$inst findITerm A]
+    }
+    return $chain
+  }
+
+  proc masters_of {chain} {
+    return [lmap inst $chain {get_property [get_cells $inst] ref_name}]
+  }
+
+  proc set_masters {chain masters} {
+    foreach inst $chain master $masters {
+      replace_cell [get_cells $inst] [lib_cell $master]
+    }
+  }
+
+  # Buffers are sized in pairs as well as alone, because a change of one buffer moves both corners the same
+  # way: a pin that lies as far above its target at SS as below it at FF gains only when one buffer grows
+  # while another shrinks.
+  proc size_chain {name target bases chain} {
+    global trim_masters
+    set error [pin_error $name $target $bases]
+    set groups {}
+    foreach first $chain {
+      lappend groups [list $first]
+    }
+    foreach first $chain {
+      foreach second [lrange $chain [expr {[lsearch -exact $chain $first] + 1}] end] {
+        lappend groups [list $first $second]
+      }
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set moved 0
+      foreach group $groups {
+        set original [masters_of $group]
+        set best $original
+        set best_error $error
+        set trials {}
+        foreach master $trim_masters {
+          if {[llength $group] == 1} {
+            lappend trials [list $master]
+          } else {
+            foreach other $trim_masters {
+              lappend trials [list $master $other]
+            }
+          }
+        }
+        foreach trial $trials {
+          if {$trial eq $original} continue
+          set_masters $group $trial
+          set new_error [pin_error $name $target $bases]
+          if {$new_error < $best_error - 0.2} {
+            set best $trial
+            set best_error $new_error
+          }
+        }
+        set_masters $group $best
+        if {$best ne $original} {
+          incr moved
+          set error $best_error
+        }
+      }
+      if {!$moved} break
+    }
+    return $error
+  }
+
+  set bases {}
+  foreach corner $offset_corners {
+    lappend bases [corner_base $corner]
+  }
+  set offsets_before {}
+  foreach entry $scheduled_pins {
+    lassign $entry name target
+    dict set offsets_before $name [pin_offsets $name $target $bases]
+  }
+  foreach entry $scheduled_pins {
+    lassign $entry name target
+    set offsets [pin_offsets $name $target $bases]
+    set error [pin_error $name $target $bases]
+    if {$error <= $offset_aim} continue
+    say [format "scheduled pin %s, target %.1f ps: %s" $name $target [offsets_text $offsets]]
+    set chain [private_chain $name]
+    set chain_masters [masters_of $chain]
+    set error [size_chain $name $target $bases $chain]
+
+    # A pin early at its worse corner gets a buffer beside it, whose driver then sees a light load. A buffer
+    # that brings no gain is taken out again.
+    set added {}
+    while {[llength $added] < 2 && $error > $offset_aim} {
+      set worse 0.0
+      foreach offset [pin_offsets $name $target $bases] {
+        if {abs($offset) > abs($worse)} {
+          set worse $offset
+        }
+      }
+      if {$worse >= 0} break
+      set kept [masters_of $chain]
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {![dict exists $wire_delays $name]} {
+        set driver [[$iterm getNet] getFirstOutput]
+        set driver [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        foreach corner $offset_corners {
+          dict set wire_delays $name $corner \
+            [expr {[corner_arrival $name $corner] - [corner_arrival [get_full_name $driver] $corner]}]
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell [lindex $trim_masters 0] -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clktrim_$trim_index -net_name clktrim_net_$trim_index
+      incr trim_index
+      trim_net [[$iterm getNet] getName]
+      set buffer [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      set new_error [size_chain $name $target $bases [linsert $chain 0 $buffer]]
+      if {$new_error < $error - 0.5} {
+        set chain [linsert $chain 0 $buffer]
+        lappend added $buffer
+        set error $new_error
+        continue
+      }
+      set buffer [$block findInst $buffer]
+      set cut_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $cut_net
+      set_masters $chain $kept
+      break
+    }
+
+    foreach inst [lrange $chain [llength $added] end] original $chain_masters {
+      set master [get_property [get_cells $inst] ref_name]
+      if {$master ne $original} {
+        incr changes
+        say [format "  %s made %s" $inst $master]
+      }
+    }
+    foreach buffer $added {
+      incr changes
+      say [format "  %s (%s) added beside the pin" $buffer [get_property [get_cells $buffer] ref_name]]
+    }
+    say [format "  now %s" [offsets_text [pin_offsets $name $target $bases]]]
+    if {$error > $offset_aim} {
+      say [format "  left %.1f ps from the target at its worse corner" $error]
+    }
+  }
+
+  set bases {}
+  foreach corner $offset_corners {
+    lappend bases [corner_base $corner]
+  }
+  set means [lmap corner $offset_corners base $bases {format "%.1f ps at %s" $base $corner}]
+  say "domain means after the trim: [join $means {, }]"
+  foreach entry $scheduled_pins {
+    lassign $entry name target
+    say [format "  %s: %s, before %s" $name [offsets_text [pin_offsets $name $target $bases]] \
+      [offsets_text [dict get $offsets_before $name]]]
+  }
+}
+
 set leaves [collect_leaves]
 set values [concat [all_values $leaves {register macro}] [dict values $partition_values]]
 set low [tcl::mathfunc::min {*}$values]
