@@ -13,7 +13,7 @@ FLOW_EXTRA_LIBS_FF := $(MACRO_LIBS) $(wildcard $(PARTITION_VIEWS)/bow_slice_FF.l
 
 # Only the base top uses the estimate. A variant names its partition's views in its own settings, and an estimate
 # left in its build folder would be read with the DEF when the GDS is written.
-ifeq ($(PARTITION_LEF)$(SPARES)$(LEVEL_OUTLINE)$(FUNC_ECO),$(PARTITION_ESTIMATE))
+ifeq ($(PARTITION_LEF)$(REVISION)$(SPARES)$(LEVEL_OUTLINE)$(FUNC_ECO),$(PARTITION_ESTIMATE))
 $(shell mkdir -p $(BUILD) && $(PYTHON) flow/py/estimate_lef_pisgah_bow.py $(PARTITION_ESTIMATE))
 endif
 

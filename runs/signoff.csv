@@ -41,6 +41,20 @@ bow_slice_eco2,setup_slack_ns,0.03536
 bow_slice_eco2,synth_cells,17417
 bow_slice_eco2,timed_endpoints,16526
 bow_slice_eco2,wire_length_um,81131.6
+bow_slice_eco3,bench_latency_cycles,8
+bow_slice_eco3,cell_area_um2,3169.23
+bow_slice_eco3,core_area_um2,4446.78
+bow_slice_eco3,die_area_um2,4766
+bow_slice_eco3,excepted_endpoints,3164
+bow_slice_eco3,exceptions,24
+bow_slice_eco3,hold_slack_ns,0.007734
+bow_slice_eco3,max_delays_ns,3.832
+bow_slice_eco3,period_ns,0.888
+bow_slice_eco3,power_mw,9.47787
+bow_slice_eco3,setup_slack_ns,0.029618
+bow_slice_eco3,synth_cells,17609
+bow_slice_eco3,timed_endpoints,16550
+bow_slice_eco3,wire_length_um,82634
 bow_slice_spares,bench_latency_cycles,8
 bow_slice_spares,cell_area_um2,3149.05
 bow_slice_spares,core_area_um2,4446.78

@@ -73,6 +73,21 @@ counted apart from the function's cells, and shares are given with the spares in
 
 The figures of release 1.3 and the change of each are in `runs/release-1.4-run.rst` (Before and after).
 
+## Scripts of earlier fixes
+
+Release 1.6 lays its partition out again from synthesis and keeps its top's routed database, so its own layout
+needs neither the functional ECO stage nor the metal fix. Both stay in the tree, outside CI, for the releases
+that they built:
+
+| files | what they built | where they ran |
+|---|---|---|
+| `flow/func_eco.mk`, `flow/py/func_eco_patch.py`, `flow/py/func_eco_check.py`, `flow/py/func_eco_fill.py`, `flow/scripts/func_eco_*.tcl`, `flow/bow_slice_eco1.mk` | the partition's functional ECO of releases 1.2 and 1.3 (`eco/eco1.patch`) on release 1.1's routed database | `make signoff RELEASE=1.2` at 5176b66 and `RELEASE=1.3` built at b20589a |
+| `FUNC_ECO_KEEP` in `flow/func_eco_top.mk`, `flow/pisgah_bow_eco1.mk`, `flow/pisgah_bow_eco2.mk` | the tops of releases 1.2 and 1.5 kept as released around an ECO'd partition | `RELEASE=1.2` at 5176b66, `RELEASE=1.5` at 4edb31a |
+| `flow/metal_eco.mk`, `flow/py/metal_eco.py`, `flow/scripts/metal_eco_clear.tcl`, `flow/bow_slice_eco2.mk` | release 1.5's metal fix (`eco/eco2.patch` wired from one spare) | `make signoff RELEASE=1.5` at 4edb31a; `make signoff RELEASE=1.6` runs it again, because release 1.6's `[frozen]` tables judge against release 1.5's final databases |
+
+The patches themselves (`eco/eco1.patch`, `eco/eco2.patch`) are still applied in order below `eco/eco3.patch`, so
+release 1.6's patched copy takes all three.
+
 ## Layout of the repository
 
 | folder | contents |
