@@ -31,6 +31,47 @@ SIGNOFF PASS at both levels, and the own checks pass (runs bow_slice-release-1.5
 record ``runs/release-1.5-run.rst``). ``make handoff`` builds release 1.5 by default. Its figures equal the
 tables below, which are release 1.4's, apart from those that Metal fix of release 1.5 gives.
 
+Release 1.6 mends three alignment faults of the partition (``eco/eco3.patch``; interface note, Alignment and
+frame lock) and lays the partition out again from synthesis with release 1.4's settings and spare cells
+(``REVISION=eco3``, built in ``build/bow_slice_eco3`` and ``build/pisgah_bow_eco3``; specification, Layout of
+release 1.6). Its abstract equals release 1.4's byte for byte, so ports, pin shapes, outlines and the top's
+floorplan stay as they are. The top keeps release 1.4's routed database, repaired on the new partition's views,
+with a clock trim that brings every scheduled pin within 15 ps of its target at SS and at FF; the top's abstract
+equals release 1.5's byte for byte too. Of the hand-off files, both levels' GDS, netlists, SPEF and Liberty
+views change. Release 1.6 is signed off on its development build: ``signoff run`` gives SIGNOFF PASS at both
+levels in both modes, and the own checks pass (runs bow_slice-eco3-dev and pisgah_bow-eco3-dev, record
+``runs/release-1.6-dev-run.rst``). Its figures are in Release 1.6 below, and in the README's table. The tables
+that follow it are release 1.4's, unless they name another run.
+
+Release 1.6
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup at SS, functional
+     - +29.6 ps at ``sts_lock`` (+40.1 ps register to register, ``u_config.u_receive.map[4]`` to
+       ``u_dbi.data[91]``)
+     - +15.9 ps, ``u_config.dropped_event`` to ``u_config.config_dropped[3]``
+   * - hold at FF, both modes
+     - +7.7 ps, ``u_buffer.entry[1684]`` to ``u_buffer.entry[652]/SI``
+     - +7.0 ps, ``u_lane0.word[46]`` to ``u_lane0.word[15]/SI``
+   * - ``clk_core`` insertion and skew at SS
+     - 122.4 ps, 11.7 ps
+     - 342.8 ps, 48.5 ps (46.5 ps at FF); 379.4 ps and 55.8 ps through the hierarchy
+   * - ``deskew_read`` pins (target 0 ps)
+     -
+     - +0.5 to +3.1 ps at SS, -13.0 to -1.5 ps at FF
+   * - cells, spares
+     - 20,378 placed, 436 of them spares
+     - 19,066 placed (191 more than release 1.4), 940 of them spares
+   * - IR drop, power at TT
+     - 0.346%, 9.48 mW
+     - 1.044%, 156.6 mW
+
 Outline, pins and layers
 ------------------------
 
@@ -686,19 +727,28 @@ it serves SS, TT and FF alike. The slow and fast corners differ in their cells o
 Open misses
 -----------
 
-``signoff/pending`` is empty, and no check of either level misses. The margins below are the thin ones, with
-the weaknesses that concern integration. Timing figures of the top are estimates (Register files, above).
+No check of either level of release 1.6 misses. ``signoff/pending`` lists the alignment cases that every earlier
+release fails, and the two ``deskew_read`` pins of releases 1.4 and 1.5 that miss the own clock check at FF. The
+margins below are the thin ones of release 1.6, with the weaknesses that concern integration. Timing figures of
+the top are estimates (Register files, above).
 
-- The ``deskew_read`` offset is -11.3 ps at FF, 3.7 ps inside its 15 ps window and short of the release's aim of
-  5 ps (-1.9 ps at SS). The clock trim judges the window at SS only.
-- The top's setup slack is +19.5 ps at SS, from ``u_deskew3.write_count[3]`` to
+- The read clock of ``u_deskew0.u_ram_hi`` lies 13.0 ps early at FF, 2.0 ps inside its 15 ps window and short of
+  the aim of 5 ps (+1.5 ps at SS). Its path loses about 12.5 ps more from SS to FF than the domain's mean.
+- The top's ``clk_core`` insertion is 342.8 ps at SS, 7.2 ps under the 350 ps limit, and ``clk_slcN`` reaches the
+  partitions' registers at 339.9 ps at worst.
+- The top's setup slack is +15.9 ps at SS, and its hold slack +7.0 ps at FF in both modes. The partition's are
+  +29.6 ps and +7.7 ps.
+
+The other weaknesses follow, with release 1.4's margins first:
+
+- Release 1.4's top setup slack is +19.5 ps at SS, from ``u_deskew3.write_count[3]`` to
   ``u_deskew_ctrl.u_pointer0.ready[3]``.
-- The top's hold slack is +5.1 ps at FF in both modes, from ``u_frame2.shift`` to ``u_deskew2.write_count[0]/SI``,
+- Release 1.4's top hold slack is +5.1 ps at FF in both modes, from ``u_frame2.shift`` to ``u_deskew2.write_count[0]/SI``,
   and the flat timing of the top with the four partition netlists reads +5.1 ps.
-- The partition's setup slack is +35.4 ps at SS, at its status output ``sts_busy`` (+40.1 ps register to
+- Release 1.4's partition setup slack is +35.4 ps at SS, at its status output ``sts_busy`` (+40.1 ps register to
   register, from ``u_config.u_receive.map[3]`` to ``u_dbi.data[87]``), against +1.2 ps in release 1.3. Its hold
   slack is +8.7 ps at FF in both modes.
-- The top's ECO stage needed two rounds in the release run. The first round met timing in both modes, but its
+- Release 1.4's top ECO stage needed two rounds in the release run, and release 1.6's three (``runs/release-1.6-dev-run.rst``). The first round met timing in both modes, but its
   reroute moved ``clk_core`` sinks that its trim had placed out of the trim's window (skew 67.6 ps at SS against
   60), and the second round's trim on the rerouted extraction brought it to 46.5 ps (``runs/release-1.4-run.rst``).
 - Mutant 105 of the top survives (``rtl/top/fifo_ctrl.sv:101``, ``!read_hold_seen`` stuck at 0). We hold it
@@ -707,7 +757,9 @@ the weaknesses that concern integration. Timing figures of the top are estimates
   same rule, and a shorter reset could add a false count.
 - Mutants 12 and 17 of the partition survive (``sync_2ff.sv:12`` in ``u_config.u_sequence_event``, and
   ``prbs_check.sv:87`` on wire 9). We hold both equivalent in the states reachable after reset (the
-  verification notes, Cases of the partition's functional ECO).
+  verification notes, Cases of the partition's functional ECO). Release 1.6's partition also leaves mutant 91
+  (``!enable`` in wire 16's aligner), which no case reaches and which is not proved unreachable (the
+  verification notes, Open items).
 - The far end must not send the marker pattern in payload word 63 of every frame on one wire, nor on every
   mapped wire in one payload word of every frame. The wires cannot tell such a word from a marker, and the
   interface note states the outcome (Pisgah-BoW interface, Alignment and frame lock).
@@ -716,6 +768,6 @@ the weaknesses that concern integration. Timing figures of the top are estimates
 - Sign-off's DRC deck ran on 86 of the top's 430 windows and on 36 of the partition's 50, and the remaining
   windows were not checked. LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS
   deck, and no device was extracted. At the top each partition was traced to its pins and not checked inside.
-- No metal fix has yet been made from the spares. Their use rests on the plan (the specification, Spare cells),
-  which maps release 1.2's ECO onto the spares within reach, and on the floorplan check's reach and mix, not on a
-  built and signed-off fix.
+- The spares have served one metal fix, release 1.5's tie-high. A fix that needs spare gates has not been built,
+  and its use rests on the plan (the specification, Spare cells) and on the floorplan check's reach and mix.
+  Release 1.6's partition has its spares placed afresh, all 436 unused.

@@ -14,15 +14,15 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - record
      - state
    * - 1.6
-     - not yet built
-     - 
-     - 
-     - function mended (``eco/eco3.patch``) and checked on RTL; layout, sign-off and release run open
+     - development build at 974137a and 8a9162f
+     - bow_slice-eco3-dev, pisgah_bow-eco3-dev
+     - ``runs/release-1.6-dev-run.rst``
+     - SIGNOFF PASS on the development build at both levels; release run not yet finished
    * - 1.5
      - 4edb31a
      - bow_slice-release-1.5, pisgah_bow-release-1.5
      - ``runs/release-1.5-run.rst``
-     - signed off, current
+     - signed off, the last release built from a clean clone
    * - 1.4
      - 8930ea1
      - bow_slice-release-1.4, pisgah_bow-release-1.4
@@ -73,11 +73,45 @@ next-state logic of five registers of each wire's aligner. The partition bench, 
 branches) and mutants (28 of 30 and 19 of 20) pass on it, and so does the top bench with the override sent in
 band.
 
-The release is to be laid out as a functional ECO on release 1.5's final partition database, with the top kept
-around the new partition's views and its clock trim brought to every scheduled sink. None of that is built yet:
-``signoff/bow_slice_eco3.toml`` and ``signoff/pisgah_bow_eco3.toml`` hold the release's configurations, which CI
-runs through lock, design, bench, coverage and mutants, and their design files name release 1.5's flows until
-the release's own exist.
+Layout
+~~~~~~
+
+The partition is laid out again from synthesis of the patched copy (``REVISION=eco3``,
+``flow/bow_slice_eco3.mk``), with the settings and spare cells of release 1.4's base revision, and the top keeps
+release 1.4's routed database around it (``flow/pisgah_bow_eco3.mk``; specification, Layout of release 1.6). A
+functional ECO on release 1.5's partition database was not taken: the patched synthesis has six registers that
+the database lacks and 38 renamed ones, which the ECO stage cannot patch, and the changed registers' cones hold a
+third of the netlist's combinational cells. The new partition's abstract equals release 1.4's byte for byte and
+passes the interface check, and the top's synthesis equals release 1.4's, so the top's routed database stands in
+for its routing, and its ECO rounds repair it with the new partition's views.
+
+The top's clock trim now judges every scheduled pin at SS and FF (``ECO_CLOCK_OFFSET_CORNERS``, aim 5 ps), and
+each round's clock check runs the project's clock figures at both corners. Release 1.4's top left two of the eight
+``deskew_read`` pins beyond 15 ps at FF (-24.3 and -18.3 ps). Three rounds were needed: the first round's
+reroute left ``clk_core`` skew at 64.6 ps at SS, the second one ``u_deskew0.u_ram_hi``'s read clock at -16.6 ps at
+FF, and the third passed every check. The pins then lie at +0.5 to +3.1 ps at SS and -13.0 to -1.5 ps at FF.
+
+Runs and records
+~~~~~~~~~~~~~~~~
+
+The development build of both levels (runs bow_slice-eco3-dev and pisgah_bow-eco3-dev, record
+``runs/release-1.6-dev-run.rst``) gives SIGNOFF PASS with ``--record`` at both levels in both modes, 28 checks
+passed for the partition (``signoff/bow_slice_eco3.toml``) and 29 for the top (``signoff/pisgah_bow_eco3.toml``),
+and ``make own-checks REVISION=eco3`` passes. The partition's setup slack at SS is +29.6 ps (release 1.5:
++35.4 ps) and its hold slack at FF +7.7 ps; the top's are +15.9 ps (+19.5 ps) and +7.0 ps (+5.1 ps). The release
+run, ``make signoff RELEASE=1.6`` in a clean clone whose build folder started empty, has not yet finished, so
+``RELEASE`` still defaults to 1.5.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Releases 1.1 to 1.5 stay buildable, and their configurations fail the alignment cases, as ``signoff/pending``
+  lists.
+- ``u_deskew0.u_ram_hi``'s read clock ends 13.0 ps early at FF, 2.0 ps inside the 15 ps, and 1.5 ps late at SS.
+  Its path gains less from SS to FF than the domain: at its best the trim's session put it at +1.5 and -12.3 ps,
+  and each full reroute moves it by several ps more.
+- ``clk_core`` insertion at SS is 342.8 ps, 7.2 ps under the 350 ps limit and short of release 1.4's aim of
+  10 ps, because the second round's trim lifted the domain to a partition pin that its reroute had made later.
 
 Release 1.5
 -----------
@@ -358,12 +392,13 @@ ended with exit status 1. Release 1.0 has no ``RELEASE`` setting of its own.
 Rebuilding a release
 --------------------
 
-Releases 1.1, 1.2, 1.3 and 1.4 stay buildable. ``make signoff`` rebuilds the release that ``RELEASE`` names from a
+Releases 1.1 to 1.6 stay buildable. ``make signoff`` rebuilds the release that ``RELEASE`` names from a
 clean checkout to GDS. For releases 1.1 to 1.3 it builds both levels of release 1.1, the partition first, and then
-what the release adds to them; release 1.4 builds its own levels from synthesis and no earlier release. It
+what the release adds to them; release 1.4 builds its own levels from synthesis and no earlier release; release
+1.5 builds release 1.4 first, and release 1.6 builds releases 1.4 and 1.5 first. It
 runs ``signoff run`` on the release's configurations of both levels side by side (logs under ``build/signoff``)
 and the project's own checks on the release's databases (layout and clock figures, the floorplan check, scan
-shift, four-state reset, flat timing, and for release 1.4 the interface check).
+shift, four-state reset, flat timing, and from release 1.4 on the interface check).
 ``SIGNOFF_FLAGS=--record`` or ``--release`` passes flags to both sign-off runs, and sign-off refuses the two
 together. ``make handoff`` gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 each mode in plain SDC (written from the database and read back in OpenSTA). doc/integration.rst lists the
@@ -376,7 +411,16 @@ files.
      - what it builds
      - own checks
      - hand-off folders
-   * - 1.4 (default)
+   * - 1.6
+     - releases 1.4 and 1.5, then the patched copy ``eco3`` synthesized and the partition laid out again, and
+       release 1.4's routed top kept with ECO rounds around it
+     - ``make own-checks REVISION=eco3``
+     - ``build/bow_slice_eco3/handoff``, ``build/pisgah_bow_eco3/handoff``
+   * - 1.5 (default)
+     - release 1.4, then the metal fix ``eco2`` on its final partition, with its top kept
+     - ``make own-checks SPARES=1 METAL_ECO=eco2``
+     - ``build/bow_slice_eco2/handoff``, ``build/pisgah_bow_eco2/handoff``
+   * - 1.4
      - the patched copy ``eco1`` synthesized and both levels laid out from synthesis with spare cells, no earlier
        release
      - ``make own-checks SPARES=1``

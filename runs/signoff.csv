@@ -125,6 +125,20 @@ pisgah_bow_eco2,setup_slack_ns,0.019531
 pisgah_bow_eco2,synth_cells,13429
 pisgah_bow_eco2,timed_endpoints,19174
 pisgah_bow_eco2,wire_length_um,154395
+pisgah_bow_eco3,bench_throughput_gbps,575.51
+pisgah_bow_eco3,cell_area_um2,2837.68
+pisgah_bow_eco3,core_area_um2,37830.7
+pisgah_bow_eco3,die_area_um2,38934.6
+pisgah_bow_eco3,excepted_endpoints,5806
+pisgah_bow_eco3,exceptions,17
+pisgah_bow_eco3,hold_slack_ns,0.00695
+pisgah_bow_eco3,max_delays_ns,3.777
+pisgah_bow_eco3,period_ns,0.888
+pisgah_bow_eco3,power_mw,156.598
+pisgah_bow_eco3,setup_slack_ns,0.015942
+pisgah_bow_eco3,synth_cells,13429
+pisgah_bow_eco3,timed_endpoints,19174
+pisgah_bow_eco3,wire_length_um,154740
 pisgah_bow_spares,bench_throughput_gbps,575.51
 pisgah_bow_spares,cell_area_um2,2824.64
 pisgah_bow_spares,core_area_um2,37830.7
