@@ -483,12 +483,13 @@ flow all: final views handoff image
 # SIGN-OFF
 # The release that RELEASE names from committed files to GDS, the sign-off command on the release's
 # configurations side by side (each log under build/signoff) and the project's own scripts on the release's
-# databases. Release 1.5, the default, lays release 1.4 out from the patched sources with spare cells and then
-# wires its metal fix; release 1.4 alone builds no earlier release. Releases 1.1 to 1.3 build every level of release 1.1, the partition first, then what
+# databases. Release 1.6, the default, builds releases 1.4 and 1.5 first, then lays its partition out again and
+# keeps release 1.4's routed top with ECO rounds. Release 1.5 lays release 1.4 out from the patched sources with
+# spare cells and then wires its metal fix; release 1.4 alone builds no earlier release. Releases 1.1 to 1.3 build every level of release 1.1, the partition first, then what
 # the release adds to it (the partition's functional ECO on its released database, the top kept around it in
 # release 1.2 or built again on the compact outline in release 1.3). Sub-makes are announced by one short line
 # each, because their environment options would bury the log.
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 RELEASE_SETTINGS_1.1 :=
 RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact

@@ -28,7 +28,7 @@ outlines are release 1.4's, its sign-off timing figures lie within 0.6 ps of rel
 files only the partition's GDS, netlist, SPEF and views and the top's GDS change. Release 1.5 is signed off:
 ``make signoff RELEASE=1.5`` in a clean clone at 4edb31a and ``signoff run --release`` on its databases give
 SIGNOFF PASS at both levels, and the own checks pass (runs bow_slice-release-1.5 and pisgah_bow-release-1.5,
-record ``runs/release-1.5-run.rst``). ``make handoff`` builds release 1.5 by default. Its figures equal the
+record ``runs/release-1.5-run.rst``). Its figures equal the
 tables below, which are release 1.4's, apart from those that Metal fix of release 1.5 gives.
 
 Release 1.6 mends three alignment faults of the partition (``eco/eco3.patch``; interface note, Alignment and
@@ -38,9 +38,11 @@ release 1.6). Its abstract equals release 1.4's byte for byte, so ports, pin sha
 floorplan stay as they are. The top keeps release 1.4's routed database, repaired on the new partition's views,
 with a clock trim that brings every scheduled pin within 15 ps of its target at SS and at FF; the top's abstract
 equals release 1.5's byte for byte too. Of the hand-off files, both levels' GDS, netlists, SPEF and Liberty
-views change. Release 1.6 is signed off on its development build: ``signoff run`` gives SIGNOFF PASS at both
-levels in both modes, and the own checks pass (runs bow_slice-eco3-dev and pisgah_bow-eco3-dev, record
-``runs/release-1.6-dev-run.rst``). Its figures are in Release 1.6 below, and in the README's table. The tables
+views change. Release 1.6 is signed off: ``make signoff RELEASE=1.6`` in a clean clone and ``signoff run
+--release`` on its databases give SIGNOFF PASS at both levels in both modes, and the own checks pass (runs
+bow_slice-release-1.6 and pisgah_bow-release-1.6, record ``runs/release-1.6-run.rst``; the development build,
+runs bow_slice-eco3-dev and pisgah_bow-eco3-dev, has the same databases). ``make handoff`` builds release 1.6 by
+default, into ``build/bow_slice_eco3/handoff`` and ``build/pisgah_bow_eco3/handoff``. Its figures are in Release 1.6 below, and in the README's table. The tables
 that follow it are release 1.4's, unless they name another run.
 
 Release 1.6

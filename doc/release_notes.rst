@@ -14,15 +14,15 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - record
      - state
    * - 1.6
-     - development build at 974137a and 8a9162f
-     - bow_slice-eco3-dev, pisgah_bow-eco3-dev
-     - ``runs/release-1.6-dev-run.rst``
-     - SIGNOFF PASS on the development build at both levels; release run not yet finished
+     - partition built at 974137a, top at ebfdc71, signed off at ebfdc71
+     - bow_slice-release-1.6, pisgah_bow-release-1.6
+     - ``runs/release-1.6-run.rst``
+     - signed off, current
    * - 1.5
      - 4edb31a
      - bow_slice-release-1.5, pisgah_bow-release-1.5
      - ``runs/release-1.5-run.rst``
-     - signed off, the last release built from a clean clone
+     - signed off
    * - 1.4
      - 8930ea1
      - bow_slice-release-1.4, pisgah_bow-release-1.4
@@ -98,9 +98,14 @@ The development build of both levels (runs bow_slice-eco3-dev and pisgah_bow-eco
 ``runs/release-1.6-dev-run.rst``) gives SIGNOFF PASS with ``--record`` at both levels in both modes, 28 checks
 passed for the partition (``signoff/bow_slice_eco3.toml``) and 29 for the top (``signoff/pisgah_bow_eco3.toml``),
 and ``make own-checks REVISION=eco3`` passes. The partition's setup slack at SS is +29.6 ps (release 1.5:
-+35.4 ps) and its hold slack at FF +7.7 ps; the top's are +15.9 ps (+19.5 ps) and +7.0 ps (+5.1 ps). The release
-run, ``make signoff RELEASE=1.6`` in a clean clone whose build folder started empty, has not yet finished, so
-``RELEASE`` still defaults to 1.5.
++35.4 ps) and its hold slack at FF +7.7 ps; the top's are +15.9 ps (+19.5 ps) and +7.0 ps (+5.1 ps). ``make signoff RELEASE=1.6`` in a clean clone whose build folder started empty (runs bow_slice-release-1.6 and
+pisgah_bow-release-1.6, record ``runs/release-1.6-run.rst``) built releases 1.4 and 1.5 and then release 1.6's
+levels, whose final databases equal the development build's byte for byte. ``signoff run --release`` on them
+gives SIGNOFF PASS for the partition (29 checks passed) and the top (30), ``lock``, ``frozen`` and ``record``
+among them, and ``make own-checks REVISION=eco3`` passes. Release 1.6's two level builds were started by hand in
+that clone, with the commands that ``make signoff`` runs, so that they ran beside the earlier releases' builds,
+and ``make signoff`` was stopped before them; the sign-off runs and own checks were started by hand as well.
+``RELEASE`` defaults to 1.6.
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -411,12 +416,12 @@ files.
      - what it builds
      - own checks
      - hand-off folders
-   * - 1.6
+   * - 1.6 (default)
      - releases 1.4 and 1.5, then the patched copy ``eco3`` synthesized and the partition laid out again, and
        release 1.4's routed top kept with ECO rounds around it
      - ``make own-checks REVISION=eco3``
      - ``build/bow_slice_eco3/handoff``, ``build/pisgah_bow_eco3/handoff``
-   * - 1.5 (default)
+   * - 1.5
      - release 1.4, then the metal fix ``eco2`` on its final partition, with its top kept
      - ``make own-checks SPARES=1 METAL_ECO=eco2``
      - ``build/bow_slice_eco2/handoff``, ``build/pisgah_bow_eco2/handoff``

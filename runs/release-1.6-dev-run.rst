@@ -54,7 +54,10 @@ The working checkout's build folder held release 1.5's databases from the clean 
    with 28 checks passed (``frozen`` and the release's setup goal among them), and
    ``signoff/pisgah_bow_eco3.toml`` SIGNOFF PASS with 29 checks passed. A first run of the partition's
    configuration without ``--record`` passed every check but ``record``, which had no row yet.
-4. ``make own-checks REVISION=eco3``: every item passes at both levels: layout measurements, clock figures at SS and FF, the floorplan and scan check, scan shift (20 of 20 chains at the top, 4 of 4 in the partition), four-state reset, flat timing and the interface check.
+4. ``signoff run signoff/bow_slice_eco3.toml --release`` on the same partition database, once its rows were in
+   ``runs/signoff.csv``: SIGNOFF PASS with 29 checks passed, ``record`` among them. The pending rows of earlier
+   releases' configurations, and the project's own row for releases 1.4 and 1.5's clock figures, did not stop it.
+5. ``make own-checks REVISION=eco3``: every item passes at both levels: layout measurements, clock figures at SS and FF, the floorplan and scan check, scan shift (20 of 20 chains at the top, 4 of 4 in the partition), four-state reset, flat timing and the interface check.
 
 The trim's session figures and the check's differ by the reroute: round 2's trim put ``u_deskew0.u_ram_hi`` at
 +1.6 and -11.0 ps, and the reroute moved it to -2.7 and -16.6 ps. That read clock gains less from SS to FF than

@@ -64,3 +64,5 @@ pisgah_bow-release-1.5,4edb31a,pisgah_bow,final,0.0195,0.0,0.0051,0.0,0,2806.6,r
 pisgah_bow-offset-trial,64bcd94+,pisgah_bow,eco,0.0113,0.0,0.0067,0.0,0,2832.1,trial of the clock trim's step for the scheduled pins (ECO_CLOCK_OFFSET_CORNERS = SS FF; aim 5 ps) on a copy of release 1.4's routed top from a clean clone with the step uncommitted: two ECO rounds of trim and full reroute without the repair sessions; deskew_read pins -1.9 to +7.3 ps at SS and -9.2 to -1.8 ps at FF (release 1.4: -12.2 to +5.1 and -24.3 to -5.2); every clock figure passes at SS and FF; not filled or signed off; runs/offset-trial-run.rst
 bow_slice-eco3-dev,974137a,bow_slice,final,0.0296,0.0,0.0077,0.0,0,3169.2,release 1.6's partition laid out again from synthesis of the eco3 copy (17609 cells) with the base revision's settings and spares; every stage once; ECO check in round 1 (+36.4 ps setup SS; +7.7 ps hold FF); abstract byte-equal to release 1.4's; SIGNOFF PASS (28 passed) with --record; own checks pass; runs/release-1.6-dev-run.rst
 pisgah_bow-eco3-dev,8a9162f,pisgah_bow,final,0.0159,0.0,0.0070,0.0,0,2837.7,release 1.6's top: release 1.4's routed top kept (synthesis byte-equal) and repaired on the eco3 partition's views; clock trim judging the deskew_read pins at SS and FF; ECO in 3 rounds (skew 64.6 ps then u_deskew0.u_ram_hi -16.6 ps at FF; then all pass); pins +0.5 to +3.1 ps SS and -13.0 to -1.5 ps FF; clk_core 342.8/48.5 ps; SIGNOFF PASS (29 passed) with --record; own checks pass (flat setup +15.9 ps; hold +7.0 ps); runs/release-1.6-dev-run.rst
+bow_slice-release-1.6,ebfdc71,bow_slice,final,0.0296,0.0,0.0077,0.0,0,3169.2,make signoff RELEASE=1.6 in a clean clone with an empty build folder (974137a; release 1.4 and 1.5 rebuilt byte-equal to release 1.5's run); the partition's make flow REVISION=eco3 started by hand beside release 1.4's top; final database byte-equal to bow_slice-eco3-dev; signoff run --release by hand SIGNOFF PASS (29 passed; lock; frozen; record); own checks pass; runs/release-1.6-run.rst
+pisgah_bow-release-1.6,ebfdc71,pisgah_bow,final,0.0159,0.0,0.0070,0.0,0,2837.7,same clone; the top's make flow REVISION=eco3 started by hand at ebfdc71 once release 1.4's routed top existed; ECO in the same 3 rounds; final database byte-equal to pisgah_bow-eco3-dev; signoff run --release by hand SIGNOFF PASS (30 passed; lock; frozen; record); own checks pass; runs/release-1.6-run.rst

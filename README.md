@@ -9,7 +9,7 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 
 ![top of release 1.6 (its routed top is release 1.4's, trimmed), placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-eco3-dev-small.png)
 
-**Status: release 1.6 is signed off on its development build, at both levels in both modes. Its release run from an empty build folder has not yet finished.** Release
+**Status: release 1.6 is signed off at both levels in both modes.** Release
 1.6 mends three alignment faults that new bench cases found in every earlier release (`eco/eco3.patch`): a map
 change in frame lock onto a wire a word off the slice's, a hunt that takes a marker pattern in a free header
 byte, and the pattern on 10 to 17 mapped wires in one payload word with sparse skip words. Its partition is laid
@@ -19,8 +19,13 @@ partition's views, with a clock trim that judges every scheduled pin at SS and F
 release 1.6). `signoff run --record` on the development build gives SIGNOFF PASS for the partition
 (`signoff/bow_slice_eco3.toml`, 28 checks passed) and the top (`signoff/pisgah_bow_eco3.toml`, 29), and `make
 own-checks REVISION=eco3` passes (runs bow_slice-eco3-dev and pisgah_bow-eco3-dev, record
-`runs/release-1.6-dev-run.rst`). Release 1.5 (4edb31a, `runs/release-1.5-run.rst`) is the last release built and
-signed off from a clean clone. What each release changed, and what stays open, is in the
+`runs/release-1.6-dev-run.rst`). `make signoff RELEASE=1.6` in a clean clone whose build folder started empty
+built both levels byte for byte as the development build, and `signoff run --release` on its databases gives
+SIGNOFF PASS for the partition (29 checks passed) and the top (30), `lock` and `record` among them, and the own
+checks pass (runs bow_slice-release-1.6 and pisgah_bow-release-1.6, record `runs/release-1.6-run.rst`). Release
+1.6's levels were started by hand in that clone with the commands that `make signoff` runs, so that they ran
+beside the earlier releases' builds, and its sign-off step was run by hand too, as the record says. `RELEASE`
+defaults to 1.6. What each release changed, and what stays open, is in the
 [release notes](doc/release_notes.rst).
 
 Every release up to 1.5 fails the alignment cases (verification, Cases of release 1.6), so the bench runs `lags`,
@@ -35,7 +40,9 @@ parasitics, 5% derates and the SDC's uncertainty. The macros have typical-only L
 top is timed on the partition's views, so every top timing figure is an estimate. Run names refer to
 `runs/runs.csv` and the records beside it. Every figure below is of release 1.6's development build (runs
 bow_slice-eco3-dev and pisgah_bow-eco3-dev, flow at 974137a with the final stage's fix of 8a9162f), with `signoff
-run --record` on its configurations and `make own-checks REVISION=eco3`, unless the row names another run. Spare
+run --record` on its configurations and `make own-checks REVISION=eco3`, unless the row names another run. The
+release run (bow_slice-release-1.6 and pisgah_bow-release-1.6) built the same final databases byte for byte, and
+its `signoff run --release` read the same figures. Spare
 cells are counted apart from the function's cells, and shares are given with the spares in and, in brackets,
 without.
 
@@ -132,7 +139,6 @@ layout and simulation scripts on their bad inputs, and `signoff run --early` on 
 partition. `make model` runs the Murphi models and `make test-bench-cases` the benches' bad inputs, both
 outside CI.
 
-`make signoff` rebuilds release 1.5 from a clean checkout to GDS, release 1.4 first and then the metal fix on it,
-and runs `signoff run` and the project's own checks on it; `make signoff RELEASE=1.6` builds releases 1.4 and 1.5
-and then release 1.6's partition and kept top. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
+`make signoff` rebuilds release 1.6 from a clean checkout to GDS, releases 1.4 and 1.5 first and then release
+1.6's partition and kept top, and runs `signoff run` and the project's own checks on it. It takes hours, so it runs outside CI. `make handoff` then gathers the hand-off files of both
 levels, which doc/integration.rst lists. The release notes say how earlier releases are rebuilt.
