@@ -17,9 +17,9 @@ SPARES ?=
 # A metal-only fix of that base revision (METAL_ECO=eco2, with SPARES=1) builds in a folder of its own from the
 # patched copy that it names and the base revision's final databases.
 METAL_ECO ?=
-# A revision (REVISION=eco3) builds each level in a folder of its own from the patched copy that it names, with
-# the settings of flow/LEVEL_REVISION.mk: release 1.6 lays the partition out again from synthesis with spare
-# cells, and keeps release 1.5's routed top around it.
+# A revision (REVISION=eco3 or eco4) builds each level in a folder of its own from the patched copy that it
+# names, with the settings of flow/LEVEL_REVISION.mk: releases 1.6 and 1.7 lay the partition out again from
+# synthesis with spare cells, and keep release 1.4's routed top around it.
 REVISION ?=
 VARIANT := $(LEVEL)$(if $(REVISION),_$(REVISION),$(if $(METAL_ECO),_$(METAL_ECO),$(if $(SPARES),_spares,$(if \
   $(LEVEL_OUTLINE),_$(LEVEL_OUTLINE),$(if $(FUNC_ECO),_$(FUNC_ECO))))))
@@ -483,57 +483,84 @@ flow all: final views handoff image
 # SIGN-OFF
 # The release that RELEASE names from committed files to GDS, the sign-off command on the release's
 # configurations side by side (each log under build/signoff) and the project's own scripts on the release's
-# databases. Release 1.6, the default, builds releases 1.4 and 1.5 first, then lays its partition out again and
-# keeps release 1.4's routed top with ECO rounds. Release 1.5 lays release 1.4 out from the patched sources with
-# spare cells and then wires its metal fix; release 1.4 alone builds no earlier release. Releases 1.1 to 1.3 build every level of release 1.1, the partition first, then what
-# the release adds to it (the partition's functional ECO on its released database, the top kept around it in
-# release 1.2 or built again on the compact outline in release 1.3). Sub-makes are announced by one short line
-# each, because their environment options would bury the log.
-RELEASE ?= 1.6
+# databases beside them. Release 1.7, the default, builds release 1.4 first and lays its own partition out
+# again beside release 1.4's top, then keeps that top with ECO rounds around the new partition. Release 1.6
+# builds releases 1.4 and 1.5 first in the same way. Release 1.5 lays release 1.4 out from the patched sources
+# with spare cells and then wires its metal fix; release 1.4 alone builds no earlier release. Releases 1.1 to
+# 1.3 build every level of release 1.1, the partition first, then what the release adds to it (the partition's
+# functional ECO on its released database, the top kept around it in release 1.2 or built again on the compact
+# outline in release 1.3). Sub-makes are announced by one short line each, because their environment options
+# would bury the log.
+RELEASE ?= 1.7
 RELEASE_SETTINGS_1.1 :=
 RELEASE_SETTINGS_1.2 := FUNC_ECO=eco1
 RELEASE_SETTINGS_1.3 := FUNC_ECO=eco1 TOP_OUTLINE=compact
 RELEASE_SETTINGS_1.4 := SPARES=1
 RELEASE_SETTINGS_1.5 := SPARES=1 METAL_ECO=eco2
 RELEASE_SETTINGS_1.6 := REVISION=eco3
+RELEASE_SETTINGS_1.7 := REVISION=eco4
 RELEASE_CONFIGS_1.1 := bow_slice pisgah_bow
 RELEASE_CONFIGS_1.2 := bow_slice_eco1 pisgah_bow_eco1
 RELEASE_CONFIGS_1.3 := bow_slice_eco1 pisgah_bow_compact
 RELEASE_CONFIGS_1.4 := bow_slice_spares pisgah_bow_spares
 RELEASE_CONFIGS_1.5 := bow_slice_eco2 pisgah_bow_eco2
 RELEASE_CONFIGS_1.6 := bow_slice_eco3 pisgah_bow_eco3
+RELEASE_CONFIGS_1.7 := bow_slice_eco4 pisgah_bow_eco4
 # Release 1.4 is a base revision laid out from synthesis, so it needs no database of release 1.1. Release 1.5
 # is a metal fix on release 1.4's final databases, which it builds first. Release 1.6 keeps release 1.4's routed
-# top and is frozen against release 1.5's final databases, so it builds both first. RELEASE_BASE lists the
-# earlier builds in order, the settings of each joined by '+'.
-RELEASE_ON_1.1 := $(if $(filter 1.4 1.5 1.6,$(RELEASE)),,1)
+# top and is frozen against release 1.5's final databases, so it builds both first. Release 1.7 keeps the same
+# top and is frozen against release 1.4's databases, whose ports, pins and outlines releases 1.5 and 1.6 kept.
+# RELEASE_BASE lists the earlier builds in order, the settings of each joined by '+'.
+RELEASE_ON_1.1 := $(if $(filter 1.4 1.5 1.6 1.7,$(RELEASE)),,1)
 RELEASE_BASE_1.5 := SPARES=1
 RELEASE_BASE_1.6 := SPARES=1 SPARES=1+METAL_ECO=eco2
+RELEASE_BASE_1.7 := SPARES=1
 ifeq ($(RELEASE_CONFIGS_$(RELEASE)),)
-$(error RELEASE=$(RELEASE) names no release: 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
+$(error RELEASE=$(RELEASE) names no release: 1.1 to 1.7)
 endif
 RELEASE_BASE = $(RELEASE_BASE_$(RELEASE))
 RELEASE_SETTINGS = $(RELEASE_SETTINGS_$(RELEASE))
 RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_OUT := build/signoff
+# A revision's partition is laid out from synthesis and needs no earlier database, so it starts beside the last
+# earlier build's top, which takes four threads against its eight (its log in build/signoff).
+RELEASE_EARLY_PARTITION = $(if $(filter REVISION=%,$(RELEASE_SETTINGS)),$(if $(RELEASE_BASE),1))
 # Flags for both sign-off runs: --release, or --record after a change that moves the recorded figures (sign-off
 # refuses the two together).
 SIGNOFF_FLAGS ?=
 signoff:
 	@if [[ -n "$(RELEASE_ON_1.1)" ]]; then \
-	  echo "make flow LEVEL=bow_slice"; $(SUBMAKE) flow LEVEL=bow_slice; \
-	  echo "make flow LEVEL=pisgah_bow"; $(SUBMAKE) flow LEVEL=pisgah_bow; \
+	  echo "make flow LEVEL=bow_slice"; $(SUBMAKE) flow LEVEL=bow_slice || exit 1; \
+	  echo "make flow LEVEL=pisgah_bow"; $(SUBMAKE) flow LEVEL=pisgah_bow || exit 1; \
 	fi
-	@for base in $(RELEASE_BASE); do \
+	@mkdir -p $(SIGNOFF_OUT); partition_pid=""; last=$(lastword $(RELEASE_BASE)); \
+	for base in $(RELEASE_BASE); do \
 	  settings=$${base//+/ }; \
-	  echo "make eco-source"; $(SUBMAKE) eco-source; \
-	  echo "make flow LEVEL=bow_slice $$settings"; $(SUBMAKE) flow LEVEL=bow_slice $$settings; \
-	  echo "make flow LEVEL=pisgah_bow $$settings"; $(SUBMAKE) flow LEVEL=pisgah_bow $$settings; \
-	done
+	  echo "make eco-source"; $(SUBMAKE) eco-source || exit 1; \
+	  echo "make flow LEVEL=bow_slice $$settings"; $(SUBMAKE) flow LEVEL=bow_slice $$settings || exit 1; \
+	  if [[ $$base == "$$last" && -n "$(RELEASE_EARLY_PARTITION)" ]]; then \
+	    echo "make flow LEVEL=bow_slice $(RELEASE_SETTINGS) (beside the next step, log $(SIGNOFF_OUT)/flow_bow_slice.log)"; \
+	    $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_SETTINGS) > $(SIGNOFF_OUT)/flow_bow_slice.log 2>&1 & \
+	    partition_pid=$$!; \
+	  fi; \
+	  echo "make flow LEVEL=pisgah_bow $$settings"; \
+	  if ! $(SUBMAKE) flow LEVEL=pisgah_bow $$settings; then \
+	    [[ -z $$partition_pid ]] || wait $$partition_pid; exit 1; \
+	  fi; \
+	done; \
+	if [[ -n $$partition_pid ]]; then \
+	  wait $$partition_pid; partition_status=$$?; \
+	  tail -n 5 $(SIGNOFF_OUT)/flow_bow_slice.log; \
+	  if [[ $$partition_status != 0 ]]; then \
+	    echo "make flow LEVEL=bow_slice $(RELEASE_SETTINGS) failed, see $(SIGNOFF_OUT)/flow_bow_slice.log"; exit 1; \
+	  fi; \
+	fi
 	@if [[ -n "$(RELEASE_SETTINGS)" ]]; then \
-	  echo "make eco-source"; $(SUBMAKE) eco-source; \
-	  echo "make flow LEVEL=bow_slice $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_SETTINGS); \
-	  echo "make flow LEVEL=pisgah_bow $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=pisgah_bow $(RELEASE_SETTINGS); \
+	  echo "make eco-source"; $(SUBMAKE) eco-source || exit 1; \
+	  if [[ -z "$(RELEASE_EARLY_PARTITION)" ]]; then \
+	    echo "make flow LEVEL=bow_slice $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=bow_slice $(RELEASE_SETTINGS) || exit 1; \
+	  fi; \
+	  echo "make flow LEVEL=pisgah_bow $(RELEASE_SETTINGS)"; $(SUBMAKE) flow LEVEL=pisgah_bow $(RELEASE_SETTINGS) || exit 1; \
 	fi
 	@status=0; pids=""; mkdir -p $(SIGNOFF_OUT); \
 	for name in $(RELEASE_CONFIGS); do \
@@ -541,10 +568,12 @@ signoff:
 	  signoff run signoff/$$name.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name \
 	    > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	echo "make own-checks $(RELEASE_SETTINGS) (log $(SIGNOFF_OUT)/own-checks.log)"; \
+	$(SUBMAKE) own-checks $(RELEASE_SETTINGS) > $(SIGNOFF_OUT)/own-checks.log 2>&1 & own_pid=$$!; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$own_pid || { status=1; echo "make own-checks failed, see $(SIGNOFF_OUT)/own-checks.log"; }; \
 	for name in $(RELEASE_CONFIGS); do tail -n 1 $(SIGNOFF_OUT)/$$name.log; done; \
-	echo "make own-checks $(RELEASE_SETTINGS)"; \
-	$(SUBMAKE) own-checks $(RELEASE_SETTINGS) || status=1; \
+	tail -n 15 $(SIGNOFF_OUT)/own-checks.log; \
 	exit $$status
 .PHONY: signoff
 
