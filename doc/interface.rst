@@ -429,7 +429,8 @@ start at the wrong word, as follows.
   word moves that lock by a word or drops it.
 
 Frame lock has no fixed bound in time. A wire locks on the third marker after its hunt meets the frame marker,
-and each false candidate that its hunt takes before that costs it one frame.
+and each false candidate that its hunt takes before that costs it one frame, and one in payload word 63 two,
+because the hunt then passes over the marker after it.
 
 Every loss of frame lock and every failed alignment increments ``LOCK_LOSSES`` once. Markers that arrive in the
 word after a failed alignment belong to the same attempt and start no alignment of their own, so markers spread

@@ -967,7 +967,8 @@ one where it can be seen at the ports.
   at its next marker position. Waiting for the vote before taking the candidate would have cost 12 flip-flops
   of queued offsets per wire, and dropping a candidate as soon as its vote fails would blind the wire for four
   words, so a false match in the last payload words of every frame would hide the marker from it for good. A
-  false candidate costs its wire one frame.
+  false candidate costs its wire one frame, or two in payload word 63 (Pisgah-BoW interface, Alignment and
+  frame lock).
 - Frame lock is decided on locked wires only, in the word in which the last wire presents its marker. Markers
   spread over more than two words, or an early wire already below offset 8, is a failed alignment, counted in
   ``LOCK_LOSSES``. It sends on only the wires whose candidate's word had the marker pattern on fewer than 16
