@@ -399,6 +399,12 @@ every locked wire in place:
 - A marker anywhere else, or one that a move cannot reach because a wire to be moved is below offset 8, sends
   the unmapped wire to hunt again after its own next marker.
 
+A map that the configuration transfer brings goes into use in the second ``clk_slc`` cycle after the transfer
+lands. While the slice takes frame lock, decides an alignment or places the unmapped wire, the new map waits
+until that decision has reached the aligned bytes, because each decision moves or sends to hunt the wires of the
+map with which it was made. The wait lasts a few cycles and delays neither the acknowledge nor ``sts_busy``, so
+a held map can go into use a cycle or two after ``sts_busy`` has fallen.
+
 The wires cannot tell a payload with the marker pattern in word 63 of every frame on one wire from a wire that
 leads the rest by a word, so the far end must not send the marker pattern in payload word 63 of every frame on
 any wire. The partition takes such a wire for an early one:

@@ -985,6 +985,15 @@ one where it can be seen at the ports.
   marker anywhere else sends the wire to hunt again. The three decisions are registers of their own, which
   every aligner combines with its ``slip`` and ``rehunt`` inputs, so that the paths from the vote into
   ``u_frame.slip`` and ``u_frame.rehunt`` gain no logic.
+- Every placement and alignment decision is made with the map of one cycle, reaches the aligners in the next and
+  reaches the aligned bytes two cycles after that, and frame lock is taken from the mapped wires before the
+  unmapped wire's marker has been seen. The map in use (``u_config.u_receive.map``) therefore follows the taken
+  map (``map_taken``) only while ``u_frame.placing`` is low. That signal is high in the cycle that takes frame
+  lock or starts an alignment, and from a decision on the unmapped wire until its move or slip has reached the
+  aligned bytes. Holding the transfer itself would have stretched ``sts_busy`` beyond its 6 to 8 core cycles, and
+  deciding and applying with one registered map would still have let a change map the unmapped wire while it is a
+  word off the slice. The map in use now changes in the second cycle after the transfer lands, one cycle later
+  than before, for five flip-flops.
 - A wire whose candidate misses, whose lock is lost, or which is sent to hunt again, resumes its hunt at the
   second word after its marker position. A wire locked on a payload word counts the skip word of the next gap
   as payload, so it misses one word before that payload word, and a hunt from the next word would take the
