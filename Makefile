@@ -685,6 +685,11 @@ test-interface:
 	  echo "FAIL tests/cases/interface_pin_moved passed the interface check"; exit 1; fi
 	@grep -q "FAIL  interface" build/interface_case.log && echo "PASS tests/cases/interface_pin_moved: \
 	  $$(grep 'FAIL  interface' build/interface_case.log)"
+	@if $(PYTHON) scripts/compare_lef.py kept tests/cases/kept_obstruction_beyond/released.lef \
+	  tests/cases/kept_obstruction_beyond/new.lef > build/kept_case.log 2>&1; then \
+	  echo "FAIL tests/cases/kept_obstruction_beyond passed the kept-abstract check"; exit 1; fi
+	@grep -q "FAIL  kept" build/kept_case.log && grep -q "lies outside" build/kept_case.log \
+	  && echo "PASS tests/cases/kept_obstruction_beyond: $$(grep 'lies outside' build/kept_case.log)"
 .PHONY: check-interface test-interface
 
 # A Tcl script of one's own in the level's settings, for looking into a stage's database.

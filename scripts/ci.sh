@@ -35,7 +35,7 @@ run_step lock signoff lock
 run_step model python3 -m pytest -q model
 run_step eb_depths bash tests/eb_depths/run.sh
 run_step counters bash tests/counters/run.sh
-# Every release up to 1.5 fails bench runs that later releases mend (signoff/pending), so coverage and mutants,
+# Every release up to 1.6 fails bench runs that later releases mend (signoff/pending), so coverage and mutants,
 # which need every run to pass, are judged on the current release's configurations only.
 run_step bench_bow_slice signoff run signoff/bow_slice.toml -j 3 --only lock,design,bench \
   --out build/ci/signoff_bow_slice
@@ -57,12 +57,17 @@ if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
     --only lock,design,bench --out build/ci/signoff_bow_slice_eco2
   run_step bench_pisgah_bow_eco2 signoff run signoff/pisgah_bow_eco2.toml -j 2 \
     --only lock,design,bench --out build/ci/signoff_pisgah_bow_eco2
-  # Release 1.6's alignment fixes: both levels on the third ECO's copy in full.
   run_step model_eco3 python3 -m pytest -q build/eco3/src/model
-  run_step bench_bow_slice_eco3 signoff run signoff/bow_slice_eco3.toml -j 3 \
-    --only lock,design,bench,coverage,mutants --out build/ci/signoff_bow_slice_eco3
-  run_step bench_pisgah_bow_eco3 signoff run signoff/pisgah_bow_eco3.toml -j 3 \
-    --only lock,design,bench,coverage,mutants --out build/ci/signoff_pisgah_bow_eco3
+  run_step bench_bow_slice_eco3 signoff run signoff/bow_slice_eco3.toml -j 2 \
+    --only lock,design,bench --out build/ci/signoff_bow_slice_eco3
+  run_step bench_pisgah_bow_eco3 signoff run signoff/pisgah_bow_eco3.toml -j 2 \
+    --only lock,design,bench --out build/ci/signoff_pisgah_bow_eco3
+  # Release 1.7's map hold: both levels on the fourth ECO's copy in full.
+  run_step model_eco4 python3 -m pytest -q build/eco4/src/model
+  run_step bench_bow_slice_eco4 signoff run signoff/bow_slice_eco4.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_bow_slice_eco4
+  run_step bench_pisgah_bow_eco4 signoff run signoff/pisgah_bow_eco4.toml -j 3 \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_pisgah_bow_eco4
   # The base revision builds the same patched sources, whose bench runs above, so only its design files and
   # the lock are judged here.
   run_step design_spares bash -c "signoff run signoff/bow_slice_spares.toml --only lock,design \

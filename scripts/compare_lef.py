@@ -63,15 +63,69 @@ def lines(macros):
     return text
 
 
+# OBSTRUCTIONS
+def obstructions(path):
+    """Every obstruction rectangle by macro and layer."""
+    shapes = {}
+    macro = layer = None
+    in_obs = False
+    with open(path) as handle:
+        for line in handle:
+            fields = line.replace(";", " ").split()
+            if not fields:
+                continue
+            if fields[0] == "MACRO":
+                macro = fields[1]
+                shapes[macro] = {}
+            elif fields[0] == "OBS" and macro is not None:
+                in_obs = True
+            elif in_obs and fields[0] == "END":
+                in_obs = False
+            elif in_obs and fields[0] == "LAYER":
+                layer = fields[1]
+                shapes[macro].setdefault(layer, [])
+            elif in_obs and fields[0] == "RECT":
+                shapes[macro][layer].append(tuple(float(value) for value in fields[1:5]))
+    return shapes
+
+
+def kept(released_path, new_path):
+    """A routed level kept around a new abstract: the same interface, and obstructions inside the released ones."""
+    released = lines(interface(released_path))
+    built = lines(interface(new_path))
+    misses = [f"interface line differs: {line}" for line in sorted(set(released) ^ set(built))]
+    old_shapes = obstructions(released_path)
+    for macro, layers in obstructions(new_path).items():
+        for layer, rects in layers.items():
+            for rect in rects:
+                inside = any(old[0] <= rect[0] and old[1] <= rect[1] and rect[2] <= old[2] and rect[3] <= old[3]
+                             for old in old_shapes.get(macro, {}).get(layer, []))
+                if not inside:
+                    misses.append(f"{macro} OBS {layer} {' '.join(f'{value:g}' for value in rect)} lies outside "
+                                  f"the released obstructions")
+    if not released or not built:
+        misses.append("an abstract has no interface")
+    for miss in misses[:10]:
+        print(f"  {miss}")
+    if misses:
+        print(f"FAIL  kept       {new_path} against {released_path}: {len(misses)} differences")
+        sys.exit(1)
+    print(f"PASS  kept       {new_path} has the interface of {released_path} and obstructions inside its own")
+
+
 def main():
     # write LEF: print the interface of a released abstract, to be kept as the record of its release.
     # compare RECORD LEF: the new abstract must have exactly the recorded interface.
+    # kept RELEASED NEW: a routed level laid around RELEASED may stand around NEW.
     if len(sys.argv) == 3 and sys.argv[1] == "write":
         print(f"# Interface of {sys.argv[2]}, written by scripts/compare_lef.py write")
         print("\n".join(lines(interface(sys.argv[2]))))
         return
+    if len(sys.argv) == 4 and sys.argv[1] == "kept":
+        kept(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) != 4 or sys.argv[1] != "compare":
-        print("usage: compare_lef.py write LEF | compare RECORD LEF")
+        print("usage: compare_lef.py write LEF | compare RECORD LEF | kept RELEASED NEW")
         sys.exit(2)
     with open(sys.argv[2]) as handle:
         recorded = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
