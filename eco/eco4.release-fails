@@ -1,0 +1,1 @@
++test=lags +seed=2 +ppm=-300

@@ -68,6 +68,7 @@ if [ "$(cat "$LOGS/eco_source.rc")" = 0 ]; then
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_bow_slice_eco4
   run_step bench_pisgah_bow_eco4 signoff run signoff/pisgah_bow_eco4.toml -j 3 \
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_pisgah_bow_eco4
+  run_step map_lock_probe bash tests/map_lock/run.sh eco4
   # The base revision builds the same patched sources, whose bench runs above, so only its design files and
   # the lock are judged here.
   run_step design_spares bash -c "signoff run signoff/bow_slice_spares.toml --only lock,design \

@@ -1,9 +1,7 @@
 """An ECO's sign-off configuration against its release's.
 
 A functional ECO's configuration (signoff/LEVEL_ECO.toml) and its design file must say what the release's say,
-apart from the [frozen] table and the [[goal]] entries that only an ECO has. The ECO's bench may add runs after
-the release's, each of which must be one that eco/ECO.release-fails lists, since it is the case that fails on
-the release. The release is the one that the
+apart from the [frozen] table and the [[goal]] entries that only an ECO has. The release is the one that the
 ECO mends (BASES). Paths are compared once they are mapped back to the release's: build/ECO/src/X is X (or the
 release's own patched copy), and NAME_ECO (a level's build folder, design file or flow settings) is NAME with
 the release's suffix. Anything else that differs, a
@@ -70,24 +68,6 @@ def differences(release, eco_config, where):
     return misses
 
 
-def added_runs(release_design, eco_design, eco, where):
-    """Misses for bench runs that the ECO adds, and its design file without them."""
-    release_runs = release_design.get("bench", {}).get("plusargs", [])
-    eco_runs = eco_design.get("bench", {}).get("plusargs", [])
-    if eco_runs[:len(release_runs)] != release_runs or len(eco_runs) == len(release_runs):
-        return [], eco_design
-    fails_path = Path(f"eco/{eco}.release-fails")
-    try:
-        listed = {line.strip() for line in fails_path.read_text().splitlines() if line.strip()}
-    except OSError as error:
-        return [f"{where}: the ECO adds bench runs and {fails_path} cannot be read: {error}"], eco_design
-    misses = [f"{where}: bench run '{run}' is the ECO's own and {fails_path} does not list it"
-              for run in eco_runs[len(release_runs):] if run not in listed]
-    trimmed = json.loads(json.dumps(eco_design))
-    trimmed["bench"]["plusargs"] = release_runs
-    return misses, trimmed
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("configs", type=Path, nargs="+")
@@ -115,8 +95,7 @@ def main():
         if "design" in release and "design" in eco_config:
             release_design = load_json(Path(release["design"]))
             eco_design = load_json(Path(eco_config["design"]))
-            added, eco_design = added_runs(release_design, eco_design, eco, "design file")
-            misses += added + differences(release_design, mapped(eco_design, eco), "design file")
+            misses += differences(release_design, mapped(eco_design, eco), "design file")
         for miss in misses:
             print(f"FAIL eco config {path}: {miss}")
         if misses:

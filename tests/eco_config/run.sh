@@ -68,18 +68,6 @@ sed "s|^design = .*|design = \"$OUT/bench_runs/designs/bow_slice_eco1.json\"|" s
   > "$OUT/bench_runs/bow_slice_eco1.toml"
 expect bench_runs signoff/bow_slice.toml "design file: 'bench' differs from the release's"
 
-# A design file with a bench run of its own that eco/eco4.release-fails does not list.
-mkdir -p "$OUT/own_run/designs"
-python3 - designs/bow_slice_eco4.json "$OUT/own_run/designs/bow_slice_eco4.json" <<'PY'
-import json, sys
-design = json.load(open(sys.argv[1]))
-design["bench"]["plusargs"].append("+test=basic +seed=99 +ppm=0")
-json.dump(design, open(sys.argv[2], "w"), indent=2)
-PY
-sed "s|^design = .*|design = \"$OUT/own_run/designs/bow_slice_eco4.json\"|" signoff/bow_slice_eco4.toml \
-  > "$OUT/own_run/bow_slice_eco4.toml"
-expect own_run signoff/bow_slice_eco3.toml "bench run '+test=basic +seed=99 +ppm=0' is the ECO's own"
-
 # No [frozen] table.
 mkdir -p "$OUT/no_frozen"
 python3 - signoff/pisgah_bow_eco1.toml "$OUT/no_frozen/pisgah_bow_eco1.toml" <<'PY'
