@@ -611,6 +611,30 @@ database, views and hand-off then run as for any level. The ``[frozen]`` tables 
 pins, pin order and outline against release 1.5's final databases. The partition keeps release 1.4's goal of at
 least +10 ps of setup at SS in both modes.
 
+Layout of release 1.7
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 lays the partition out again from synthesis of the patched copy with ``eco4`` (``build/eco4/src``,
+``flow/bow_slice_eco4.mk``), with the same settings and spare cells, and keeps release 1.4's routed top around it
+again (``flow/pisgah_bow_eco4.mk``). A functional ECO on release 1.6's partition database was the alternative,
+and is smaller this time: synthesis changes by six cells (17,609 to 17,603), and every register keeps its name
+but the map's. It was not taken, for two reasons:
+
+- The patched synthesis holds five registers that the database lacks (``u_config.u_receive.map_taken[4:0]``), and
+  the five map registers change their enable's polarity and so their names. The functional ECO stage patches
+  only registers that both netlists hold under one name, so each of the ten would have needed a spare
+  flip-flop renamed into it and the scan chains stitched again.
+- A base run needs no database of release 1.6, so ``make signoff RELEASE=1.7`` builds only release 1.4 before
+  it, and lays the new partition out beside release 1.4's top.
+
+The new abstract has release 1.3's pins and outline, which the interface check holds. Its obstructions follow the
+partition's own layout and start at 1.057 um where release 1.4's start at 1.021 um, so it no longer equals release
+1.4's byte for byte. The kept top's database keeps release 1.4's abstract in its master, so the check before the
+kept routing (``scripts/compare_lef.py kept``) demands the released pins and outline and obstructions that lie
+inside the released ones, which keeps every wire of the kept routing clear of the new partition. The
+``[frozen]`` tables hold ports, pins, pin order and outline against release 1.4's final databases, which releases
+1.5 and 1.6 kept, and the partition keeps its goal of at least +10 ps of setup at SS in both modes.
+
 Clocks and skew schedule
 ------------------------
 

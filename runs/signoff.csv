@@ -55,6 +55,20 @@ bow_slice_eco3,setup_slack_ns,0.029618
 bow_slice_eco3,synth_cells,17609
 bow_slice_eco3,timed_endpoints,16550
 bow_slice_eco3,wire_length_um,82634
+bow_slice_eco4,bench_latency_cycles,8
+bow_slice_eco4,cell_area_um2,3176.4
+bow_slice_eco4,core_area_um2,4446.78
+bow_slice_eco4,die_area_um2,4766
+bow_slice_eco4,excepted_endpoints,3170
+bow_slice_eco4,exceptions,24
+bow_slice_eco4,hold_slack_ns,0.008716
+bow_slice_eco4,max_delays_ns,3.832
+bow_slice_eco4,period_ns,0.888
+bow_slice_eco4,power_mw,9.52157
+bow_slice_eco4,setup_slack_ns,0.015983
+bow_slice_eco4,synth_cells,17603
+bow_slice_eco4,timed_endpoints,16570
+bow_slice_eco4,wire_length_um,84225.6
 bow_slice_spares,bench_latency_cycles,8
 bow_slice_spares,cell_area_um2,3149.05
 bow_slice_spares,core_area_um2,4446.78
@@ -139,6 +153,20 @@ pisgah_bow_eco3,setup_slack_ns,0.015942
 pisgah_bow_eco3,synth_cells,13429
 pisgah_bow_eco3,timed_endpoints,19174
 pisgah_bow_eco3,wire_length_um,154740
+pisgah_bow_eco4,bench_throughput_gbps,575.51
+pisgah_bow_eco4,cell_area_um2,2812.93
+pisgah_bow_eco4,core_area_um2,37830.7
+pisgah_bow_eco4,die_area_um2,38934.6
+pisgah_bow_eco4,excepted_endpoints,5806
+pisgah_bow_eco4,exceptions,17
+pisgah_bow_eco4,hold_slack_ns,0.00784
+pisgah_bow_eco4,max_delays_ns,3.777
+pisgah_bow_eco4,period_ns,0.888
+pisgah_bow_eco4,power_mw,155.874
+pisgah_bow_eco4,setup_slack_ns,0.016181
+pisgah_bow_eco4,synth_cells,13429
+pisgah_bow_eco4,timed_endpoints,19174
+pisgah_bow_eco4,wire_length_um,154590
 pisgah_bow_spares,bench_throughput_gbps,575.51
 pisgah_bow_spares,cell_area_um2,2824.64
 pisgah_bow_spares,core_area_um2,37830.7
