@@ -25,11 +25,12 @@ table below is from that run unless it names another. Run names refer to the run
 Release 1.5 mends ``STATUS.training_failed`` after a training that a slice reset cuts short (interface note,
 Training) in metal alone on release 1.4's partition (Metal fix of release 1.5, below). Its ports, pins and
 outlines are release 1.4's, its sign-off timing figures lie within 0.6 ps of release 1.4's, and of the hand-off
-files only the partition's GDS, netlist, SPEF and views and the top's GDS change. Release 1.5 is signed off:
-``make signoff RELEASE=1.5`` in a clean clone at 4edb31a and ``signoff run --release`` on its databases give
-SIGNOFF PASS at both levels, and the own checks pass (runs bow_slice-release-1.5 and pisgah_bow-release-1.5,
-record ``runs/release-1.5-run.rst``). Its figures equal the
-tables below, which are release 1.4's, apart from those that Metal fix of release 1.5 gives.
+files only the partition's GDS, netlist, SPEF and views and the top's GDS change. ``make signoff RELEASE=1.5``
+in a clean clone at 4edb31a built both levels, and ``signoff run --release`` on its databases gives SIGNOFF PASS at
+both levels, and the own checks pass (runs bow_slice-release-1.5 and pisgah_bow-release-1.5, record
+``runs/release-1.5-run.rst``). The command's sign-off step was run by hand, so release 1.5 was not signed off by
+one ``make signoff`` run to its end. Its figures equal the tables below, which are release 1.4's, apart from those
+that Metal fix of release 1.5 gives.
 
 Release 1.6 mends three alignment faults of the partition (``eco/eco3.patch``; interface note, Alignment and
 frame lock) and lays the partition out again from synthesis with release 1.4's settings and spare cells
@@ -38,12 +39,55 @@ release 1.6). Its abstract equals release 1.4's byte for byte, so ports, pin sha
 floorplan stay as they are. The top keeps release 1.4's routed database, repaired on the new partition's views,
 with a clock trim that brings every scheduled pin within 15 ps of its target at SS and at FF; the top's abstract
 equals release 1.5's byte for byte too. Of the hand-off files, both levels' GDS, netlists, SPEF and Liberty
-views change. Release 1.6 is signed off: ``make signoff RELEASE=1.6`` in a clean clone and ``signoff run
---release`` on its databases give SIGNOFF PASS at both levels in both modes, and the own checks pass (runs
-bow_slice-release-1.6 and pisgah_bow-release-1.6, record ``runs/release-1.6-run.rst``; the development build,
-runs bow_slice-eco3-dev and pisgah_bow-eco3-dev, has the same databases). ``make handoff`` builds release 1.6 by
-default, into ``build/bow_slice_eco3/handoff`` and ``build/pisgah_bow_eco3/handoff``. Its figures are in Release 1.6 below, and in the README's table. The tables
-that follow it are release 1.4's, unless they name another run.
+views change. In a clean clone, ``make signoff RELEASE=1.6`` built releases 1.4 and 1.5, release 1.6's two level
+builds were started by hand with the commands that it runs, and ``signoff run --release`` and the own checks were
+run by hand on their databases. Both levels give SIGNOFF PASS in both modes and the own checks pass (runs
+bow_slice-release-1.6 and pisgah_bow-release-1.6, record ``runs/release-1.6-run.rst``), but release 1.6 was not
+signed off by one ``make signoff`` run to its end. Its figures are in Release 1.6 below. The tables that follow
+it are release 1.4's, unless they name another run.
+
+Release 1.7 mends map changes that land while the slice takes frame lock or places the unmapped wire
+(``eco/eco4.patch``; interface note, Alignment and frame lock). A map that the transfer brings then goes into use
+once the placement has settled, a few ``clk_slc`` cycles later, and may do so a cycle or two after ``sts_busy`` has
+fallen. The partition is laid out again from synthesis (``REVISION=eco4``, built in ``build/bow_slice_eco4`` and
+``build/pisgah_bow_eco4``; specification, Layout of release 1.7). Its abstract has release 1.3's pins and
+outline, and its obstructions lie inside release 1.4's, so ports, pin shapes, outlines and the top's floorplan
+stay as they are. The top keeps release 1.4's routed database, repaired on the new partition's views, with every
+scheduled pin within 15 ps of its target at SS and at FF, and its abstract equals release 1.4's byte for byte. Of
+the hand-off files, both levels' GDS, netlists, SPEF and Liberty views and the partition's LEF change.
+The development build gives SIGNOFF PASS at both levels in both modes and the own checks pass (runs
+bow_slice-eco4-dev and pisgah_bow-eco4-dev, record ``runs/release-1.7-dev-run.rst``), and the release's sign-off
+from one ``make signoff RELEASE=1.7`` run is pending. ``make handoff`` builds release 1.7 by default, into ``build/bow_slice_eco4/handoff`` and
+``build/pisgah_bow_eco4/handoff``. Its figures are in Release 1.7 below, and in the README's table.
+
+Release 1.7
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup at SS, functional
+     - +16.0 ps at ``sts_lock`` (+29.0 ps register to register, ``u_config.u_receive.map[1]`` to
+       ``u_config.u_receive.map[4]``)
+     - +16.2 ps, ``u_deskew_ctrl.deskew_error`` to ``u_config.deskew_errors[3]``
+   * - hold at FF, both modes
+     - +8.7 ps, ``u_buffer.entry[1680]`` to ``u_buffer.entry[1422]/SI``
+     - +7.8 ps, ``u_frame0.hold_pending`` to ``spare_encoder0_3_SDFHx1_flop0/SI``
+   * - ``clk_core`` insertion and skew at SS
+     - 119.3 ps, 11.7 ps
+     - 336.6 ps, 51.0 ps (42.9 ps at FF); 364.4 ps and 57.9 ps through the hierarchy
+   * - ``deskew_read`` pins (target 0 ps)
+     -
+     - -0.1 to +7.2 ps at SS, -9.9 to -2.3 ps at FF
+   * - cells, spares
+     - 20,447 placed, 436 of them spares
+     - 18,929 placed (54 more than release 1.4), 940 of them spares
+   * - IR drop, power at TT
+     - 0.346%, 9.52 mW
+     - 1.039%, 155.9 mW
 
 Release 1.6
 ~~~~~~~~~~~
@@ -729,17 +773,21 @@ it serves SS, TT and FF alike. The slow and fast corners differ in their cells o
 Open misses
 -----------
 
-No check of either level of release 1.6 misses. ``signoff/pending`` lists the alignment cases that every earlier
-release fails, and the two ``deskew_read`` pins of releases 1.4 and 1.5 that miss the own clock check at FF. The
-margins below are the thin ones of release 1.6, with the weaknesses that concern integration. Timing figures of
-the top are estimates (Register files, above).
+No check of either level of release 1.7 misses. ``signoff/pending`` lists the alignment cases that releases up to
+1.5 fail, and the two ``deskew_read`` pins of releases 1.4 and 1.5 that miss the own clock check at FF. Release 1.6
+has the fault that release 1.7 mends, which its own bench does not reach. The margins below are the thin ones of
+release 1.7, with the weaknesses that concern integration. Timing figures of the top are estimates (Register
+files, above).
 
-- The read clock of ``u_deskew0.u_ram_hi`` lies 13.0 ps early at FF, 2.0 ps inside its 15 ps window and short of
-  the aim of 5 ps (+1.5 ps at SS). Its path loses about 12.5 ps more from SS to FF than the domain's mean.
-- The top's ``clk_core`` insertion is 342.8 ps at SS, 7.2 ps under the 350 ps limit, and ``clk_slcN`` reaches the
-  partitions' registers at 339.9 ps at worst.
-- The top's setup slack is +15.9 ps at SS, and its hold slack +7.0 ps at FF in both modes. The partition's are
-  +29.6 ps and +7.7 ps.
+- A map written while the slice takes frame lock or places the unmapped wire goes into use a few ``clk_slc``
+  cycles after the transfer, and can do so a cycle or two after ``sts_busy`` has fallen. A controller that
+  writes ``CONTROL`` and reads the forwarded stream at once should allow for it.
+- The partition's setup slack is +16.0 ps at SS at ``sts_lock`` and +29.0 ps register to register, where the map
+  in use's enable, the hold, now ends the worst path. Its hold slack is +8.7 ps at FF.
+- The top's setup slack is +16.2 ps at SS, and its hold slack +7.8 ps at FF in both modes.
+- The top's ``clk_core`` skew is 51.0 ps at SS against 60, and 59.1 ps in flat timing at the partition registers.
+- The read clock of ``u_deskew0.u_ram_hi`` lies 9.9 ps early at FF, 5.1 ps inside its 15 ps window (+7.2 ps at
+  SS). Its path loses more from SS to FF than the domain's mean.
 
 The other weaknesses follow, with release 1.4's margins first:
 
@@ -750,7 +798,7 @@ The other weaknesses follow, with release 1.4's margins first:
 - Release 1.4's partition setup slack is +35.4 ps at SS, at its status output ``sts_busy`` (+40.1 ps register to
   register, from ``u_config.u_receive.map[3]`` to ``u_dbi.data[87]``), against +1.2 ps in release 1.3. Its hold
   slack is +8.7 ps at FF in both modes.
-- Release 1.4's top ECO stage needed two rounds in the release run, and release 1.6's three (``runs/release-1.6-dev-run.rst``). The first round met timing in both modes, but its
+- Release 1.4's top ECO stage needed two rounds in the release run, release 1.6's three (``runs/release-1.6-dev-run.rst``) and release 1.7's one. The first round met timing in both modes, but its
   reroute moved ``clk_core`` sinks that its trim had placed out of the trim's window (skew 67.6 ps at SS against
   60), and the second round's trim on the rerouted extraction brought it to 46.5 ps (``runs/release-1.4-run.rst``).
 - Mutant 105 of the top survives (``rtl/top/fifo_ctrl.sv:101``, ``!read_hold_seen`` stuck at 0). We hold it
@@ -759,7 +807,7 @@ The other weaknesses follow, with release 1.4's margins first:
   same rule, and a shorter reset could add a false count.
 - Mutants 12 and 17 of the partition survive (``sync_2ff.sv:12`` in ``u_config.u_sequence_event``, and
   ``prbs_check.sv:87`` on wire 9). We hold both equivalent in the states reachable after reset (the
-  verification notes, Cases of the partition's functional ECO). Release 1.6's partition also leaves mutant 91
+  verification notes, Cases of the partition's functional ECO). The partitions of releases 1.6 and 1.7 also leave mutant 91
   (``!enable`` in wire 16's aligner), which no case reaches and which is not proved unreachable (the
   verification notes, Open items).
 - The far end must not send the marker pattern in payload word 63 of every frame on one wire, nor on every
@@ -772,4 +820,4 @@ The other weaknesses follow, with release 1.4's margins first:
   deck, and no device was extracted. At the top each partition was traced to its pins and not checked inside.
 - The spares have served one metal fix, release 1.5's tie-high. A fix that needs spare gates has not been built,
   and its use rests on the plan (the specification, Spare cells) and on the floorplan check's reach and mix.
-  Release 1.6's partition has its spares placed afresh, all 436 unused.
+  The partitions of releases 1.6 and 1.7 have their spares placed afresh, all 436 unused.

@@ -13,16 +13,23 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - runs
      - record
      - state
+   * - 1.7
+     - development build at 58cb499 and c479d06
+     - bow_slice-release-1.7, pisgah_bow-release-1.7
+     - ``runs/release-1.7-run.rst``
+     - development build SIGNOFF PASS at both levels; sign-off from one ``make signoff`` run pending, current
    * - 1.6
-     - partition built at 974137a, top at ebfdc71, signed off at ebfdc71
+     - partition built at 974137a, top at ebfdc71, sign-off at ebfdc71
      - bow_slice-release-1.6, pisgah_bow-release-1.6
      - ``runs/release-1.6-run.rst``
-     - signed off, current
+     - SIGNOFF PASS at both levels, with the level builds and the sign-off started by hand, so not signed off by
+       one ``make signoff`` run; has the fault that release 1.7 mends
    * - 1.5
      - 4edb31a
      - bow_slice-release-1.5, pisgah_bow-release-1.5
      - ``runs/release-1.5-run.rst``
-     - signed off
+     - SIGNOFF PASS at both levels, with the sign-off step run by hand, so not signed off by one ``make signoff``
+       run
    * - 1.4
      - 8930ea1
      - bow_slice-release-1.4, pisgah_bow-release-1.4
@@ -49,6 +56,62 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - ``runs/release-run.rst``
      - SIGNOFF PASS at both levels, the top's own clock check missed
 
+Release 1.7
+-----------
+
+Release 1.7 mends a fault that a new case of the partition bench found on release 1.6's function (verification,
+Cases of release 1.7). A map change that reached the slice within the few ``clk_slc`` cycles in which frame lock
+is taken and the unmapped wire placed lost the lock or forwarded a wire a word off. Frame lock is taken from the
+mapped wires before the unmapped wire's marker has been seen, and each placement was decided with the map of one
+cycle and applied to the wires that the map of the next marked, so a change in between mapped the unmapped wire
+while it was a word off the slice, or sent the move or the slip to the wrong wires. Frame lock is taken again
+after every lock loss, which is when a failing wire is put onto the spare, so the fault meets the spare's normal
+use. The fault is in every release up to 1.6.
+
+The mend is the fourth functional ECO, ``eco/eco4.patch``, which ``make eco-source`` applies after ``eco3`` to
+``build/eco4/src``. The map in use follows the map that the transfer brings only while no placement is pending:
+from the unmapped wire's marker, and from the cycle that takes frame lock or starts an alignment, until the
+decision has reached the aligned bytes (interface note, Alignment and frame lock; specification, Decisions). It
+adds five flip-flops (``map_taken``) and the hold's logic, and delays neither the transfer nor ``sts_busy``. The
+map in use now changes in the second cycle after the transfer lands. The partition bench, coverage (100% of lines
+and branches) and mutants (28 of 30 and 19 of 20, the survivors as in release 1.6) pass on it, and so does the top
+bench.
+
+Layout
+~~~~~~
+
+The partition is laid out again from synthesis of the patched copy (``REVISION=eco4``,
+``flow/bow_slice_eco4.mk``) with release 1.4's settings and spare cells, and the top keeps release 1.4's routed
+database around it (``flow/pisgah_bow_eco4.mk``; specification, Layout of release 1.7). A functional ECO on release
+1.6's partition database was not taken, because the patched synthesis has ten registers that the database lacks
+under their names, and a base run needs no release 1.6 database in the release build. The new abstract has the
+released pins and outline. Its obstructions start 36 nm higher than release 1.4's, so the check that lets the top
+keep its routed database now demands the released pins and outline and obstructions inside the released ones, in
+place of byte equality. The top's ECO check passed in its first round, with the ``deskew_read`` pins at -0.1 to
++7.2 ps at SS and -9.9 to -2.3 ps at FF.
+
+``make signoff`` now lays a revision's partition out beside the last earlier build's top, runs the own checks beside
+the two sign-off runs, and stops at the first sub-make that fails, where it went on before.
+
+Runs and records
+~~~~~~~~~~~~~~~~
+
+The development build of both levels (runs bow_slice-eco4-dev and pisgah_bow-eco4-dev, record
+``runs/release-1.7-dev-run.rst``) gives SIGNOFF PASS with ``--record`` at both levels in both modes, 28 checks
+passed for the partition (``signoff/bow_slice_eco4.toml``) and 29 for the top (``signoff/pisgah_bow_eco4.toml``),
+and ``make own-checks REVISION=eco4`` passes. The partition's setup slack at SS is +16.0 ps (release 1.6:
++29.6 ps), above its goal of +10 ps, and its hold slack at FF +8.7 ps; the top's are +16.2 ps (+15.9 ps) and
++7.8 ps (+7.0 ps). The release's build and sign-off from one ``make signoff RELEASE=1.7`` run in a clean clone is pending.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Releases 1.1 to 1.6 stay buildable. The configurations up to release 1.5 fail the alignment cases, as
+  ``signoff/pending`` lists, and release 1.6 has the fault that release 1.7 mends, which its own bench does not
+  reach.
+- A held map can go into use a cycle or two after ``sts_busy`` has fallen.
+- The sweep changes the map once per trial, so a change back around a later placement is not swept.
+- The release's sign-off from one ``make signoff RELEASE=1.7`` run is pending.
 Release 1.6
 -----------
 
@@ -397,13 +460,14 @@ ended with exit status 1. Release 1.0 has no ``RELEASE`` setting of its own.
 Rebuilding a release
 --------------------
 
-Releases 1.1 to 1.6 stay buildable. ``make signoff`` rebuilds the release that ``RELEASE`` names from a
+Releases 1.1 to 1.7 stay buildable. ``make signoff`` rebuilds the release that ``RELEASE`` names from a
 clean checkout to GDS. For releases 1.1 to 1.3 it builds both levels of release 1.1, the partition first, and then
 what the release adds to them; release 1.4 builds its own levels from synthesis and no earlier release; release
-1.5 builds release 1.4 first, and release 1.6 builds releases 1.4 and 1.5 first. It
-runs ``signoff run`` on the release's configurations of both levels side by side (logs under ``build/signoff``)
-and the project's own checks on the release's databases (layout and clock figures, the floorplan check, scan
-shift, four-state reset, flat timing, and from release 1.4 on the interface check).
+1.5 builds release 1.4 first, release 1.6 releases 1.4 and 1.5, and release 1.7 release 1.4. A revision's
+partition (releases 1.6 and 1.7) is laid out beside the last earlier build's top. It runs ``signoff run`` on the
+release's configurations of both levels and the project's own checks on the release's databases (layout and
+clock figures, the floorplan check, scan shift, four-state reset, flat timing, and from release 1.4 on the
+interface check) side by side, with logs under ``build/signoff``, and stops at the first build that fails.
 ``SIGNOFF_FLAGS=--record`` or ``--release`` passes flags to both sign-off runs, and sign-off refuses the two
 together. ``make handoff`` gathers each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 each mode in plain SDC (written from the database and read back in OpenSTA). doc/integration.rst lists the
@@ -416,7 +480,12 @@ files.
      - what it builds
      - own checks
      - hand-off folders
-   * - 1.6 (default)
+   * - 1.7 (default)
+     - release 1.4, with the patched copy ``eco4`` synthesized and the partition laid out again beside its top,
+       then release 1.4's routed top kept with ECO rounds around it
+     - ``make own-checks REVISION=eco4``
+     - ``build/bow_slice_eco4/handoff``, ``build/pisgah_bow_eco4/handoff``
+   * - 1.6
      - releases 1.4 and 1.5, then the patched copy ``eco3`` synthesized and the partition laid out again, and
        release 1.4's routed top kept with ECO rounds around it
      - ``make own-checks REVISION=eco3``

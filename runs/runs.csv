@@ -66,3 +66,7 @@ bow_slice-eco3-dev,974137a,bow_slice,final,0.0296,0.0,0.0077,0.0,0,3169.2,releas
 pisgah_bow-eco3-dev,8a9162f,pisgah_bow,final,0.0159,0.0,0.0070,0.0,0,2837.7,release 1.6's top: release 1.4's routed top kept (synthesis byte-equal) and repaired on the eco3 partition's views; clock trim judging the deskew_read pins at SS and FF; ECO in 3 rounds (skew 64.6 ps then u_deskew0.u_ram_hi -16.6 ps at FF; then all pass); pins +0.5 to +3.1 ps SS and -13.0 to -1.5 ps FF; clk_core 342.8/48.5 ps; SIGNOFF PASS (29 passed) with --record; own checks pass (flat setup +15.9 ps; hold +7.0 ps); runs/release-1.6-dev-run.rst
 bow_slice-release-1.6,ebfdc71,bow_slice,final,0.0296,0.0,0.0077,0.0,0,3169.2,make signoff RELEASE=1.6 in a clean clone with an empty build folder (974137a; release 1.4 and 1.5 rebuilt byte-equal to release 1.5's run); the partition's make flow REVISION=eco3 started by hand beside release 1.4's top; final database byte-equal to bow_slice-eco3-dev; signoff run --release by hand SIGNOFF PASS (29 passed; lock; frozen; record); own checks pass; runs/release-1.6-run.rst
 pisgah_bow-release-1.6,ebfdc71,pisgah_bow,final,0.0159,0.0,0.0070,0.0,0,2837.7,same clone; the top's make flow REVISION=eco3 started by hand at ebfdc71 once release 1.4's routed top existed; ECO in the same 3 rounds; final database byte-equal to pisgah_bow-eco3-dev; signoff run --release by hand SIGNOFF PASS (30 passed; lock; frozen; record); own checks pass; runs/release-1.6-run.rst
+bow_slice-eco4-draft,18e9be7,bow_slice,final,0.0290,0.0,0.0079,0.0,0,,release 1.7's first draft of the map hold (eco4 without the unmapped wire's marker cycle; 17604 cells); every stage once; ECO check in round 1 (+29.0 ps setup SS; +7.9 ps hold FF); abstract's obstructions 36 nm short of release 1.4's at the bottom; dropped when the bench found the form B hole; runs/release-1.7-dev-run.rst
+pisgah_bow-eco4-draft,d9682fd,pisgah_bow,eco,,,,,,,kept top around the draft partition: first attempt stopped at the byte comparison of the abstracts (obstructions only) which gave way to compare_lef.py kept; then ECO check passed in round 1; stopped with the draft; runs/release-1.7-dev-run.rst
+bow_slice-eco4-dev,58cb499,bow_slice,final,0.0160,0.0,0.0087,0.0,0,3176.4,release 1.7's partition laid out again from synthesis of the eco4 copy (17603 cells) with the base revision's settings and spares; every stage once; ECO check in round 1 (+18.6 ps setup SS; +8.7 ps hold FF); SIGNOFF PASS (28 passed) with --record; setup +16.0 ps at sts_lock (+29.0 register to register); own checks pass; runs/release-1.7-dev-run.rst
+pisgah_bow-eco4-dev,c479d06,pisgah_bow,final,0.0162,0.0,0.0078,0.0,0,2812.9,release 1.7's top: release 1.4's routed top kept (synthesis byte-equal; abstract check kept) and repaired on the eco4 partition's views; ECO in 1 round (115 clock changes; 54 cells added and 61 resized against release 1.4); deskew_read pins -0.1 to +7.2 ps SS and -9.9 to -2.3 ps FF; clk_core 336.6/51.0 ps; SIGNOFF PASS (29 passed) with --record; runs/release-1.7-dev-run.rst
