@@ -42,7 +42,8 @@ partition ran on 8 threads and the top on 4, as each level pins.
    insertion 336.6 ps and skew 51.0 ps at SS. About 40 minutes.
 4. Sign-off with ``--record`` (rows in ``runs/signoff.csv``): ``signoff/bow_slice_eco4.toml`` gives SIGNOFF PASS
    with 28 checks passed (``frozen`` against release 1.4's database and the setup goal among them), and
-   ``signoff/pisgah_bow_eco4.toml`` SIGNOFF PASS with 29 checks passed.
+   ``signoff/pisgah_bow_eco4.toml`` SIGNOFF PASS with 29 checks passed. The check lines are in
+   ``runs/excerpts/release-1.7-dev-signoff.txt``.
 5. ``signoff run signoff/bow_slice_eco4.toml --only lock,design,bench,coverage,mutants`` before the layout: bench
    16 of 16, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20, the survivors 12, 17 and 91 as in
    release 1.6. No mutant of the draw falls in the hold's logic, so two bad inputs of the bench cover it
