@@ -14,10 +14,11 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - record
      - state
    * - 1.7
-     - development build at 58cb499 and c479d06
+     - development build at 58cb499 and c479d06, release run at c479d06
      - bow_slice-release-1.7, pisgah_bow-release-1.7
      - ``runs/release-1.7-run.rst``
-     - development build SIGNOFF PASS at both levels; sign-off from one ``make signoff`` run pending, current
+     - development build SIGNOFF PASS at both levels; the one ``make signoff`` run failed ``record`` at both
+       levels, so not signed off; current
    * - 1.6
      - partition built at 974137a, top at ebfdc71, sign-off at ebfdc71
      - bow_slice-release-1.6, pisgah_bow-release-1.6
@@ -101,7 +102,12 @@ The development build of both levels (runs bow_slice-eco4-dev and pisgah_bow-eco
 passed for the partition (``signoff/bow_slice_eco4.toml``) and 29 for the top (``signoff/pisgah_bow_eco4.toml``),
 and ``make own-checks REVISION=eco4`` passes. The partition's setup slack at SS is +16.0 ps (release 1.6:
 +29.6 ps), above its goal of +10 ps, and its hold slack at FF +8.7 ps; the top's are +16.2 ps (+15.9 ps) and
-+7.8 ps (+7.0 ps). The release's build and sign-off from one ``make signoff RELEASE=1.7`` run in a clean clone is pending.
++7.8 ps (+7.0 ps). One ``make signoff RELEASE=1.7`` in a clean clone at c479d06 whose build folder
+started empty (runs bow_slice-release-1.7 and pisgah_bow-release-1.7, record ``runs/release-1.7-run.rst``) ran to
+its end with no step started by hand. It built release 1.4 and release 1.7's levels, whose final databases equal
+the development build's byte for byte, and its sign-off passed every check but ``record`` (28 at the partition, 29
+at the top), which failed at both levels because that commit did not yet hold the development build's rows in
+``runs/signoff.csv``. ``RELEASE`` defaults to 1.7.
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -111,7 +117,8 @@ What stays open
   reach.
 - A held map can go into use a cycle or two after ``sts_busy`` has fallen.
 - The sweep changes the map once per trial, so a change back around a later placement is not swept.
-- The release's sign-off from one ``make signoff RELEASE=1.7`` run is pending.
+- Release 1.7 is not signed off: a ``make signoff RELEASE=1.7`` run at a commit that holds the rows must still
+  pass (``signoff/pending``).
 Release 1.6
 -----------
 
