@@ -10,8 +10,8 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 ![top of release 1.7 (its routed top is release 1.4's, trimmed), placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-eco4-dev-small.png)
 
 **Status: release 1.7's development build signs off at both levels in both modes, and release 1.7 is not signed
-off: its one `make signoff RELEASE=1.7` run failed sign-off's `record` check (`signoff/pending`).** Release 1.7 mends map changes that land in the first cycles of
-frame lock, which found the unmapped wire a word off the slice in every earlier release (`eco/eco4.patch`): the
+off: its one `make signoff RELEASE=1.7` run failed sign-off's `record` check (`signoff/pending`).** Release 1.7
+mends map changes that land in the first cycles of frame lock, which found the unmapped wire a word off the slice in every earlier release (`eco/eco4.patch`): the
 map in use now waits while the slice takes frame lock or places the unmapped wire. Its partition is laid out
 again from synthesis of the patched copy with the settings and spare cells of release 1.4's base revision, on the
 same outline, pins and pin order, and its top keeps release 1.4's routed database, repaired on the new
@@ -21,10 +21,9 @@ checks passed) and the top (`signoff/pisgah_bow_eco4.toml`, 29), and `make own-c
 bow_slice-eco4-dev and pisgah_bow-eco4-dev, record `runs/release-1.7-dev-run.rst`). One `make signoff
 RELEASE=1.7` in a clean clone at c479d06 whose build folder started empty ran to its end with no step started by
 hand and built databases that equal the development build's byte for byte, but sign-off failed `record` at both
-levels, because that commit did not yet hold the development build's rows in `runs/signoff.csv`, and passed every
-other check (28 and 29) (runs bow_slice-release-1.7 and pisgah_bow-release-1.7, record
-`runs/release-1.7-run.rst`). The release is signed off only once such a run passes at a commit with the rows.
-Releases 1.5 and 1.6 gave
+levels, because that commit did not yet hold the development build's rows in `runs/signoff.csv`, and passed its
+28 and 29 other checks (runs bow_slice-release-1.7 and pisgah_bow-release-1.7, record `runs/release-1.7-run.rst`).
+The release is signed off only once such a run passes at a commit with the rows. Releases 1.5 and 1.6 gave
 SIGNOFF PASS only with steps that were started by hand, so neither was signed off by one `make signoff` run
 ([release notes](doc/release_notes.rst)). `RELEASE` defaults to 1.7.
 
