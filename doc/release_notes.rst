@@ -119,6 +119,7 @@ What stays open
 - The sweep changes the map once per trial, so a change back around a later placement is not swept.
 - Release 1.7 is not signed off: a ``make signoff RELEASE=1.7`` run at a commit that holds the rows must still
   pass (``signoff/pending``).
+
 Release 1.6
 -----------
 
