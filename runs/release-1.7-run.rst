@@ -1,5 +1,5 @@
 Release 1.7 run: one make signoff run in a clean clone, failed on the record check
-=================================================================================
+==================================================================================
 
 Release 1.7 is release 1.6's function with the map hold of ``eco/eco4.patch``, its partition laid out again from
 synthesis and its top kept from release 1.4 with ECO rounds (specification, Layout of release 1.7). This record
