@@ -161,6 +161,7 @@ or run that covers each fix, as ``bench +plusargs`` for a testbench run.
        ends on its timer. A failed spare alone no longer fails training, since no mapped wire is lost.
      - ``bow_slice_tb +test=faults_early`` (data wires and the spare stuck at 0 and at 1 from power-up;
        ``slice_spare_fails_training.sed`` makes it fail)
+
 Two points were left to the specification, because the plan does not decide them: how the far end learns
 which wire failed (``MAP`` and ``FAILED`` report it, and the system relays it), and the training handshake with
 the far end beyond the bound on the reset offset.

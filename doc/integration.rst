@@ -55,11 +55,11 @@ outline, and its obstructions lie inside release 1.4's, so ports, pin shapes, ou
 stay as they are. The top keeps release 1.4's routed database, repaired on the new partition's views, with every
 scheduled pin within 15 ps of its target at SS and at FF, and its abstract equals release 1.4's byte for byte. Of
 the hand-off files, both levels' GDS, netlists, SPEF and Liberty views and the partition's LEF change.
-The development build gives SIGNOFF PASS at both levels in both modes and the own checks pass (runs
-bow_slice-eco4-dev and pisgah_bow-eco4-dev, record ``runs/release-1.7-dev-run.rst``), and one ``make signoff
-RELEASE=1.7`` in a clean clone at c479d06 built the same databases but failed sign-off's ``record`` check at both
-levels, since that commit lacked the development build's rows (record ``runs/release-1.7-run.rst``). Release 1.7
-is not signed off until such a run passes. ``make handoff`` builds release 1.7 by default, into ``build/bow_slice_eco4/handoff`` and
+Release 1.7 is signed off: one ``make signoff RELEASE=1.7`` in a clean clone at b3cb998 whose build folder
+started empty ran to its end, gave SIGNOFF PASS at both levels in both modes and passed the own checks (runs
+bow_slice-release-1.7 and pisgah_bow-release-1.7, record ``runs/release-1.7-run.rst``); its databases equal the
+development build's (runs bow_slice-eco4-dev and pisgah_bow-eco4-dev, record ``runs/release-1.7-dev-run.rst``).
+``make handoff`` builds release 1.7 by default, into ``build/bow_slice_eco4/handoff`` and
 ``build/pisgah_bow_eco4/handoff``. Its figures are in Release 1.7 below, and in the README's table.
 
 Release 1.7

@@ -14,11 +14,10 @@ empty, and its figures are those of that run. Run names refer to ``runs/runs.csv
      - record
      - state
    * - 1.7
-     - development build at 58cb499 and c479d06, release run at c479d06
+     - b3cb998
      - bow_slice-release-1.7, pisgah_bow-release-1.7
      - ``runs/release-1.7-run.rst``
-     - development build SIGNOFF PASS at both levels; the one ``make signoff`` run failed ``record`` at both
-       levels, so not signed off; current
+     - signed off by one ``make signoff`` run; current
    * - 1.6
      - partition built at 974137a, top at ebfdc71, sign-off at ebfdc71
      - bow_slice-release-1.6, pisgah_bow-release-1.6
@@ -102,12 +101,14 @@ The development build of both levels (runs bow_slice-eco4-dev and pisgah_bow-eco
 passed for the partition (``signoff/bow_slice_eco4.toml``) and 29 for the top (``signoff/pisgah_bow_eco4.toml``),
 and ``make own-checks REVISION=eco4`` passes. The partition's setup slack at SS is +16.0 ps (release 1.6:
 +29.6 ps), above its goal of +10 ps, and its hold slack at FF +8.7 ps; the top's are +16.2 ps (+15.9 ps) and
-+7.8 ps (+7.0 ps). One ``make signoff RELEASE=1.7`` in a clean clone at c479d06 whose build folder
++7.8 ps (+7.0 ps). One ``make signoff RELEASE=1.7`` in a clean clone at b3cb998 whose build folder
 started empty (runs bow_slice-release-1.7 and pisgah_bow-release-1.7, record ``runs/release-1.7-run.rst``) ran to
-its end with no step started by hand. It built release 1.4 and release 1.7's levels, whose final databases equal
-the development build's byte for byte, and its sign-off passed every check but ``record`` (28 at the partition, 29
-at the top), which failed at both levels because that commit did not yet hold the development build's rows in
-``runs/signoff.csv``. ``RELEASE`` defaults to 1.7.
+its end from 03:46 to 06:56 with no step started by hand. It built release 1.4 and release 1.7's levels, whose
+final databases equal the development build's byte for byte, gave SIGNOFF PASS for the partition (29 checks
+passed, ``record`` among them) and the top (30), and ``make own-checks REVISION=eco4`` passed beside it. Release
+1.7 is signed off on that run. An earlier such run at c479d06 built the same databases and failed ``record``
+alone, because that commit did not yet hold the development build's rows in ``runs/signoff.csv`` (same record).
+``RELEASE`` defaults to 1.7.
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -117,8 +118,6 @@ What stays open
   reach.
 - A held map can go into use a cycle or two after ``sts_busy`` has fallen.
 - The sweep changes the map once per trial, so a change back around a later placement is not swept.
-- Release 1.7 is not signed off: a ``make signoff RELEASE=1.7`` run at a commit that holds the rows must still
-  pass (``signoff/pending``).
 
 Release 1.6
 -----------

@@ -94,7 +94,7 @@ every stage, and the worst slack fell by 34 ps, in the remap and DBI logic::
      - +20.3
      - 0.099
      - 2,516.5
-   * - ``b64ac2485503``, SDC ``721f471e087b`` (cfg_ at 470 ps)
+   * - ``b64ac2485503``, SDC ``721f471e087b`` (``cfg_*`` at 470 ps)
      - -23.7
      - -571.2
      - +20.3

@@ -1,5 +1,5 @@
 Release 1.4 run: the base revision with spare cells from a clean checkout
-========================================================================
+=========================================================================
 
 Release 1.4 lays out both levels again from synthesis with spare cells (specification, Spare cells and Base
 revision of release 1.4). The partition's netlist is the synthesis of the RTL with ``eco/eco1.patch`` applied,

@@ -1,5 +1,5 @@
 Release run: chain ends, slice clock balance, split leaves, and one make signoff from a clean checkout
-=====================================================================================================
+======================================================================================================
 
 This record covers the changes after the closing runs (``runs/closing-run.rst``), a preview build of both levels
 in the working build folder, and the release run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone

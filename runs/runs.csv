@@ -70,5 +70,7 @@ bow_slice-eco4-draft,18e9be7,bow_slice,final,0.0290,0.0,0.0079,0.0,0,,release 1.
 pisgah_bow-eco4-draft,d9682fd,pisgah_bow,eco,,,,,,,kept top around the draft partition: first attempt stopped at the byte comparison of the abstracts (obstructions only) which gave way to compare_lef.py kept; then ECO check passed in round 1; stopped with the draft; runs/release-1.7-dev-run.rst
 bow_slice-eco4-dev,58cb499,bow_slice,final,0.0160,0.0,0.0087,0.0,0,3176.4,release 1.7's partition laid out again from synthesis of the eco4 copy (17603 cells) with the base revision's settings and spares; every stage once; ECO check in round 1 (+18.6 ps setup SS; +8.7 ps hold FF); SIGNOFF PASS (28 passed) with --record; setup +16.0 ps at sts_lock (+29.0 register to register); own checks pass; runs/release-1.7-dev-run.rst
 pisgah_bow-eco4-dev,c479d06,pisgah_bow,final,0.0162,0.0,0.0078,0.0,0,2812.9,release 1.7's top: release 1.4's routed top kept (synthesis byte-equal; abstract check kept) and repaired on the eco4 partition's views; ECO in 1 round (115 clock changes; 54 cells added and 61 resized against release 1.4); deskew_read pins -0.1 to +7.2 ps SS and -9.9 to -2.3 ps FF; clk_core 336.6/51.0 ps; SIGNOFF PASS (29 passed) with --record; runs/release-1.7-dev-run.rst
-bow_slice-release-1.7,c479d06,bow_slice,final,0.0160,0.0,0.0087,0.0,0,3176.4,make signoff RELEASE=1.7 in a clean clone with an empty build folder; one run to its end with no step by hand; release 1.4 rebuilt and release 1.7's partition beside its top; final database byte-equal to bow_slice-eco4-dev; sign-off FAIL on record alone (no row at c479d06); 28 other checks passed; runs/release-1.7-run.rst
-pisgah_bow-release-1.7,c479d06,pisgah_bow,final,0.0162,0.0,0.0078,0.0,0,2812.9,same run; kept top with one ECO round; final database byte-equal to pisgah_bow-eco4-dev; sign-off FAIL on record alone (no row at c479d06); 29 other checks passed; runs/release-1.7-run.rst
+bow_slice-release-1.7-first,c479d06,bow_slice,final,0.0160,0.0,0.0087,0.0,0,3176.4,make signoff RELEASE=1.7 in a clean clone with an empty build folder; one run to its end with no step by hand; release 1.4 rebuilt and release 1.7's partition beside its top; final database byte-equal to bow_slice-eco4-dev; sign-off FAIL on record alone (no row at c479d06); 28 other checks passed; runs/release-1.7-run.rst (The earlier run)
+pisgah_bow-release-1.7-first,c479d06,pisgah_bow,final,0.0162,0.0,0.0078,0.0,0,2812.9,same run; kept top with one ECO round; final database byte-equal to pisgah_bow-eco4-dev; sign-off FAIL on record alone (no row at c479d06); 29 other checks passed; runs/release-1.7-run.rst (The earlier run)
+bow_slice-release-1.7,b3cb998,bow_slice,final,0.0160,0.0,0.0087,0.0,0,3176.4,make signoff RELEASE=1.7 in a clean clone with an empty build folder; one run to its end with no step by hand (03:46 to 06:56); release 1.4 rebuilt and release 1.7's partition beside its top; final database byte-equal to bow_slice-eco4-dev; SIGNOFF PASS (29 passed; record passed); own checks 79 pass; runs/release-1.7-run.rst
+pisgah_bow-release-1.7,b3cb998,pisgah_bow,final,0.0162,0.0,0.0078,0.0,0,2812.9,same run; kept top with one ECO round; final database byte-equal to pisgah_bow-eco4-dev; SIGNOFF PASS (30 passed; record passed); release 1.7 signed off; runs/release-1.7-run.rst

@@ -1,5 +1,5 @@
 Base revision with spare cells: development runs
-===============================================
+================================================
 
 Release 1.4 lays both levels out again from synthesis with spare cells (specification, Spare cells and Base
 revision of release 1.4). These runs took the plan through both levels in working builds (``make flow

@@ -9,21 +9,20 @@ It is built in ASAP7 at a 1.125 GHz core clock.
 
 ![top of release 1.7 (its routed top is release 1.4's, trimmed), placed and routed, cells coloured by unit, spare groups framed](runs/pisgah_bow-eco4-dev-small.png)
 
-**Status: release 1.7's development build signs off at both levels in both modes, and release 1.7 is not signed
-off: its one `make signoff RELEASE=1.7` run failed sign-off's `record` check (`signoff/pending`).** Release 1.7
-mends map changes that land in the first cycles of frame lock, which found the unmapped wire a word off the slice in every earlier release (`eco/eco4.patch`): the
-map in use now waits while the slice takes frame lock or places the unmapped wire. Its partition is laid out
+**Status: release 1.7 is signed off at both levels in both modes, by one `make signoff RELEASE=1.7` run in a
+clean clone.** Release 1.7 mends map changes that land in the first cycles of frame lock, which found the
+unmapped wire a word off the slice in every earlier release (`eco/eco4.patch`): the map in use now waits while the slice takes frame lock or places the unmapped wire. Its partition is laid out
 again from synthesis of the patched copy with the settings and spare cells of release 1.4's base revision, on the
 same outline, pins and pin order, and its top keeps release 1.4's routed database, repaired on the new
-partition's views, with every scheduled pin judged at SS and FF (specification, Layout of release 1.7). `signoff
-run --record` on the development build gives SIGNOFF PASS for the partition (`signoff/bow_slice_eco4.toml`, 28
-checks passed) and the top (`signoff/pisgah_bow_eco4.toml`, 29), and `make own-checks REVISION=eco4` passes (runs
-bow_slice-eco4-dev and pisgah_bow-eco4-dev, record `runs/release-1.7-dev-run.rst`). One `make signoff
-RELEASE=1.7` in a clean clone at c479d06 whose build folder started empty ran to its end with no step started by
-hand and built databases that equal the development build's byte for byte, but sign-off failed `record` at both
-levels, because that commit did not yet hold the development build's rows in `runs/signoff.csv`, and passed its
-28 and 29 other checks (runs bow_slice-release-1.7 and pisgah_bow-release-1.7, record `runs/release-1.7-run.rst`).
-The release is signed off only once such a run passes at a commit with the rows. Releases 1.5 and 1.6 gave
+partition's views, with every scheduled pin judged at SS and FF (specification, Layout of release 1.7). One `make
+signoff RELEASE=1.7` in a clean clone at b3cb998 whose build folder started empty ran to its end with no step
+started by hand: it built release 1.4 and both levels of release 1.7, whose final databases equal the development
+build's byte for byte, gave SIGNOFF PASS for the partition (`signoff/bow_slice_eco4.toml`, 29 checks passed,
+`record` among them) and the top (`signoff/pisgah_bow_eco4.toml`, 30), and its own checks passed (runs
+bow_slice-release-1.7 and pisgah_bow-release-1.7, record `runs/release-1.7-run.rst`). The development build
+(runs bow_slice-eco4-dev and pisgah_bow-eco4-dev, record `runs/release-1.7-dev-run.rst`) gives the same figures
+with `signoff run --record`. An earlier such run, at c479d06, failed `record` alone, because that commit did not
+yet hold the development build's rows in `runs/signoff.csv` (same record). Releases 1.5 and 1.6 gave
 SIGNOFF PASS only with steps that were started by hand, so neither was signed off by one `make signoff` run
 ([release notes](doc/release_notes.rst)). `RELEASE` defaults to 1.7.
 
@@ -39,13 +38,15 @@ parasitics, 5% derates and the SDC's uncertainty. The macros have typical-only L
 top is timed on the partition's views, so every top timing figure is an estimate. Run names refer to
 `runs/runs.csv` and the records beside it. Every figure below is of release 1.7's development build (runs
 bow_slice-eco4-dev at 58cb499 and pisgah_bow-eco4-dev at c479d06), with `signoff run --record` on its
-configurations and `make own-checks REVISION=eco4`, unless the row names another run. Spare cells
+configurations and `make own-checks REVISION=eco4`, unless the row names another run. The release run
+(bow_slice-release-1.7 and pisgah_bow-release-1.7, at b3cb998) built the same final databases byte for byte, and
+its sign-off read the same figures. Spare cells
 are counted apart from the function's cells, and shares are given with the spares in and, in brackets, without.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks passed with `--record` (configuration `bow_slice_eco4`) | bow_slice-eco4-dev |
-| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed with `--record` (configuration `pisgah_bow_eco4`) | pisgah_bow-eco4-dev |
+| sign-off, partition | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed in `make signoff RELEASE=1.7` (configuration `bow_slice_eco4`), 28 with `--record` on the development build | bow_slice-release-1.7, bow_slice-eco4-dev |
+| sign-off, top | SIGNOFF PASS in both modes | SIGNOFF PASS, 30 checks passed in `make signoff RELEASE=1.7` (configuration `pisgah_bow_eco4`), 29 with `--record` on the development build | pisgah_bow-release-1.7, pisgah_bow-eco4-dev |
 | core clock, setup at SS | 0.888 ns, slack >= 0; the partition's goal at least +10 ps in both modes | partition +16.0 ps functional at the `sts_lock` output (+29.0 ps register to register), +473.9 ps shift; top +16.2 ps register to register, +66.8 ps at the scan outputs | bow_slice-eco4-dev, pisgah_bow-eco4-dev |
 | hold at SS and FF, both modes | slack >= 0 with 8 ps uncertainty | partition +8.7 ps at FF, +36.1 ps at SS; top +7.8 ps at FF, +24.3 ps at SS | bow_slice-eco4-dev, pisgah_bow-eco4-dev |
 | throughput | >= 575.4 Gb/s | 575.51 Gb/s | `pisgah_bow_tb +test=workload` in sign-off's bench check, pisgah_bow-eco4-dev |
